@@ -178,9 +178,10 @@ are both high. ``ready`` may depend combinationally on ``valid`` of other tracks
 Tile placement and connections
 ------------------------------
 
-Tiles are named ``u_tile_r<row>c<col>``, row 0 south and row 1 north, column 0 west to 3 east. A tile's east output
-drives the west input of its east neighbour, and a row 0 tile's north output drives the south input of the row 1 tile
-above it, with ``ready`` running back. Array-edge inputs that carry no stream are tied with ``valid`` low, and array-edge
+Tiles are named ``u_tile_r<row>c<col>``, row 0 south and row 1 north, column 0 west to 3 east. Neighbours are joined
+in both directions: a tile's east output drives the west input of its east neighbour and that neighbour's west output
+drives its east input, and a row 0 tile's north output drives the south input of the row 1 tile above it, whose south
+output drives the row 0 tile's north input. ``ready`` runs back along each link. Array-edge inputs that carry no stream are tied with ``valid`` low, and array-edge
 outputs that carry no stream see ``ready`` low.
 
 .. list-table::
@@ -236,7 +237,8 @@ signed value to -32,768 .. 32,767.
      - sat(P >>> shift)
    * - 4
      - tap
-     - sat(B + (coefficient x A >>> shift)); B sign-extended to 40 bits and the shifted product to 40 bits
+     - sat(B + (coefficient x A >>> shift)); B sign-extended to 40 bits and the shifted product to 40 bits.
+       The tap always takes the coefficient, whatever ``coefficient_select`` says
    * - 5
      - accumulate
      - the accumulator (40 bits, wrapping) adds P at every firing; every ``count``-th firing emits sat(sum >>> shift),
@@ -425,7 +427,9 @@ A frame whose valid falls before its fifth byte passes unchanged and is not take
        have taken effect. This never happens with ``clk`` at 200 MHz or faster
 
 A request is in progress from the moment it is taken until the core side has returned to idle. A request that arrives
-meanwhile is answered busy in its own slot, so with requests back to back every other one can be busy. Frames for other
+meanwhile is answered busy in its own slot, so with requests back to back some are answered busy (every other one with
+``clk`` at 850 MHz). In a reply, byte 1 is the response bit, the status in bits 5 and 4 and the operation in bits 1 and 0;
+bits 6, 3 and 2 are zero. Frames for other
 clusters are never delayed or altered beyond the hop count.
 
 Node 0 registers
@@ -444,8 +448,7 @@ Node 0 registers
      - 0
    * - 0x01
      - status (read only)
-     - 0: run; 1: array idle; 2: clear in progress; 3: ingress 0 empty; 4: ingress 1 empty; 5: egress 0 empty;
-       6: egress 1 empty
+     - 0: run; 1: array idle; 3: ingress 0 empty; 4: ingress 1 empty; 5: egress 0 empty; 6: egress 1 empty
      -
    * - 0x02
      - stream
@@ -459,6 +462,9 @@ Node 0 registers
      - FIFO levels (read only): ingress 0, ingress 1, egress 0, egress 1
      - 4..0: words held, 0 to 16
      -
+
+Unused bits read as zero. Unmapped addresses read as zero, and a write to them or to a read-only register changes
+nothing and is answered ok. A request with no operation is answered ok, or refused for a node number above 8.
 
 Writes to the control register:
 
@@ -490,8 +496,8 @@ Writes to the control register:
      - any
      - refused
 
-A write to the stream register or to any tile register is applied only while run is clear and the array is idle, and
-is refused otherwise. Reads are served at any time. The array is idle when every tile's ``idle``, every splitter and
+The reply to a run start or a flush is sent once the clear has ended. A write to the stream register or to any tile
+register is applied only while run is clear and the array is idle, and is refused otherwise. Reads are served at any time. The array is idle when every tile's ``idle``, every splitter and
 every packer has been idle for the last two cycles and no clear is in progress. Each of these idle signals is
 registered once, so a token in flight from one unit to another is always counted in one of them.
 
@@ -507,8 +513,9 @@ empty from then on; tokens are not taken during clear.
 
 Run start asserts ``clear`` and sets run only after it has ended, so no tile transfers before all are clear, and the
 splitters start from the first cycle of run. While run is set, an enabled splitter takes words from its FIFO and feeds
-them to the array. When run is cleared, a splitter offers no further token and keeps any half word that it holds until
-run is set again or a flush empties it.
+them to the array. When run is cleared, a splitter offers no further token and keeps any high half that it still holds
+until a flush empties it. Such a splitter is not idle, so a run start is refused until a flush. A splitter is idle when
+it holds no half word, and a packer is idle when it holds no low half.
 
 Stream ports
 ------------
@@ -546,7 +553,8 @@ frames arrive), the byte counter and the request state. A request already handed
 reply is dropped, and the core side returns to idle. Until then, requests are answered busy. The core side is not
 otherwise affected.
 
-After either reset ends, the first access is served normally: a stream word in the first cycle after the core reset ends,
+Each reset synchroniser has two stages, so a reset ends on the second rising edge of its domain's clock after the
+reset input rises. After either reset ends, the first access is served normally: a stream word in the first cycle after the core reset ends,
 and a ring request whose first byte arrives in the first ``ring_clk`` cycle after the ring reset ends.
 
 Test modes
@@ -556,7 +564,9 @@ Test modes
 of the group shifts. With ``scan_en`` low the capture controller, on ``clk``, waits ``CAPTURE_WAIT_CYCLES`` cycles after
 its synchronised copy of ``scan_en`` falls and then passes exactly two ``clk`` pulses to every group (launch and capture),
 and passes no more until ``scan_en`` has risen and fallen again. The tester changes ``scan_en`` only while all five shift
-clocks are low, and keeps them low for at least two shift periods before and after each edge of ``scan_en``. In test
+clocks are low, and keeps them low for at least two shift periods before and after each edge of ``scan_en``. Once
+``scan_en`` has fallen it stays low for at least 50 ns, so that both pulses have been sent; if it rises earlier, the
+pulses not yet sent are not sent. In test
 modes the reset synchronisers are bypassed, so ``rst_n`` and ``ring_rst_n`` act directly, and the ring side runs on group
 0's clock.
 

@@ -1,0 +1,123 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by working concrete cases through it and
+recomputing its budgets. A second review then worked through the interface, the ring and the test modes. Each row gives
+a failing case that was shown, its severity, the fix now in the specification and the interface specification (or the
+reason for none), and the testbench run, assertion or check that covers it. Testbench runs are named by their
+``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 30 18
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - A zero token preloaded in PE k+1's A buffer makes the forward path one token longer than the partial-sum path.
+       With two-entry buffers that register ready, one buffer then starts every cycle full, and the FIR settles at three
+       outputs in four cycles (1,750 cycles per 1,000 outputs in a cycle model).
+     - blocks a requirement
+     - The forward output sends the A operand of the previous firing from a delay register in the PE, cleared by
+       ``clear``. No buffer is preloaded.
+     - ``+test=workload``, with ``fir_cycles_per_thousand_outputs`` held to 1,000 on RTL and netlists
+   * - A fork with ungated valid: branch east is ready in cycle n and takes token t while branch north is full, so the
+       source keeps t. In cycle n+1 both branches take t, and east holds it twice. A lazy fork instead makes a
+       ready-to-valid arc through a third switch box, which the disabled feed-through arcs would hide.
+     - serious
+     - Eager fork with one taken flag per crossbar output. An output's valid is gated by its taken flag, and the source
+       transfers when every enabled branch is ready or has taken the token.
+     - ``+test=routes``, with forks whose branches stall independently at random, token for token against the model
+   * - After a run that leaves a token or a half word behind, ``idle`` stays low and every later write is refused until
+       a core reset, which also clears the configuration. An odd token count at egress leaves a low half that shifts
+       every word of the next run.
+     - serious
+     - Run control and flush at node 0. Writes apply only with ``run`` clear and the array idle, where idle includes
+       splitters and packers. Flush empties buffers, pipelines, splitters and packers, writes a held low half with a zero
+       high half, and clears the delay registers.
+     - ``+test=reconfigure``, ``+test=flush`` (odd token count), and a write while running, which must be refused
+   * - The port delays let one tile spend 756 ps from a register to a side output and its neighbour 761 ps from a side
+       input to a register, 1,517 ps against 1,141 ps, while both tiles pass. East and west neighbours also run on
+       different group clocks, whose non-common paths cost 30 to 40 ps of derate, and the feed-through figure of 376 ps
+       left out the 5% derate.
+     - serious
+     - Each tile's constraints bound its own shares to 340 ps out and 345 ps in (380 and 385 ps less a 40 ps skew
+       allowance), with a written reason. The feed-through gets 358 ps of nominal delay. Flat cluster timing is the
+       binding check.
+     - flat timing of both netlists with parasitics in every mode at the slow and fast corners, and sign-off timing and
+       port budgets of each level
+   * - ``scan_en`` with a 4 ns input delay against one shift clock arrives exactly at the edge of group r+2, leaving no
+       setup window, and a change of ``scan_en`` while any shift clock is high gives some groups an extra edge that is not
+       staggered.
+     - blocks shift sign-off
+     - The tester holds every shift clock low for two shift periods before and after each ``scan_en`` edge, and the
+       shift-mode constraints give ``scan_en`` a two-cycle setup and one-cycle hold multicycle path with that reason.
+     - ``+test=scan_protocol`` assertion, and sign-off timing in ``shift``
+   * - Configuration flops behind clock gates that open only for a ring write never see a shift edge, so about 200 flops
+       a tile pass constants and every chain through them unloads wrong data.
+     - blocks sign-off
+     - The clock gates' test enable is ``scan_en``.
+     - the scan shift simulation through every chain on the final netlist
+   * - A core reset alone while the SoC sends a write: the ring side takes it, and the core side answers only after the
+       reset and applies it to the cleared array. A ring reset alone while a write is on the internal ring: the write
+       still lands although it was reported as cancelled.
+     - serious
+     - The ring side holds a synchronised copy of the core reset and answers busy while it is asserted. A four-phase
+       handshake rests low on both sides. A request already handed to the core side completes there, and only its reply
+       is dropped.
+     - ``+test=core_reset`` and ``+test=ring_reset``, each in mid-request, with an access in the first cycle after the
+       reset ends
+   * - In test modes the ring flops run on group 0's clock while ``ring_clk`` is defined only in ``func``, so the ring
+       ports have no reference clock and are unconstrained.
+     - serious
+     - In test modes the ring ports are timed against group 0's clock under the default port budget.
+     - the sign-off checks for unconstrained endpoints and constraints in ``shift`` and ``capture``
+   * - The four-cycle ingress bound fails in an ordinary burst, because each word queued ahead adds two cycles.
+     - minor
+     - The bound is stated for a word accepted into an empty FIFO with the splitter idle and the operand buffer ready.
+     - ``+test=latency`` assertion on that case
+   * - The planned cells in the limits are twice each estimate, and the size check allows 1.5 times that.
+     - minor
+     - None. The figure is a ceiling for the size check, because synthesis settings alone move the count by half.
+       ``PE_COUNT`` is set against the estimates, and the README reports the counts against them.
+     - the sign-off size check and the README's cell table
+   * - A reply sent on the external ring as soon as the core side answers lands on top of a frame that the cluster is
+       forwarding for another cluster, and one of the two frames is corrupted.
+     - blocks a requirement
+     - Every byte leaves exactly ``RING_LATENCY`` ring cycles after it arrived. The reply takes the request's own slot,
+       and a reply that is not back in time for its slot is answered late.
+     - ``+test=ring``, with back-to-back frames for this and other clusters, and a run with a slow ``clk`` that forces late
+       replies
+   * - A core reset while the configuration clock gates are closed gives the synchronous reset no clock edge, so routes
+       and PE settings survive the reset and the array runs with the old configuration.
+     - serious
+     - The configuration clock gates open while the core reset is asserted.
+     - ``+test=core_reset``, reading every register back after the reset, and the four-state simulation after reset
+   * - The capture controller pulses two or three cycles after its synchronised copy of ``scan_en`` falls, while the fall
+       can take up to 16 ns to reach the farthest flops, so some flops capture their scan input instead of the
+       functional one.
+     - serious
+     - The controller waits 24 cycles (28.2 ns) after the synchronised fall before the first pulse. The tester keeps the
+       shift clocks low for two shift periods around each ``scan_en`` edge.
+     - ``+test=scan_protocol``, sign-off timing in ``shift``, which bounds the settling to 16 ns, and the scan shift
+       simulation
+   * - Flush and run start sent as ring writes reach the tiles up to nine ring stages apart, so a token moving from a
+       cleared tile into one not yet cleared survives the flush, and a tile may fire before its neighbour has cleared.
+     - serious
+     - Node 0 drives one ``clear`` line to every tile, splitter and packer through the same number of register stages,
+       so all units clear on the same edge.
+     - ``+test=flush``, flushing in mid-stream and checking the next run against the model
+   * - A flush in mid-run leaves taken flags, accumulators and firing counts set. A branch then skips the next token, and
+       the first sum or the first emission of the next run is wrong.
+     - serious
+     - ``clear`` also clears taken flags, delay registers, accumulators and firing counts. Run start is refused unless
+       the array is idle, and it asserts ``clear`` as well.
+     - ``+test=flush`` and ``+test=reconfigure``, with accumulate operations and stalled forks at the flush
+   * - The straps blocked only valid and ready of a disallowed feed-through, while its data still passed. The crossbars
+       of neighbouring tiles then still closed combinational loops through data, which flat timing breaks at a place of
+       its own choosing and may so hide real paths.
+     - serious
+     - The straps force the data of a disallowed arc to zero as well, so with the straps tied the arcs carry no value.
+       The flat timing run fails on any loop that it finds.
+     - the flat timing script, and ``+test=routes`` with a route over a disallowed arc

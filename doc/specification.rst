@@ -1,0 +1,785 @@
+Specification
+=============
+
+Piestewa-CGRA is one cluster of an elastic dataflow array for a baseband and imaging SoC, which carries four clusters.
+The cluster holds eight identical tiles in two rows of four, two AXI4-Stream ingress ports and two egress ports with
+their FIFOs, a ring controller for configuration, and a test controller. Every tile has ``PE_COUNT`` processing elements
+(planned 4, accepted 3 to 5) joined by one bufferless switch box, and a node of the configuration ring. Tokens are
+16-bit values that move with a valid and a ready signal, so every link stalls on its own. The cluster is built in ASAP7
+for 850 MHz at the slow corner (SS, 0.63 V, 100 C) without SRAM macros, with about 195,000 placed cells. The tile is
+hardened once and placed eight times, all in orientation R0.
+
+This document is the plan: how the units are built, clocked, reset, tested, placed and powered, and the budgets and
+margins behind those choices. Every port, register, frame format and outcome seen from outside is given in the interface
+specification, which this document does not repeat. Constants in capitals are those of the package ``cgra_pkg``.
+
+Processing element
+------------------
+
+A PE has two operand inputs (A and B) and two outputs (result and forward). Each of the four has a two-entry buffer
+whose ``ready`` and ``valid`` outputs are flops, so no ready path passes through a PE and every buffer can pass one
+token a cycle. The datapath is a 16 x 16 signed multiplier, a 40-bit adder and accumulator, an arithmetic shifter and a
+saturation stage to 16 bits. Operand B can be replaced by a configured constant and the multiplier's second input by a
+configured coefficient, so one PE computes a FIR tap in one firing. The operations are listed in the interface
+specification, section Processing element.
+
+The pipeline between the operand buffers and the output buffers has ``PE_PIPELINE_STAGES`` = 3 register stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 1
+     - partial products of A x M and their reduction to two 32-bit rows, operand selection
+   * - 2
+     - final addition of the product, arithmetic shift, sign extension to 40 bits
+   * - 3
+     - addition of B or the accumulator, saturation, result and forward tokens
+
+The pipeline advances as a whole. It holds only when its last stage holds a firing and an enabled output buffer is full.
+The stall is decided from registered ``ready`` values, which keeps it short in timing. Placed timing in the first layout
+confirms the stage split, and ``PE_PIPELINE_STAGES`` moves only with the reference model.
+
+The forward output carries the delay register, which holds the A operand of the previous firing. It is the one-sample
+delay of a systolic FIR and lets a chain of PEs pass the sample stream along without a relay PE. No buffer is ever
+preloaded with a token, because an extra token on one of two paths that meet at a join holds the chain below one
+transfer a cycle and is left over when the stream ends. The delay register, the accumulator and the firing count are
+cleared by ``clear`` and by reset.
+
+Switch box
+----------
+
+The switch box is a bufferless crossbar from ``SOURCES`` sources to ``OUTPUTS`` outputs, 16 by 16 with four PEs, each 16
+bits of data and a valid bit forward and a ready bit back. Each output has a route register with an enable bit and a
+source select, which drive a 16-to-1 multiplexer of 17 bits. The fork is eager, with one taken flag per output, so each
+branch takes every token exactly once and no output's valid depends on another output's ready. A source's ready is the
+AND, over the enabled outputs that select it, of each output's ready or taken flag. The numbering and the fork rules are
+in the interface specification, section Switch box.
+
+A route from one buffer to the next crosses at most two switch boxes, the local one and a neighbour's, and its ready
+returns through the same two. A route from a side input to a side output (a feed-through) would add a third, so it is
+allowed only next to a stream port. The straps ``edge_west`` and ``edge_east`` are tied at the cluster, high in columns
+0 and 3 respectively. On every other feed-through arc the switch box forces valid, ready and data to zero. With the
+straps tied, these arcs are false by construction and carry no value at all, which removes every structural
+combinational loop that the crossbars would otherwise close through neighbouring tiles.
+
+The longest combinational path of the design runs through the switch box: a buffer's registered output, the source
+multiplexer, the fork's AND reduction and the select fanout, once in the local tile and once in the neighbour. Its
+budget is derived under Timing budgets below.
+
+Tile
+----
+
+A tile contains its PEs, the switch box and one node of the configuration ring. The ring node registers the incoming
+byte and its valid bit, counts bytes of a frame, decrements the hop count, and reads or writes its registers as the
+interface specification describes in sections Configuration ring and Tile registers. Because the ring is registered on
+entry to every node, it never forms a combinational path through a tile.
+
+Configuration registers are flops behind clock gates, one gate for each route register and one for each PE's group of
+registers. A gate opens for a write to its group and while the core reset is asserted, so that the synchronous reset
+reaches every configuration flop. Its test enable is the tile's ``scan_en``, so configuration flops shift with all
+others. Clock gates and synchronisers are instantiated through wrapper modules.
+
+The tile registers ``rst_n`` and ``clear`` once on entry, so both act one cycle after they reach the pins, at the same
+edge in every tile. ``idle`` is a flop that is high when no buffer or pipeline stage held a token in the previous cycle.
+
+Cluster
+-------
+
+The cluster holds the tile array, the stream units in bands on its west and east edges, and the ring controller, test
+controller and reset synchronisers in a band on its south edge.
+
+Stream units
+~~~~~~~~~~~~
+
+Each ingress port has a FIFO of ``STREAM_FIFO_DEPTH`` = 16 words of 32 bits in flops, with one clock gate per entry as
+its write enable, followed by a splitter that offers the low half and then the high half of a word as tokens on track 0
+of the west side of tile ``r0c0`` (port 0) or ``r1c0`` (port 1). Each egress port has a packer that pairs two tokens
+from track 0 of the east side of tile ``r0c3`` (port 0) or ``r1c3`` (port 1), low half first, and a FIFO of the same
+size. ``tready`` and ``tvalid`` come from flops. Splitters feed the array only while ``run`` is set. The latency and the
+full and empty behaviour are in the interface specification, section Stream ports.
+
+Ring controller
+~~~~~~~~~~~~~~~
+
+The ring controller has a ring side on ``ring_clk`` and a core side on ``clk``. The ring side is a delay line of
+``RING_LATENCY`` = 16 stages of nine bits, through which every byte and its valid bit pass. It counts bytes, decrements
+the hop count of frames for other clusters, recognises a request for this cluster, and writes the reply's status and
+data into the request's own slot in the delay line before those bytes leave. Its timing is fixed, so it never alters the
+order or the spacing of frames on the external ring.
+
+A request crosses into ``clk`` as a request level with its node, address, operation and data held steady beside it, and
+the reply returns as an acknowledge level with its status and data held beside it, in a four-phase handshake that rests
+low on both sides. The core side also returns a busy level that is high from the cycle it sees the request until it has
+dropped its acknowledge. The ring side takes a new request only while its synchronised copy of that busy level is low.
+This level is needed because after a ring reset alone the ring side cannot tell a core side that is still working on an
+abandoned request from an idle one by the acknowledge alone.
+
+The core side is node 0. It holds the control, status and stream registers, and it sends one frame at a time around the
+internal ring through the eight tiles and takes the frame back as the reply. A write to a tile or to the stream register
+is carried out only while ``run`` is clear and the array is idle. Otherwise node 0 answers it refused and sends nothing
+on the internal ring. Node 0 completes a run start or a flush only after the clear has ended at every unit and, for a
+run start, ``run`` is set, so a following request never meets a clear in progress.
+
+Ring latency
+~~~~~~~~~~~~
+
+``RING_LATENCY`` is chosen so that the core side can answer a tile access before the reply's status byte must leave,
+with the core clock well below 850 MHz. A request's last byte arrives 4 ``ring_clk`` cycles after its first. The status
+byte (byte 1) leaves ``RING_LATENCY`` + 1 = 17 cycles after the first byte arrived, so the access has 13 ring cycles,
+130 ns, from the arrival of the last byte. An access to a tile takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - At 850 MHz
+     - At 200 MHz
+   * - request synchronised into ``clk`` and first byte sent
+     - 3 ``clk``
+     - 3.5 ns
+     - 15 ns
+   * - internal ring: 9 register stages and 4 bytes, reply register
+     - 14 ``clk``
+     - 16.5 ns
+     - 70 ns
+   * - acknowledge synchronised into ``ring_clk``
+     - 3 ``ring_clk``
+     - 30 ns
+     - 30 ns
+   * - total
+     -
+     - 50.0 ns
+     - 115 ns
+
+The access fits while 17 x T + 30 ns <= 130 ns, that is for a ``clk`` period T up to 5.88 ns (170 MHz). If the ring side
+registers the request for one more ``ring_clk`` cycle before raising it, the limit becomes 17 x T + 40 ns <= 130 ns, or
+189 MHz. The interface specification promises no late status at 200 MHz or faster, which holds in both cases with 15 ns
+or 5 ns to spare. Node 0's own registers need no internal ring, and a run start or flush adds ``CLEAR_CYCLES`` and the
+clear's register stages to a node 0 access, which is still shorter than a tile access. A latency of about 10 cycles
+would serve 850 MHz alone, but 16 keeps slow core clocks in bring-up and test usable. Each cluster adds exactly 160 ns
+to every frame on the external ring, and the delay line costs 144 flops.
+
+Clear, run start and flush
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Node 0 drives one ``clear`` line to every tile, splitter and packer through the same number of register stages, so all
+units clear on the same edges. ``CLEAR_CYCLES`` = 4 is the shortest clear after which the array reads as idle in the
+first cycle after the clear ends, so that a write sent right after a flush's reply is applied:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle of clear
+     - Event
+   * - 1
+     - every buffer, pipeline stage, taken flag, delay register, accumulator, firing count and splitter is emptied
+   * - 2
+     - every unit's registered ``idle`` rises, since the unit held no token in the previous cycle
+   * - 3 and 4
+     - the idle signals are seen high for the two cycles that node 0 requires
+
+Node 0 counts its clear as in progress until the last clear cycle has reached the units. A packer that holds a low half
+writes it out with a zero high half when its FIFO has space, and stays busy until then.
+
+Test controller
+~~~~~~~~~~~~~~~
+
+The test controller selects each shift group's clock, holds the capture controller, and gates ``scan_en`` with
+``test_mode``, so that the tiles see ``scan_en`` low in functional operation. Its clock selection and the capture
+sequence are described under Clocks and modes.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Modes
+     - Drives
+   * - ``clk``
+     - 1.176 ns
+     - func, capture
+     - all core logic through the group clocks, and the capture controller
+   * - ``ring_clk``
+     - 10 ns
+     - func
+     - the ring side of the ring controller
+   * - ``scan_clk_0`` to ``scan_clk_4``
+     - 10 ns, rising at 0, 2, 4, 6 and 8 ns
+     - shift
+     - shift group 0 to 4
+
+The test controller makes one clock for each shift group. Group 0 is every flop of the cluster's own logic, and group g
+(1 to 4) is tile column g-1, that is tiles ``r0c(g-1)`` and ``r1c(g-1)``. In ``func`` every group clock is ``clk``. In
+``shift`` group g runs on ``scan_clk_g``. In ``capture`` the capture controller passes exactly two pulses of ``clk`` to
+every group, launch and capture (launch-off-capture), through one clock gate per group. In both test modes the ring side
+runs on group 0's clock and the ring ports are timed against it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Group g clock
+     - Ring side clock
+   * - func
+     - 0
+     - 0
+     - ``clk``
+     - ``ring_clk``
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk_g``
+     - ``scan_clk_0``
+   * - capture
+     - 1
+     - 0
+     - two pulses of ``clk``
+     - group 0 clock
+
+Each mode's constraints fix ``test_mode``, ``scan_en`` and the group clock selection by case analysis. The group clock
+selection changes only when ``scan_en`` changes. The tester changes ``scan_en`` only while every shift clock is low, and
+the capture controller's gates are closed except during its two pulses, which end before the tester may raise
+``scan_en`` again (see Capture wait). Both inputs of each selection are therefore low when it switches, and no group
+clock can glitch.
+
+Uncertainty is 35 ps for setup and 8 ps for hold on every clock, with 5% OCV. Each group's clock tree reaches its two
+tile ``clk`` pins through the channels and is balanced against the tile's own insertion delay, so that the skew between
+any two group clocks at the tile pins, with the derate on their non-common paths, stays within the 40 ps allowance used
+under Timing budgets.
+
+Shift stagger
+~~~~~~~~~~~~~
+
+No more than one group may switch on a clock edge, because the tester supply and the package cannot take every flop
+switching at once. The five shift clocks are spread evenly over the 10 ns period, 2 ns apart, which is the largest equal
+spacing and exceeds the required 1.5 ns by 0.5 ns. That 0.5 ns is the limit on the difference in insertion delay between
+any two group trees in ``shift``. No group holds more than two tiles' flops, about a fifth of all flops of the cluster,
+so each edge switches at most that fifth. The shift-mode constraints give each shift clock its real waveform, so every
+path between groups is timed with its real offset.
+
+Capture wait
+~~~~~~~~~~~~
+
+``scan_en`` is a slow net. In ``shift`` it is timed against the shift clocks with a 4 ns input delay and a two-cycle
+setup multicycle path, so the signed-off shift timing proves that a change of ``scan_en`` reaches every flop and clock
+gate within 2 x 10 ns - 4 ns = 16 ns. In ``capture`` the capture controller synchronises the fall of ``scan_en`` into
+``clk`` and then waits ``CAPTURE_WAIT_CYCLES`` = 24 cycles, 24 x 1.176 ns = 28.2 ns, before the first pulse. The wait
+exceeds the 16 ns settling time by 12.2 ns, so no flop can still be in shift at the launch pulse. The synchroniser's two
+or three cycles come on top.
+
+The whole capture takes at most 3 + 24 + 2 = 29 ``clk`` cycles, 34.1 ns, from the fall of ``scan_en``. The tester must
+therefore keep ``scan_en`` low for longer than that, and the integration notes ask for 50 ns.
+
+Resets
+------
+
+Each clock domain has a reset synchroniser with asynchronous assertion and synchronous release, two flops deep, behind a
+wrapper. Every other flop uses a synchronous reset from the synchronised copy, because ASAP7's scan flops have no
+asynchronous reset. The core reset reaches each tile through one register stage on the tile's entry, and inside the tile
+it is a one-cycle path like any other. The configuration clock gates open while the core reset is asserted. In test
+modes the synchronisers are bypassed by ``test_mode``, so the reset ports act directly.
+
+The ring side holds its own synchronised copy of the core reset, and answers every request for this cluster busy while
+that copy is asserted. The copy is taken from the core side's synchronised reset and therefore never releases before the
+core side. What a reset of one domain alone does to the other, to requests in progress and to the stream ports is given
+in the interface specification, section Resets.
+
+Scan and shift groups
+---------------------
+
+Flops are replaced by scan flops after the floorplan and stitched by location after a first global placement. A chain
+never leaves its shift group, so no chain hop sees the stagger. A group 1 to 4 chain runs through tile ``r0c(g-1)``,
+then through the channel into tile ``r1c(g-1)``, then to its ``scan_out``. Group 0 chains run through the cluster's own
+flops. Every chain starts at a ``scan_in`` port and ends at a ``scan_out`` port on the south edge. The hop between the
+two tiles of a group is a hold path at the fast corner, and it is fixed with buffers in the channel. ASAP7's scan flop
+has only an inverted output, so the chain description gives each chain's inversion parity with its length.
+
+The chains must be within 10% of each other in length, and ``TILE_SCAN_CHAINS`` (T) and ``TOP_SCAN_CHAINS`` are set from
+the flop counts of the first synthesis. The estimate is about 1,900 flops per tile (four PEs of about 440 flops each, 80
+route bits, 16 taken flags and the ring node) and about 2,500 in the cluster's own logic (2,048 in the four FIFOs). A
+group 1 to 4 chain then holds 3,800 / T flops and a group 0 chain 2,500 / ``TOP_SCAN_CHAINS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - T
+     - Tile group chain
+     - Top chains
+     - Top chain
+     - Spread
+   * - 4
+     - 950
+     - 4
+     - 625
+     - 34%, fails
+   * - 3
+     - 1,267
+     - 2
+     - 1,250
+     - 1.3%
+   * - 6
+     - 633
+     - 4
+     - 625
+     - 1.3%
+
+The package's present values (4 and 4) are placeholders. With the estimate, three tile chains and two top chains meet
+the target with the fewest scan pins, and a load then takes 1,267 shift cycles, 12.7 us.
+
+FIR mapping and throughput
+--------------------------
+
+The throughput workload is a 32-tap FIR, one tap per PE. Samples enter at ingress 0, two to a word. The chain visits the
+tiles in the order ``r0c0``, ``r1c0``, ``r1c1``, ``r0c1``, ``r0c2``, ``r1c2``, ``r1c3``, ``r0c3`` and the four PEs of
+each, and leaves at egress 0. PE k runs the tap operation with coefficient h(k). It takes the sample x(n-k) on A and the
+partial sum y(k) on B, and computes y(k+1) = y(k) + h(k) x(n-k). PE 0 takes B as the constant 0, and the last PE has its
+forward output disabled.
+
+PE k's forward output sends x(n-k-1) from its delay register to PE k+1's A, and its result goes to PE k+1's B. Both
+leave at the same edge, so the two paths between any pair of PEs hold the same number of tokens and every buffer can
+pass one token a cycle. At each tile boundary the sample and the partial sum use the two tracks of one side. Every hop
+crosses one or two switch boxes, and every PE fires in every cycle, so the FIR gives one output a cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - outputs
+     - 850 million a second, one a cycle
+   * - multiply-accumulates
+     - 32 a cycle, 27.2 billion a second
+   * - ingress and egress words
+     - one every two cycles on each port, half of the port's rate
+   * - latency from a word into ingress 0 to its first output at the egress FIFO
+     - about 165 cycles, 32 hops of 5 cycles and the stream units
+   * - taps with ``PE_COUNT`` of 3 or 5
+     - 24 or 40, with the same rate
+
+When the stream ends, no token is left behind in the array. An odd count of outputs leaves a low half in the packer,
+which a flush writes out. The testbench prints ``FIGURE fir_cycles_per_thousand_outputs N``, the cycles between egress
+beats that are 1,000 outputs apart in steady state, which must be 1,000.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is square, with a core area set from its synthesised cell area at 56% utilization and rounded up to whole
+placement rows of 0.27 um. The first synthesis fixes the figure. Until then it is estimated from the 23,000 placed cells
+planned and an average cell area taken from the kit's LEF for a datapath mix like the tile's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Share
+     - Typical cell and LEF size
+     - Average area
+   * - AOI21 and OAI21
+     - 39%
+     - OAI21xp5, 0.270 x 0.270 um
+     - 0.073 um²
+   * - three- and four-input compound gates
+     - 18%
+     - OAI211xp5, 0.324 x 0.270 um
+     - 0.105 um²
+   * - NAND2 and NOR2
+     - 12%
+     - NAND2xp5, 0.216 x 0.270 um
+     - 0.060 um²
+   * - XOR2 and XNOR2
+     - 9%
+     - XNOR2xp5, 0.486 x 0.270 um
+     - 0.131 um²
+   * - scan flops
+     - 8.5%
+     - SDFHx1, 1.350 x 0.270 um
+     - 0.365 um²
+   * - AND, OR, AO, OA and majority gates
+     - 9%
+     -
+     - 0.100 um²
+   * - inverters
+     - 4.5%
+     - INVx1, 0.162 x 0.270 um
+     - 0.044 um²
+   * - weighted average
+     -
+     -
+     - 0.108 um²
+
+The flop share agrees with the tile's estimated 1,900 flops in 23,000 cells (8.3%). The tile side follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Arithmetic
+     - Value
+   * - cell area
+     - 23,000 x 0.108 um²
+     - 2,484 um²
+   * - core area at 56%
+     - 2,484 / 0.56
+     - 4,436 um²
+   * - side
+     - square root of 4,436 um²
+     - 66.6 um
+   * - side in whole rows
+     - 247 x 0.27 um
+     - 66.69 um
+   * - utilization at that side
+     - 2,484 / 66.69²
+     - 55.9%
+
+The switch box sits in the middle of the tile in a cross that joins the middles of the four edges, where the side pins
+are. One PE sits in each quadrant around it, so the four multipliers are spread apart and the crossbar keeps its routing
+tracks. The crossbar is about 5,500 cells of the tile, which makes the arms of the cross about 7 um wide. The ring node,
+the route registers and the reset and clear entry registers sit at the south edge next to their pins. The floorplan
+script finds the PEs and the switch box by instance name and gives each its region. With three or five PEs the quadrants
+are recut evenly around the cross.
+
+The side pins take the middle of each edge, and the control pins take the west part of the south edge. Every tile is
+placed R0, so each side's pins sit opposite the matching pins of the neighbour's facing side. Along the east and west
+edges, from south to north, the order is: track 0 eastward, track 0 westward, track 1 eastward, track 1 westward. Each
+group is 16 data bits from bit 0 up, then valid, then ready. On the east edge the eastward groups are the ``out`` pins
+and the westward groups the ``in`` pins, and on the west edge the reverse, at the same heights. The north and south
+edges follow the same rule from west to east with northward and southward groups. Side pins are on M4 (east and west)
+and M5 (north and south) at a pitch of 0.48 um, so the 72 pins of a side take 34.6 um of its 66.7 um.
+
+Signals and supply of the tile use M1 to M6.
+
+Cluster
+~~~~~~~
+
+The cluster places the eight tiles in a 2 x 4 array with 10 um channels, the largest allowed, because the channels carry
+the group clock branches, the chain hops between rows and the row 1 tiles' south pins. Bands on the edges hold the
+cluster's own logic next to the ports that it serves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Width
+     - Contents
+   * - west
+     - 10 um
+     - ingress FIFOs and splitters, port 0 beside ``r0c0`` and port 1 beside ``r1c0``
+   * - east
+     - 10 um
+     - egress packers and FIFOs, port 0 beside ``r0c3`` and port 1 beside ``r1c3``
+   * - south
+     - 6 um
+     - ring controller, node 0, test controller, reset synchronisers, the clock entry and the group clock gates
+   * - north
+     - 4 um
+     - the ties of the row 1 tiles' north edge
+
+With the tile side S = 66.69 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Arithmetic
+     - Value
+   * - width
+     - 10 + 4 S + 3 x 10 + 10
+     - 316.76 um
+   * - height
+     - 6 + 2 S + 10 + 4
+     - 153.38 um
+   * - area
+     -
+     - 48,585 um²
+   * - tiles' share of the area
+     - 8 x 4,448 um²
+     - 73%
+   * - cell area of the cluster's own logic
+     - about 2,500 flops x 0.365 um² and 8,500 cells x 0.084 um²
+     - 1,630 um²
+   * - utilization of the west, east and south bands
+     - 1,630 / (2 x 10 x 143.38 + 6 x 316.76)
+     - 34%
+
+Each band has room to spare beyond 56% so that the stream paths to the tiles and the clock gates can be placed at their
+ports. The outline is recomputed from the tile's real side by the same sums. The clock enters in the middle of the south
+edge. The ingress ports are on the west edge, the egress ports on the east, and the ring, scan, test, clock and reset
+ports on the south edge, with each group's scan ports below its tile column. The cluster routes signals on M1 to M7 and
+uses M8 and M9 for power only.
+
+Power grid
+----------
+
+Supply enters only from bumps at 50 um pitch over the whole cluster, VDD and VSS alternating in both directions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Use
+   * - tile
+     - M1, M2
+     - rails on every row, each net at 0.54 um pitch
+   * - tile
+     - M5
+     - vertical straps, 0.144 um wide, a VDD and VSS pair every 4.32 um
+   * - tile
+     - M6
+     - horizontal straps, 0.288 um wide, a pair every 5.4 um, which are the tile's supply pins
+   * - cluster
+     - M7
+     - vertical straps, 0.288 um wide, a pair every 5.4 um, landing on the tiles' M6 pins and the bands' grid
+   * - cluster
+     - M8
+     - horizontal straps, 1.0 um wide, a pair every 10 um
+   * - cluster
+     - M9
+     - vertical straps, 2.0 um wide, a pair under every bump column, each bump landing on its own net's strap
+
+The tile's straps take 6.7% of the M5 tracks and 10.7% of the M6 tracks, which leaves the crossbar its tracks on M3 to
+M6. Widths and pitches are first choices, and the IR runs confirm them.
+
+The IR limit is divided between the two levels, because their drops add. Static drop scales with current, so the limit
+at 1.25 times the workload's power is met when the two levels together stay within 3% / 1.25 = 2.4% at the workload's
+power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Limit at the workload's power
+     - At 0.63 V
+   * - tile
+     - 0.6%
+     - 3.8 mV
+   * - cluster
+     - 1.8%
+     - 11.3 mV
+   * - sum
+     - 2.4%
+     - 15.1 mV
+   * - sum at 1.25 times the power
+     - 3.0%
+     - 18.9 mV
+
+The cluster takes three quarters of the sum because its current travels tens of micrometres sideways to the bumps, while
+the tile's grid only spreads it within 67 um. The same limits hold for the second run, with every chain shifting random
+data at 100 MHz.
+
+With the cluster's origin 25 um south and west of a VDD bump, bumps fall on x = 25 to 275 um and y = 25 to 125 um, six
+columns by three rows: 9 VDD and 9 VSS bumps. Each VDD bump serves 2 x 50 x 50 = 5,000 um², about one tile. Within the
+area that the bumps span no point is more than 50 um from a VDD bump, because the VDD bumps form a square lattice turned
+by 45 degrees whose cells have their corners at the VSS bumps. The north-east corner is 89 um from its nearest VDD bump,
+at (275, 75) um, so the egress band and tile ``r1c3`` are where the cluster's drop is expected to peak.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget outside the block
+     - Left inside
+   * - tile side inputs and outputs
+     - input 380 ps, output 385 ps
+     - see below
+   * - stream ports
+     - 530 ps in and out, against ``clk``
+     - 611 ps from pin to register and from register to pin
+   * - ring ports
+     - 5 ns in and out, against ``ring_clk``
+     - 5 ns, less uncertainty
+   * - scan ports
+     - 4 ns in and out, against the chain's shift clock
+     - 6 ns, less uncertainty
+   * - ring ports in ``shift`` and ``capture``
+     - 40% of group 0's clock period
+     - 60%, less uncertainty
+   * - other ports in the cluster
+     - 40% of their clock's period
+     - 60%, less uncertainty
+
+Ready is combinational across tiles, so the neighbour port delays together take 380 + 385 = 765 ps of the 1,176 ps
+period, 65%. A path that enters a tile on one side and leaves it on another has the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Arithmetic
+     - Value
+   * - through a tile
+     - 1,176 - 380 - 385
+     - 411 ps
+   * - after setup uncertainty
+     - 411 - 35
+     - 376 ps
+   * - nominal delay after the 5% derate
+     - 376 / 1.05
+     - 358 ps
+
+The port delays alone would let one tile spend 1,176 - 385 - 35 = 756 ps from a register to a side output, and its
+neighbour 1,176 - 380 - 35 = 761 ps from a side input to a register. Both tiles would pass on their own while the path
+between them needs 1,517 ps of the 1,141 ps available. So each tile's constraints also bound its own shares. A register
+to a side output gets 380 ps and a side input to a register 385 ps, each less a 40 ps allowance for the skew between
+group clocks, because east and west neighbours are in different shift groups and their clocks part at the group
+selection:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Arithmetic
+     - Budget
+   * - register to side output in one tile
+     - 380 - 40
+     - 340 ps
+   * - side input to register in one tile
+     - 385 - 40
+     - 345 ps
+   * - register in one tile to register in its neighbour
+     - 340 + 345, against 1,141
+     - 685 ps, 456 ps to spare
+   * - register, feed-through tile, register
+     - 340 + 376 + 345, against 1,141
+     - 1,061 ps, 80 ps to spare
+
+The bounds are needed for the path through a feed-through tile. Its middle tile meets its own 376 ps, but the path also
+holds a share of each outer tile, and without the bounds those shares could take up to 756 and 761 ps. The 80 ps left on
+that path cover the two 10 um channel hops and the skew between the launching and capturing group clocks. The same sums
+hold for the ready path, which runs the other way through the same three tiles. Next to a stream port the splitter or
+packer takes the place of the outer tile, with the same 340 or 345 ps. The cluster is timed with the tiles' views and
+also flat, with both netlists and their parasitics, in every mode at the slow and fast corners. The flat run is the
+binding check.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+These are the only exceptions planned. Each constraint file gives the reason beside its exception.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Where
+     - Reason
+   * - case analysis on ``test_mode``, ``scan_en`` and the group clock selection
+     - every mode
+     - defines the mode, and bypasses the reset synchronisers in test modes
+   * - case analysis on the tiles' strap pins in the flat run, and disabled side-to-side arcs of the tile views in the
+       cluster run
+     - cluster, every mode
+     - the tied straps force valid, ready and data of those arcs to zero, so the arcs are false by construction. The
+       flat run fails on any combinational loop that timing reports, rather than accepting a loop broken at random
+   * - maximum delay of one ``clk`` period, data path only, on every path between ``clk`` and ``ring_clk``
+     - cluster, func
+     - the request and reply fields are held steady by the four-phase handshake, and must settle before the
+       synchronised request or acknowledge that qualifies them, which comes at least one period of the receiving
+       clock after capture
+   * - maximum delay on the paths from ``rst_n`` and ``ring_rst_n`` to their synchronisers, and on the core reset's
+       copy into the ring domain
+     - cluster, func
+     - assertion is asynchronous and release is synchronised, so only the bound on the delay matters
+   * - multicycle path on ``scan_en``, two cycles for setup and one for hold, against the shift clocks
+     - cluster and tile, shift
+     - the tester changes ``scan_en`` only while every shift clock is held low for two shift periods before and after
+       the edge. A testbench assertion checks that protocol
+   * - maximum delay of 340 ps from registers to side outputs and 345 ps from side inputs to registers
+     - tile, func and capture
+     - the boundary budget above, for paths through a feed-through tile with group clock skew
+
+The tile's ``clk`` is a 10 ns clock in ``shift``, since it is then a shift clock.
+
+Summary of derived figures
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derived under
+   * - tile side (estimate until the first synthesis)
+     - 66.69 um, 55.9% utilization
+     - Floorplan, Tile
+   * - cluster outline (estimate)
+     - 316.76 x 153.38 um
+     - Floorplan, Cluster
+   * - feed-through budget
+     - 376 ps, 358 ps nominal
+     - Timing budgets
+   * - tile's own shares
+     - 340 ps out, 345 ps in
+     - Timing budgets
+   * - margin on a path through a feed-through tile
+     - 80 ps
+     - Timing budgets
+   * - IR limits at the workload's power
+     - 0.6% tile, 1.8% cluster
+     - Power grid
+   * - bumps over the cluster
+     - 9 VDD and 9 VSS
+     - Power grid
+   * - shift stagger
+     - 2 ns, 0.5 ns above the 1.5 ns required
+     - Shift stagger
+   * - ``scan_en`` settling and capture wait
+     - 16 ns against 28.2 ns
+     - Capture wait
+   * - slowest ``clk`` without late replies
+     - 170 MHz, or 189 MHz with one more ring register, 200 MHz promised
+     - Ring latency
+   * - clear duration
+     - 4 cycles
+     - Clear, run start and flush
+   * - chain length (estimate)
+     - 1,267 flops with three tile chains and two top chains
+     - Scan and shift groups
+
+Verification plan
+-----------------
+
+The self-checking testbench of the cluster is written from the interface specification and a reference model. Its runs
+are selected with ``+test=NAME``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - the 32-tap FIR against the model, and ``fir_cycles_per_thousand_outputs``. Its activity feeds the power and IR runs
+   * - ``routes``
+     - random routes and forks with independently stalled branches, token for token against the model, and a route over a
+       disallowed feed-through arc
+   * - ``ring``
+     - back-to-back frames for this and other clusters, exact latency, replies in their own slot, busy, refused and late
+   * - ``core_reset``
+     - a core reset alone in mid-traffic and in mid-request, and an access in the first cycle after it ends
+   * - ``ring_reset``
+     - a ring reset alone in mid-request, and a request in the first ring cycle after it ends
+   * - ``flush``
+     - flush in mid-stream and after an odd token count, then a clean second run
+   * - ``reconfigure``
+     - reconfiguration after a run, a write while running (refused), accumulators and forks after a flush
+   * - ``latency``
+     - the four-cycle ingress bound, by assertion
+   * - ``scan_protocol``
+     - the tester's ``scan_en`` protocol and the capture pulses, by assertion
+
+The project's own scripts add the scan shift simulation through every chain on the final netlist with all five groups
+staggered, the four-state simulation in which no control output is unknown after reset, and the flat timing of the
+cluster. The sign-off checks cover the rest.
