@@ -1,7 +1,7 @@
 package cgra_pkg;
 
   // array size
-  localparam int PE_COUNT = 4;
+  localparam int PE_COUNT = 5;
   localparam int TILE_ROWS = 2;
   localparam int TILE_COLUMNS = 4;
 
@@ -37,7 +37,7 @@ package cgra_pkg;
 
   // scan chains, set from the first synthesis
   localparam int TILE_SCAN_CHAINS = 4;
-  localparam int TOP_SCAN_CHAINS = 4;
+  localparam int TOP_SCAN_CHAINS = 2;
   localparam int CLUSTER_SCAN_CHAINS = TILE_COLUMNS * TILE_SCAN_CHAINS + TOP_SCAN_CHAINS;
   localparam int SHIFT_GROUPS = 1 + TILE_COLUMNS;
 
@@ -87,5 +87,20 @@ package cgra_pkg;
     logic enable;
     logic [SELECT_WIDTH-1:0] select;
   } route_config_t;
+
+  // PE datapath, wide enough for B << 31 plus a product
+  localparam int PE_SUM_WIDTH = DATA_WIDTH + 2 ** SHIFT_WIDTH;
+
+  // stream FIFO level and pointers
+  localparam int STREAM_LEVEL_WIDTH = $clog2(STREAM_FIFO_DEPTH + 1);
+  localparam int STREAM_POINTER_WIDTH = $clog2(STREAM_FIFO_DEPTH);
+
+  // capture wait counter
+  localparam int CAPTURE_COUNT_WIDTH = $clog2(CAPTURE_WAIT_CYCLES);
+
+  // ring controller
+  localparam int EXTERNAL_FRAME_BYTES = 5;
+  localparam int INTERNAL_FRAME_BYTES = 4;
+  localparam logic [3:0] IDENTITY_REVISION = 4'd1;
 
 endpackage
