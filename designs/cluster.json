@@ -85,13 +85,28 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=routes +seed=1",
+      "+test=routes +seed=2",
+      "+test=routes +seed=3",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=flush",
+      "+test=reconfigure",
+      "+test=latency",
+      "+test=scan_protocol",
+      "+test=streams"
     ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/cgra_model_pkg.sv",
-  "macros": [],
+  "macros": [
+    {
+      "name": "cgra_tile"
+    }
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/cluster/config.mk",

@@ -48,7 +48,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=routes +seed=1",
+      "+test=routes +seed=2",
+      "+test=routes +seed=3",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=flush",
+      "+test=reconfigure",
+      "+test=latency",
+      "+test=scan_protocol",
+      "+test=streams"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile_r0c0"
