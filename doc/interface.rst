@@ -505,7 +505,9 @@ Clear, run start and flush
 --------------------------
 
 Node 0 drives one ``clear`` line to every tile, to the splitters and to the packers, through the same number of register
-stages, so every unit clears on the same edges. While ``clear`` is asserted no buffer accepts or offers a token. Clear
+stages, so every unit clears on the same edges. While ``clear`` is asserted no token enters the array from a splitter or leaves
+it into a packer. A token that moves between two buffers of the array in the first cycle of a clear is emptied with
+them on the same edge, so nothing of it survives. Clear
 empties every operand, result and forward buffer and every pipeline stage, clears every taken flag, delay register,
 accumulator and firing count, and empties the splitters. It leaves the configuration and the stream FIFOs as they are.
 A packer that holds a low half writes it into its FIFO with a zero high half as soon as the FIFO has space, and is
@@ -530,6 +532,9 @@ is written on edge e, the splitter loads the word on edge e + 1, and the two hal
 Each egress packer takes tokens from its tile track while its port is enabled, pairs them low half first, and writes
 the word into its FIFO. ``tvalid`` is high while the FIFO holds a word. An odd token count leaves a low half in the
 packer, which only a flush writes out (with a zero high half).
+
+A packer whose port is disabled takes no token, so tokens waiting for it keep the array busy, and the stream register
+can then be written again only after a flush.
 
 Full and empty FIFOs: an ingress FIFO that is full drops ``tready`` and loses nothing. An egress FIFO that is full stops
 the packer, which drops its ``ready`` to the array, so the array stalls back to the ingress FIFOs. An empty ingress FIFO

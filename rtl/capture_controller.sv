@@ -33,17 +33,19 @@ module capture_controller import cgra_pkg::*; (
       capture_enable <= 1'b0;
       count <= '0;
     end else if (armed) begin
-      count <= count + 1'b1;
       if (last_count) begin
         armed <= 1'b0;
         capture_enable <= 1'b1;
         count <= '0;
+      end else begin
+        count <= count + 1'b1;
       end
     end else if (capture_enable) begin
-      count <= count + 1'b1;
       if (count[0]) begin
         capture_enable <= 1'b0;
         count <= '0;
+      end else begin
+        count <= count + 1'b1;
       end
     end
   end

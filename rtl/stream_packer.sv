@@ -56,7 +56,8 @@ module stream_packer import cgra_pkg::*; (
   end
 
   // pairing state
-  // permit equals !clear_registered && enable && !flush_pending, computed one edge early from the raw clear
+  // permit equals !clear_registered && !flush_pending and the last cycle's enable, computed one edge
+  // early from the raw clear like the splitter's token_valid
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lower_valid <= 1'b0;
@@ -71,6 +72,7 @@ module stream_packer import cgra_pkg::*; (
     end
   end
 
+  // lower half
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lower_half <= '0;

@@ -8,7 +8,7 @@ module test_controller import cgra_pkg::*; (
   input  logic [SHIFT_GROUPS-1:0] scan_clk,
   output logic [SHIFT_GROUPS-1:0] group_clk,
   output logic ring_domain_clk,
-  // the synchronised core reset also clears the ring domain's copy asynchronously, on purpose
+  // the synchronised core reset is also the asynchronous clear of its ring-domain copy
   /* verilator lint_off SYNCASYNCNET */
   output logic core_rst_n,
   /* verilator lint_on SYNCASYNCNET */
