@@ -1,0 +1,5 @@
+# supply mesh resistance
+# The platform gives M8 and M9 no resistance, which stops the flow's own drop analysis; these are the figures of
+# the kit's extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,91 @@
+include = "signoff/cluster.limits.toml"
+design = "designs/cluster.json"
+patience = 2
+
+# The five shift clocks come from one tester with fixed 2 ns offsets, and the shift SDC times every path between
+# groups with them.
+related_clocks = [["scan_clk_0", "scan_clk_1", "scan_clk_2", "scan_clk_3", "scan_clk_4"]]
+
+# The tile's hand-off views; -D tile_views=build/cluster/abstract takes the first abstract and model instead.
+[vars]
+tile_views = "build/tile"
+
+[files]
+synth = "build/cluster/synth.v"
+def = "build/cluster/6_final.def"
+gds = "build/cluster/6_final.gds"
+
+[[macro]]
+name = "cgra_tile"
+lef = "$tile_views/cgra_tile.lef"
+gds = "build/tile/6_final.gds"
+lib = { slow = "$tile_views/cgra_tile_SS.lib", typical = "$tile_views/cgra_tile_TT.lib", fast = "$tile_views/cgra_tile_FF.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cluster_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cluster_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/cluster_capture.sdc"]
+
+# Bumps 50 um apart, VDD and VSS alternating, 7 x 3 over the die; each feeds the M9 straps of its net under its
+# 16 um pad. Written by flow/cluster/bumps.tcl from the floorplan.
+[power]
+mode = "func"
+sources.VDD = [["M9", 29.700, 32.080], ["M9", 18.900, 32.080], ["M9", 126.900, 32.080], ["M9", 116.100, 32.080],
+               ["M9", 224.100, 32.080], ["M9", 321.300, 32.080], ["M9", 72.900, 82.080], ["M9", 180.900, 82.080],
+               ["M9", 170.100, 82.080], ["M9", 278.100, 82.080], ["M9", 267.300, 82.080], ["M9", 29.700, 132.080],
+               ["M9", 18.900, 132.080], ["M9", 126.900, 132.080], ["M9", 116.100, 132.080], ["M9", 224.100, 132.080],
+               ["M9", 321.300, 132.080]]
+sources.VSS = [["M9", 78.300, 32.080], ["M9", 67.500, 32.080], ["M9", 175.500, 32.080], ["M9", 272.700, 32.080],
+               ["M9", 24.300, 82.080], ["M9", 121.500, 82.080], ["M9", 229.500, 82.080], ["M9", 218.700, 82.080],
+               ["M9", 326.700, 82.080], ["M9", 315.900, 82.080], ["M9", 78.300, 132.080], ["M9", 67.500, 132.080],
+               ["M9", 175.500, 132.080], ["M9", 272.700, 132.080]]
+
+# scan of the cluster's own flops
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in[16]", "scan_in[17]", "scan_out[16]", "scan_out[17]"]
+stage = "layout"
+reason = "the cluster's own flops are swapped for scan flops after the floorplan and stitched into group 0's chains after a first placement"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n", "u_test_controller.u_core_reset_synchronizer.second_stage"]
+modes = ["func"]
+reason = "each reset asserts without a clock and is released through a two-stage synchronizer in its domain; the ring side's copy of the core reset is synchronized to the ring domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift", "capture"]
+reason = "in test modes the reset synchronizers are bypassed and the tester holds both resets still while it shifts and captures"
+
+# ring handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_controller.u_ring_side.request", "u_ring_controller.u_ring_core.acknowledge",
+        "u_ring_controller.u_ring_core.core_active"]
+modes = ["func"]
+reason = "the four-phase handshake between the ring side on ring_clk and the core side on clk, each line through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_controller.u_ring_side.request_node", "u_ring_controller.u_ring_side.request_operation",
+        "u_ring_controller.u_ring_side.request_address", "u_ring_controller.u_ring_side.request_data",
+        "u_ring_controller.u_ring_core.reply_refused", "u_ring_controller.u_ring_core.reply_data"]
+modes = ["func"]
+reason = "request and reply words are held while the handshake's synchronized request or acknowledge is high, and read only then"
+
+# capture controller
+[[crossing]]
+scheme = "synchroniser"
+from = ["scan_en"]
+modes = ["shift"]
+reason = "the capture controller on clk takes scan_en, which the tester changes only with the shift clocks stopped, through a two-stage synchronizer"

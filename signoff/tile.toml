@@ -1,0 +1,45 @@
+include = "signoff/tile.limits.toml"
+design = "designs/tile.json"
+
+[files]
+synth = "build/tile/synth.v"
+def = "build/tile/6_final.def"
+gds = "build/tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tile_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/tile_capture.sdc"]
+
+# neighbour ports, from the specification's I/O budgets
+[[timing.port]]
+name = ["n_in_data*", "n_in_valid*", "n_out_ready*", "e_in_data*", "e_in_valid*", "e_out_ready*",
+        "s_in_data*", "s_in_valid*", "s_out_ready*", "w_in_data*", "w_in_valid*", "w_out_ready*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = ["n_out_data*", "n_out_valid*", "n_in_ready*", "e_out_data*", "e_out_valid*", "e_in_ready*",
+        "s_out_data*", "s_out_valid*", "s_in_ready*", "w_out_data*", "w_out_valid*", "w_in_ready*"]
+modes = ["func", "capture"]
+output_ns = [0.0, 0.385]
+
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into chains after a first placement"
