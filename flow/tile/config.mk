@@ -6,6 +6,7 @@ export PLATFORM = asap7
 export SYNTH_NETLIST_FILES = build/tile/synth.v
 export SDC_FILE = constraints/tile_func.sdc
 export TILE_SDC = constraints/tile_func.sdc
+# The flow times scan_en as data, so that the chain hops get hold repair; sign-off holds it in each mode.
 export TILE_SCAN_EN_FREE = 1
 
 # libraries
@@ -38,6 +39,7 @@ export HOLD_SLACK_MARGIN = 10
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/tile/post_cts.tcl
+
 # The tree is held within 30 ps of skew, the spread that sign-off allows the registers on port paths, and to 60 ps
 # of clock slew at the slow corner.
 export CTS_ARGS = -max_skew 30 -max_slew 60
