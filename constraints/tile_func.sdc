@@ -55,5 +55,6 @@ set_output_delay {*}$outside -min 0 $other_outputs
 set_max_delay -ignore_clock_latency [expr {380 - 35 + 385}] -from [all_registers -clock_pins] -to $side_outputs
 # A side input must reach its register within 385 ps, the output delay that the neighbour leaves it, less the same
 # 35 ps, which the setup uncertainty takes off. The bound counts the 380 ps input delay, which like the register
-# counts from the clock arrival.
-set_max_delay [expr {385 + 380}] -from $side_inputs -to [all_registers -data_pins]
+# counts from the clock arrival. It names the inputs with -through, so that they stay timed against clk as
+# synchronous inputs and only their paths into registers are tightened.
+set_max_delay [expr {385 + 380}] -through $side_inputs -to [all_registers -data_pins]
