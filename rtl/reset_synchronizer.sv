@@ -8,6 +8,7 @@ module reset_synchronizer import cgra_pkg::*; (
 
   logic first_stage;
   logic second_stage;
+  logic test_mode_n;
 
   // Asynchronous clear, so that the domain enters reset even while its clock is stopped.
   always_ff @(posedge clk or negedge arst_n) begin
@@ -20,6 +21,21 @@ module reset_synchronizer import cgra_pkg::*; (
     end
   end
 
-  assign rst_n_out = test_mode ? test_rst_n : second_stage;
+  // bypass mux
+  // Kit cells by name, so that case analysis on test_mode cuts the raw reset in
+  // functional mode; synthesis would otherwise fold the mux into the logic
+  // that the reset feeds.
+  INVx1_ASAP7_75t_R u_invert (
+    .A(test_mode),
+    .Y(test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1(test_rst_n),
+    .A2(test_mode),
+    .B1(second_stage),
+    .B2(test_mode_n),
+    .Y(rst_n_out)
+  );
 
 endmodule
