@@ -82,7 +82,7 @@ proc feed_through_arcs {from to} {
 foreach row {0 1} {
   foreach column {0 1 2 3} {
     set tile [get_cells u_tile_r${row}c${column}]
-    # In flat timing a tile is its own netlist, where the tied straps cut these arcs by themselves.
+    # In flat timing a tile is its own netlist, and the flat timing script cuts these paths at its pins.
     if {[get_property $tile is_hierarchical]} {
       continue
     }

@@ -49,7 +49,9 @@ foreach mux [get_cells {u_test_controller.u_mode_mux.u_and_or u_test_controller.
 set stream_inputs [get_ports {s0_axis_tdata s0_axis_tvalid s1_axis_tdata s1_axis_tvalid m0_axis_tready m1_axis_tready}]
 set stream_outputs [get_ports {s0_axis_tready s1_axis_tready m0_axis_tdata m0_axis_tvalid m1_axis_tdata m1_axis_tvalid}]
 set_input_delay {*}$core -max 530 $stream_inputs
-set_input_delay {*}$core -min 0 $stream_inputs
+# The flow asks 10 ps more hold at the stream and ring inputs than the modes do, which repair against estimated
+# wires otherwise leaves short once the layout is extracted.
+set_input_delay {*}$core -min -10 $stream_inputs
 set_output_delay {*}$core -max 530 $stream_outputs
 set_output_delay {*}$core -min 0 $stream_outputs
 set_input_delay {*}$group_0 -max $shift_budget -add_delay $stream_inputs
@@ -61,11 +63,11 @@ set_output_delay {*}$group_0 -min 0 -add_delay $stream_outputs
 set ring_inputs [get_ports {ring_in ring_in_valid}]
 set ring_outputs [get_ports {ring_out ring_out_valid}]
 set_input_delay {*}$ring -max 5000 $ring_inputs
-set_input_delay {*}$ring -min 0 $ring_inputs
+set_input_delay {*}$ring -min -10 $ring_inputs
 set_output_delay {*}$ring -max 5000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 set_input_delay {*}$core -max $core_default -add_delay $ring_inputs
-set_input_delay {*}$core -min 0 -add_delay $ring_inputs
+set_input_delay {*}$core -min -10 -add_delay $ring_inputs
 set_output_delay {*}$core -max $core_default -add_delay $ring_outputs
 set_output_delay {*}$core -min 0 -add_delay $ring_outputs
 set_input_delay {*}$group_0 -max $shift_budget -add_delay $ring_inputs

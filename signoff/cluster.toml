@@ -83,9 +83,17 @@ from = ["u_ring_controller.u_ring_side.request_node", "u_ring_controller.u_ring_
 modes = ["func"]
 reason = "request and reply words are held while the handshake's synchronized request or acknowledge is high, and read only then"
 
-# capture controller
+# In test modes the capture controller's reset is rst_n through the synchronizer's bypass. Synthesis folds the
+# bypass mux into the controller's gates, so the synchronizer's unselected output still reaches them in the netlist.
 [[crossing]]
-scheme = "synchroniser"
-from = ["scan_en"]
+scheme = "other"
+from = ["u_test_controller.u_core_reset_synchronizer.second_stage"]
+to = ["u_test_controller.u_capture_controller.count", "u_test_controller.u_capture_controller.u_scan_en_synchronizer.second_stage"]
 modes = ["shift"]
-reason = "the capture controller on clk takes scan_en, which the tester changes only with the shift clocks stopped, through a two-stage synchronizer"
+reason = "in shift the bypass selects rst_n, which the tester holds still, and the synchronizer's output reaches the capture controller only through the bypass mux's unselected input"
+
+# loops through the tiles
+[[allow]]
+what = "loop"
+names = ["u_tile_r0c0", "u_tile_r0c1", "u_tile_r0c2", "u_tile_r0c3", "u_tile_r1c0", "u_tile_r1c1", "u_tile_r1c2", "u_tile_r1c3"]
+reason = "the crossbars close loops through neighbouring tiles over side-to-side arcs; the tied straps cut each of them inside a switch box, and the constraints disable those arcs"

@@ -5,7 +5,8 @@ CLUSTER_FLOW = $(CLUSTER_BUILD)/orfs
 CLUSTER_RESULTS = $(CLUSTER_FLOW)/results/asap7/cluster/base
 CLUSTER_CONFIG = flow/cluster/config.mk
 CLUSTER_SDC = constraints/cluster_flow.sdc
-CLUSTER_FLOW_SCRIPTS = $(CLUSTER_CONFIG) $(wildcard flow/cluster/*.tcl flow/scan/*.tcl) $(CLUSTER_SDC)
+CLUSTER_HOOKS = geometry die_area pins tiles tapcell pdn scan_swap scan_chains pre_cts post_cts pre_final_report
+CLUSTER_FLOW_SCRIPTS = $(CLUSTER_CONFIG) $(CLUSTER_HOOKS:%=flow/cluster/%.tcl) $(wildcard flow/scan/*.tcl) $(CLUSTER_SDC)
 
 # tile views
 # The tile's hand-off views once they exist. Before that, an abstract of the tile's floorplan gives its size, pins

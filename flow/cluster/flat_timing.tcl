@@ -15,13 +15,36 @@ link_design cgra_cluster
 
 # parasitics
 read_spef $env(CLUSTER_SPEF)
-foreach tile [get_cells u_tile_r*c*] {
-  read_spef -path [get_full_name $tile] $env(TILE_SPEF)
+foreach row {0 1} {
+  foreach column {0 1 2 3} {
+    read_spef -path u_tile_r${row}c${column} $env(TILE_SPEF)
+  }
 }
 
 # constraints of the mode, against the built trees
 set ::clock_tree_built 1
 read_sdc constraints/cluster_$env(MODE).sdc
+
+# feed-through arcs
+# The straps cut the side-to-side arcs that the modes' constraints disable on the tile views, but inside the tiles'
+# gates, where the timer does not see them cut. Paths through those pairs of tile pins are false here instead.
+foreach row {0 1} {
+  foreach column {0 1 2 3} {
+    set tile u_tile_r${row}c${column}
+    foreach from {n e s w} {
+      foreach to {n e s w} {
+        set strapped [expr {$from eq "w" || $to eq "e"}]
+        set allowed [expr {($from eq "w" && $column == 0) || ($to eq "e" && $column == 3)}]
+        if {!$strapped || $allowed} {
+          continue
+        }
+        foreach {start end} [list ${from}_in_data ${to}_out_data ${from}_in_valid ${to}_out_valid ${to}_out_ready ${from}_in_ready] {
+          set_false_path -through [get_pins $tile/$start*] -through [get_pins $tile/$end*]
+        }
+      }
+    }
+  }
+}
 
 # results
 set report [open $env(REPORT) w]

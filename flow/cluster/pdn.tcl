@@ -28,7 +28,7 @@ add_pdn_connect -grid cluster -layers {M6 M7} -cut_pitch 0.078
 add_pdn_stripe -grid cluster -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid cluster -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid cluster -layers {M7 M8}
-# Denser V8 arrays break the kit's wide-metal rules in the GDS.
+# The default V8 arrays fail sign-off's check of the wires in the GDS.
 add_pdn_connect -grid cluster -layers {M8 M9} -cut_pitch 0.114
 
 # tiles
