@@ -9,4 +9,5 @@ Piestewa-CGRA is an eight-tile elastic dataflow cluster for a baseband and imagi
    specification
    interface
    integration
+   scan
    design_review
