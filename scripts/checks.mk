@@ -1,0 +1,234 @@
+include tools/checks_tools.mk
+
+CHECKS_BUILD = build/checks
+CHECK_THREADS = 2
+CHECK_PYTHON = python3 -B
+CHECK_OPENROAD = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
+CHECK_PLATFORM = $(FLOW_HOME)/platforms/asap7
+CHECK_LEFS = $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+
+# the specification's targets that sign-off does not measure
+SLVT_LIMIT_PERCENT = 28
+HOLD_BUFFER_LIMIT_PERCENT = 8
+
+# layouts, netlists and parasitics of both levels
+# Placed layouts serve the floorplan check. Final netlists and parasitics are the ones that sign-off writes for each
+# level; until they exist, the chain and threshold checks read the latest layout.
+CHECK_TILE_PLACED = build/tile/3_place.def
+CHECK_CLUSTER_PLACED = build/cluster/3_place.def
+CHECK_TILE_FINAL = build/tile/6_final.def
+CHECK_CLUSTER_FINAL = build/cluster/6_final.def
+CHECK_TILE_LAYOUT = $(firstword $(wildcard $(CHECK_TILE_FINAL)) $(CHECK_TILE_PLACED))
+CHECK_CLUSTER_LAYOUT = $(firstword $(wildcard $(CHECK_CLUSTER_FINAL)) $(CHECK_CLUSTER_PLACED))
+CHECK_TILE_NETLIST = build/signoff/tile/layout/final.v
+CHECK_CLUSTER_NETLIST = build/signoff/cluster/layout/final.v
+CHECK_TILE_SPEF = $(firstword $(wildcard build/signoff/tile/parasitics/*.spef))
+CHECK_CLUSTER_SPEF = $(firstword $(wildcard build/signoff/cluster/parasitics/*.spef))
+CHECK_TILE_CHAINS = build/tile/scan_chains.tsv
+CHECK_CLUSTER_CHAINS = build/cluster/scan_chains.tsv
+
+# the tile views that the cluster's flow reads
+CHECK_TILE_VIEW_LEF = $(or $(CLUSTER_TILE_LEF),$(firstword $(wildcard build/tile/cgra_tile.lef) \
+	build/cluster/abstract/cgra_tile.lef))
+CHECK_TILE_VIEW_LIBERTY = $(or $(CLUSTER_TILE_SLOW_LIB),$(firstword $(wildcard build/tile/cgra_tile_SS.lib) \
+	build/cluster/abstract/cgra_tile_SS.lib))
+
+# a check's log, less the tools' own information lines
+check_log = grep -v -e '^\[INFO' -e '^\[WARNING STA-0349' $(1)
+
+.PHONY: checks check-floorplan check-floorplan-tile check-floorplan-cluster check-chains check-shift check-vt-share \
+	check-hold-buffers check-clock-figures check-flat-timing check-reset-x check-reset-x-netlist try-clock-figures \
+	try-flat-timing test-checks
+
+checks: check-floorplan check-chains check-shift check-vt-share check-hold-buffers check-clock-figures \
+	check-flat-timing check-reset-x check-reset-x-netlist
+
+# floorplan and scan targets on the placed layout
+check-floorplan: check-floorplan-tile check-floorplan-cluster
+
+check-floorplan-tile:
+	mkdir -p $(CHECKS_BUILD)/floorplan
+	CHECK_LEVEL=tile CHECK_DEF=$(CHECK_TILE_PLACED) CHECK_CONFIG=flow/tile/config.mk CHECK_LEFS="$(CHECK_LEFS)" \
+		$(CHECK_OPENROAD) scripts/floorplan.tcl > $(CHECKS_BUILD)/floorplan/tile.log 2>&1; \
+		status=$$?; $(call check_log,$(CHECKS_BUILD)/floorplan/tile.log); exit $$status
+
+check-floorplan-cluster:
+	mkdir -p $(CHECKS_BUILD)/floorplan
+	CHECK_LEVEL=cluster CHECK_DEF=$(CHECK_CLUSTER_PLACED) CHECK_CONFIG=flow/cluster/config.mk \
+		CHECK_LEFS="$(CHECK_LEFS) $(CHECK_TILE_VIEW_LEF)" CHECK_TILE_CHAIN_FILE=$(CHECK_TILE_CHAINS) \
+		$(CHECK_OPENROAD) scripts/floorplan.tcl > $(CHECKS_BUILD)/floorplan/cluster.log 2>&1; \
+		status=$$?; $(call check_log,$(CHECKS_BUILD)/floorplan/cluster.log); exit $$status
+
+# chains of the cluster, and the chain table of the integration notes
+CHECK_CHAIN_TILE_DESIGN = $(firstword $(wildcard $(CHECK_TILE_NETLIST)) $(CHECK_TILE_LAYOUT))
+CHECK_CHAIN_CLUSTER_DESIGN = $(firstword $(wildcard $(CHECK_CLUSTER_NETLIST)) $(CHECK_CLUSTER_LAYOUT))
+CHECK_CHAIN_ARGUMENTS = --package rtl/cgra_pkg.sv --tile-chains $(CHECK_TILE_CHAINS) \
+	--cluster-chains $(CHECK_CLUSTER_CHAINS) --tile-netlist $(CHECK_CHAIN_TILE_DESIGN) \
+	--cluster-netlist $(CHECK_CHAIN_CLUSTER_DESIGN)
+
+check-chains:
+	mkdir -p $(CHECKS_BUILD)/chains
+	$(CHECK_PYTHON) scripts/chains.py $(CHECK_CHAIN_ARGUMENTS) --csv $(CHECKS_BUILD)/chains/scan_chains.csv
+
+# shift simulation on the final netlists
+# Until sign-off has written them, netlists are written from the placed layouts. The chain table is taken whatever
+# the chain check's verdict, so that a length fault does not hide a broken hop.
+CHECK_SHIFT = $(CHECKS_BUILD)/shift
+CHECK_SHIFT_TILE_NETLIST = $(if $(wildcard $(CHECK_TILE_NETLIST)),$(CHECK_TILE_NETLIST),$(CHECK_SHIFT)/tile.v)
+CHECK_SHIFT_CLUSTER_NETLIST = $(if $(wildcard $(CHECK_CLUSTER_NETLIST)),$(CHECK_CLUSTER_NETLIST),$(CHECK_SHIFT)/cluster.v)
+
+$(CHECK_SHIFT)/tile.v: $(CHECK_TILE_LAYOUT)
+	mkdir -p $(CHECK_SHIFT)
+	CHECK_DEF=$< CHECK_NETLIST=$@ CHECK_LEFS="$(CHECK_LEFS)" \
+		$(CHECK_OPENROAD) scripts/write_netlist.tcl > $(CHECK_SHIFT)/tile_netlist.log 2>&1
+
+$(CHECK_SHIFT)/cluster.v: $(CHECK_CLUSTER_LAYOUT)
+	mkdir -p $(CHECK_SHIFT)
+	CHECK_DEF=$< CHECK_NETLIST=$@ CHECK_LEFS="$(CHECK_LEFS) $(CHECK_TILE_VIEW_LEF)" \
+		$(CHECK_OPENROAD) scripts/write_netlist.tcl > $(CHECK_SHIFT)/cluster_netlist.log 2>&1
+
+$(CHECKS_BUILD)/cells/cells.f: scripts/cell_models.py
+	$(CHECK_PYTHON) scripts/cell_models.py $(CHECKS_BUILD)/cells
+
+check-shift: $(CHECKS_BUILD)/cells/cells.f $(CHECK_SHIFT_TILE_NETLIST) $(CHECK_SHIFT_CLUSTER_NETLIST)
+	rm -f $(CHECK_SHIFT)/chains.csv
+	$(CHECK_PYTHON) scripts/chains.py --package rtl/cgra_pkg.sv --tile-chains $(CHECK_TILE_CHAINS) \
+		--cluster-chains $(CHECK_CLUSTER_CHAINS) --tile-netlist $(CHECK_SHIFT_TILE_NETLIST) \
+		--cluster-netlist $(CHECK_SHIFT_CLUSTER_NETLIST) --csv $(CHECK_SHIFT)/chains.csv > $(CHECK_SHIFT)/chains.log \
+		|| test -s $(CHECK_SHIFT)/chains.csv
+	$(CHECK_PYTHON) scripts/shift_bench.py $(CHECK_SHIFT)/chains.csv $(CHECK_SHIFT)/shift_chains.svh
+	cat $(CHECKS_BUILD)/cells/cells.f > $(CHECK_SHIFT)/files.f
+	echo $(CHECK_SHIFT_TILE_NETLIST) $(CHECK_SHIFT_CLUSTER_NETLIST) tests/shift_tb.sv | tr ' ' '\n' >> $(CHECK_SHIFT)/files.f
+	$(call check_simulate_netlist,$(CHECK_SHIFT)/files.f,shift_tb,$(CHECK_SHIFT)) > $(CHECK_SHIFT)/simulation.log 2>&1; \
+		status=$$?; grep '^shift\|ERROR' $(CHECK_SHIFT)/simulation.log; exit $$status
+
+# threshold share at each level
+CHECK_VT_TILE = $(firstword $(wildcard $(CHECK_TILE_NETLIST)) $(CHECK_TILE_LAYOUT))
+CHECK_VT_CLUSTER = $(firstword $(wildcard $(CHECK_CLUSTER_NETLIST)) $(CHECK_CLUSTER_LAYOUT))
+
+check-vt-share:
+	$(CHECK_PYTHON) scripts/vt_share.py tile $(CHECK_VT_TILE) --top cgra_tile --max-percent $(SLVT_LIMIT_PERCENT)
+	$(CHECK_PYTHON) scripts/vt_share.py cluster $(CHECK_VT_CLUSTER) --top cgra_cluster --macro cgra_tile \
+		--max-percent $(SLVT_LIMIT_PERCENT)
+
+# hold buffers at each level, on the routed layouts
+check-hold-buffers:
+	$(CHECK_PYTHON) scripts/hold_buffers.py tile $(CHECK_TILE_FINAL) $(addprefix --lef ,$(CHECK_LEFS)) \
+		--max-percent $(HOLD_BUFFER_LIMIT_PERCENT)
+	$(CHECK_PYTHON) scripts/hold_buffers.py cluster $(CHECK_CLUSTER_FINAL) $(addprefix --lef ,$(CHECK_LEFS)) \
+		--macro cgra_tile --max-percent $(HOLD_BUFFER_LIMIT_PERCENT)
+
+# utilization, skew and insertion delay for the README
+check-clock-figures:
+	mkdir -p $(CHECKS_BUILD)/clock_figures
+	CLOCK_LEVEL=tile CLOCK_DEF=$(CHECK_TILE_FINAL) \
+		CLOCK_SDC=constraints/tile_func.sdc CLOCK_PLATFORM=$(CHECK_PLATFORM) CLOCK_SPEF=$(CHECK_TILE_SPEF) \
+		$(CHECK_OPENROAD) scripts/clock_figures.tcl > $(CHECKS_BUILD)/clock_figures/tile.log 2>&1; \
+		status=$$?; $(call check_log,$(CHECKS_BUILD)/clock_figures/tile.log); exit $$status
+	CLOCK_LEVEL=cluster CLOCK_DEF=$(CHECK_CLUSTER_FINAL) CLOCK_SDC=constraints/cluster_func.sdc \
+		CLOCK_PLATFORM=$(CHECK_PLATFORM) CLOCK_SPEF=$(CHECK_CLUSTER_SPEF) CLOCK_MACRO_LEF=$(CHECK_TILE_VIEW_LEF) \
+		CLOCK_MACRO_LIBERTY=$(CHECK_TILE_VIEW_LIBERTY) \
+		$(CHECK_OPENROAD) scripts/clock_figures.tcl > $(CHECKS_BUILD)/clock_figures/cluster.log 2>&1; \
+		status=$$?; $(call check_log,$(CHECKS_BUILD)/clock_figures/cluster.log); exit $$status
+
+# the same figures on the placed layouts, with parasitics estimated from placement
+try-clock-figures:
+	mkdir -p $(CHECKS_BUILD)/clock_figures
+	CLOCK_LEVEL=tile CLOCK_DEF=$(CHECK_TILE_PLACED) CLOCK_SDC=constraints/tile_func.sdc \
+		CLOCK_PLATFORM=$(CHECK_PLATFORM) CLOCK_ESTIMATE=1 \
+		$(CHECK_OPENROAD) scripts/clock_figures.tcl > $(CHECKS_BUILD)/clock_figures/tile_placed.log 2>&1; \
+		status=$$?; $(call check_log,$(CHECKS_BUILD)/clock_figures/tile_placed.log); exit $$status
+
+# flat timing of the cluster, every mode at both corners
+CHECK_MODES = func shift capture
+
+check-flat-timing:
+	mkdir -p $(CHECKS_BUILD)/flat_timing/final
+	status=0; \
+	for mode in $(CHECK_MODES); do \
+		FLAT_MODE=$$mode FLAT_SDC=constraints/cluster_$$mode.sdc FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
+		FLAT_CLUSTER_NETLIST=$(CHECK_CLUSTER_NETLIST) FLAT_TILE_SPEF=$(CHECK_TILE_SPEF) \
+		FLAT_CLUSTER_SPEF=$(CHECK_CLUSTER_SPEF) FLAT_PLATFORM=$(CHECK_PLATFORM) \
+		$(CHECK_OPENROAD) scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing/final/$$mode.log 2>&1 || status=1; \
+		grep '^flat_timing\|^FIGURE\|^  u_' $(CHECKS_BUILD)/flat_timing/final/$$mode.log; \
+	done; \
+	exit $$status
+
+# the same on the synthesized netlists, without parasitics and with ideal clocks
+try-flat-timing:
+	mkdir -p $(CHECKS_BUILD)/flat_timing/synthesized
+	status=0; \
+	for mode in $(CHECK_MODES); do \
+		FLAT_MODE=$$mode FLAT_SDC=constraints/cluster_$$mode.sdc FLAT_TILE_NETLIST=build/tile/synth.v \
+		FLAT_CLUSTER_NETLIST=build/cluster/synth.v FLAT_WITHOUT_PARASITICS=1 FLAT_PLATFORM=$(CHECK_PLATFORM) \
+		$(CHECK_OPENROAD) scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing/synthesized/$$mode.log 2>&1 || status=1; \
+		grep '^flat_timing\|^FIGURE\|^  u_' $(CHECKS_BUILD)/flat_timing/synthesized/$$mode.log; \
+	done; \
+	exit $$status
+
+# control outputs known after reset, on the RTL and on the final netlists
+CHECK_RESET = $(CHECKS_BUILD)/reset_x
+CHECK_CLUSTER_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/cluster.json'))['files']))")
+
+check-reset-x: $(CHECKS_BUILD)/cells/cells.f
+	mkdir -p $(CHECK_RESET)
+	cat $(CHECKS_BUILD)/cells/cells.f > $(CHECK_RESET)/rtl.f
+	echo $(CHECK_CLUSTER_RTL) tests/cluster_reset_tb.sv | tr ' ' '\n' >> $(CHECK_RESET)/rtl.f
+	$(call check_simulate_rtl,$(CHECK_RESET)/rtl.f,cluster_reset_tb,$(CHECK_RESET)) > $(CHECK_RESET)/rtl.log 2>&1; \
+		status=$$?; grep '^reset_x\|ERROR' $(CHECK_RESET)/rtl.log; exit $$status
+
+check-reset-x-netlist: $(CHECKS_BUILD)/cells/cells.f
+	mkdir -p $(CHECK_RESET)
+	cat $(CHECKS_BUILD)/cells/cells.f > $(CHECK_RESET)/netlist.f
+	echo rtl/cgra_pkg.sv $(CHECK_TILE_NETLIST) $(CHECK_CLUSTER_NETLIST) tests/cluster_reset_tb.sv | tr ' ' '\n' \
+		>> $(CHECK_RESET)/netlist.f
+	$(call check_simulate_netlist,$(CHECK_RESET)/netlist.f,cluster_reset_tb,$(CHECK_RESET)) \
+		> $(CHECK_RESET)/netlist.log 2>&1; \
+		status=$$?; grep '^reset_x\|ERROR' $(CHECK_RESET)/netlist.log; exit $$status
+
+# every check on its bad case
+# Each must exit non-zero and name the planted fault.
+# $(1) check, $(2) log, $(3) expected text, $(4) command
+CHECK_CASES = $(CHECKS_BUILD)/cases
+
+define expect_failure
+	@if $(4) > $(2) 2>&1; then echo "test-checks: FAIL $(1) passed its bad case"; exit 1; fi
+	@grep -qF -- '$(3)' $(2) || { echo "test-checks: FAIL $(1) failed without '$(3)', see $(2)"; exit 1; }
+	@echo "test-checks: $(1) fails on its bad case: $(3)"
+endef
+
+test-checks: $(CHECKS_BUILD)/cells/cells.f
+	mkdir -p $(CHECK_CASES)/shift
+	$(call expect_failure,floorplan,$(CHECK_CASES)/floorplan.log,n_in_data[0] is on east,\
+		CHECK_LEVEL=tile CHECK_DEF=tests/cases/floorplan/tile_north_pin_east.def CHECK_CONFIG=flow/tile/config.mk \
+		CHECK_LEFS="$(CHECK_LEFS)" $(CHECK_OPENROAD) scripts/floorplan.tcl)
+	$(call expect_failure,chains,$(CHECK_CASES)/chains.log,chain 1 (group 2) runs through,\
+		$(CHECK_PYTHON) scripts/chains.py --package tests/cases/chains/package.sv \
+		--tile-chains tests/cases/chains/tile_chains.tsv --cluster-chains tests/cases/chains/cluster_chains.tsv \
+		--tile-netlist tests/cases/chains/tile.v --cluster-netlist tests/cases/chains/cluster.v \
+		--csv $(CHECK_CASES)/chains.csv)
+	$(CHECK_PYTHON) scripts/shift_bench.py tests/cases/shift/chains.csv $(CHECK_CASES)/shift/shift_chains.svh
+	cat $(CHECKS_BUILD)/cells/cells.f > $(CHECK_CASES)/shift/files.f
+	echo tests/cases/shift/netlist.v tests/shift_tb.sv | tr ' ' '\n' >> $(CHECK_CASES)/shift/files.f
+	$(call expect_failure,shift,$(CHECK_CASES)/shift.log,shift: chain 2 cycle,\
+		$(call check_simulate_netlist,$(CHECK_CASES)/shift/files.f,shift_tb,$(CHECK_CASES)/shift))
+	$(call expect_failure,vt_share,$(CHECK_CASES)/vt_share.log,FAIL SLVT 75.0%,\
+		$(CHECK_PYTHON) scripts/vt_share.py tile tests/cases/vt_share_high.v --top cgra_tile \
+		--max-percent $(SLVT_LIMIT_PERCENT))
+	$(call expect_failure,hold_buffers,$(CHECK_CASES)/hold_buffers.log,FAIL 32.56% of cell area,\
+		$(CHECK_PYTHON) scripts/hold_buffers.py tile tests/cases/hold_buffers_heavy.def $(addprefix --lef ,$(CHECK_LEFS)) \
+		--max-percent $(HOLD_BUFFER_LIMIT_PERCENT))
+	$(call expect_failure,clock_figures,$(CHECK_CASES)/clock_figures.log,FAIL no clock,\
+		CLOCK_LEVEL=tile CLOCK_DEF=tests/cases/clock_figures/unclocked.def \
+		CLOCK_SDC=tests/cases/clock_figures/clock.sdc CLOCK_PLATFORM=$(CHECK_PLATFORM) CLOCK_ESTIMATE=1 \
+		$(CHECK_OPENROAD) scripts/clock_figures.tcl)
+	$(call expect_failure,flat_timing,$(CHECK_CASES)/flat_timing.log,arcs disabled to break combinational loops,\
+		FLAT_MODE=func FLAT_SDC=tests/cases/flat_timing/loop.sdc FLAT_TILE_NETLIST=tests/cases/flat_timing/tile.v \
+		FLAT_CLUSTER_NETLIST=tests/cases/flat_timing/cluster.v FLAT_WITHOUT_PARASITICS=1 \
+		FLAT_PLATFORM=$(CHECK_PLATFORM) $(CHECK_OPENROAD) scripts/flat_timing.tcl)
+	cat $(CHECKS_BUILD)/cells/cells.f > $(CHECK_CASES)/reset_x.f
+	echo rtl/cgra_pkg.sv tests/cases/reset_x_unknown.sv tests/cluster_reset_tb.sv | tr ' ' '\n' >> $(CHECK_CASES)/reset_x.f
+	$(call expect_failure,reset_x,$(CHECK_CASES)/reset_x.log,m1_axis_tvalid x,\
+		$(call check_simulate_rtl,$(CHECK_CASES)/reset_x.f,cluster_reset_tb,$(CHECK_CASES)))
+	@echo "test-checks: every check fails on its bad case"
