@@ -1,6 +1,7 @@
 # synthesis: gatesyn
 # $(1) top, $(2) constraints, $(3) build folder, $(4) sources
 SYNTH_THREADS = 4
+SYNTH_STAMP = $(shell gatesyn --version)
 define synthesize
 	mkdir -p $(3)
 	gatesyn --run-record $(3)/synth.run.json tools/synth.tcl $(1) $(2) $(3) $(SYNTH_THREADS) $(4) > $(3)/synth.log 2>&1
@@ -13,6 +14,7 @@ endef
 LAYOUT_EXE = $(shell command -v laypnr)
 LAYOUT_THREADS = 4
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+LAYOUT_STAMP = $(shell $(LAYOUT_EXE) -version) $(LAYOUT_DONT_USE)
 define layout_flow
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) WORK_HOME=$(2) \
 		OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
