@@ -1,5 +1,33 @@
 include tools/tools.mk
--include flow/cluster/cluster.mk
+
+# A failed recipe leaves no target behind, so the next run makes it again.
+.DELETE_ON_ERROR:
+
+# content stamps
+# A stage's stamp lists the sha256 of each of its inputs and the tools' versions and settings. The stage depends on
+# its stamp alone, and the stamp is rewritten only when that list changes, so a stage is redone when its inputs'
+# content changes and never for a date. The previous stage's output is one of the inputs.
+# $(1) stamp path without .sha256, $(2) input files, $(3) settings
+define content_stamp_rule
+$(1).sha256: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) < /dev/null > $$@.new && printf '%s\n' '$(strip $(3))' >> $$@.new
+	@if cmp -s $$@.new $$@; then \
+		rm $$@.new; \
+	else \
+		echo "$$@: new inputs"; \
+		test ! -f $$@ || diff $$@ $$@.new | sed -n 's/^> \([0-9a-f]\{64\}  \)\{0,1\}/  /p'; \
+		mv $$@.new $$@; \
+	fi
+endef
+
+content_stamp = $(eval $(call content_stamp_rule,$(1),$(2),$(3)))$(1).sha256
+
+.PHONY: FORCE
+FORCE:
+
+include flow/cluster/cluster.mk
+include scripts/checks.mk
 
 # tile
 TILE_RTL = $(shell python3 -c 'import json; print(*json.load(open("designs/tile.json"))["files"])')
@@ -7,8 +35,6 @@ TILE_BUILD = build/tile
 TILE_FLOW = $(TILE_BUILD)/orfs
 TILE_RESULTS = $(TILE_FLOW)/results/asap7/tile/base
 TILE_CONFIG = flow/tile/config.mk
-TILE_FLOW_SCRIPTS = $(TILE_CONFIG) $(addprefix flow/tile/,die_area.tcl pins.tcl pdn.tcl scan_swap.tcl scan_chains.tcl \
-	post_cts.tcl) flow/scan/swap.tcl flow/scan/stitch.tcl constraints/tile_func.sdc
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views tile-early tile-picture \
 	tile-report tile-equivalence tile-signoff ci-tile clean-tile
@@ -16,7 +42,9 @@ TILE_FLOW_SCRIPTS = $(TILE_CONFIG) $(addprefix flow/tile/,die_area.tcl pins.tcl 
 # synthesis
 tile-synth: $(TILE_BUILD)/synth.v
 
-$(TILE_BUILD)/synth.v: $(TILE_RTL) constraints/tile_func.sdc tools/synth.tcl
+TILE_SYNTH_INPUTS = $(TILE_RTL) constraints/tile_func.sdc tools/synth.tcl
+
+$(TILE_BUILD)/synth.v: $(call content_stamp,$(TILE_BUILD)/synth,$(TILE_SYNTH_INPUTS),$(SYNTH_STAMP))
 	$(call synthesize,cgra_tile,constraints/tile_func.sdc,$(TILE_BUILD),$(TILE_RTL))
 
 $(TILE_RESULTS)/1_2_yosys.v: $(TILE_BUILD)/synth.v
@@ -25,6 +53,14 @@ $(TILE_RESULTS)/1_2_yosys.v: $(TILE_BUILD)/synth.v
 	cp constraints/tile_func.sdc $(TILE_RESULTS)/1_2_yosys.sdc
 
 # layout stages, each kept as a database and a DEF
+# Each stage's inputs are the previous stage's DEF, the flow settings and the scripts that the settings name for it.
+TILE_FLOORPLAN_INPUTS = $(TILE_RESULTS)/1_2_yosys.v $(TILE_CONFIG) constraints/tile_func.sdc \
+	$(addprefix flow/tile/,die_area.tcl pins.tcl pdn.tcl scan_swap.tcl write_def.tcl) flow/scan/swap.tcl
+TILE_PLACE_INPUTS = $(TILE_BUILD)/2_floorplan.def $(TILE_CONFIG) flow/tile/scan_chains.tcl flow/scan/stitch.tcl
+TILE_CTS_INPUTS = $(TILE_BUILD)/3_place.def $(TILE_CONFIG) flow/tile/post_cts.tcl constraints/tile_func.sdc
+TILE_ROUTE_INPUTS = $(TILE_BUILD)/4_cts.def $(TILE_CONFIG)
+TILE_FINAL_INPUTS = $(TILE_BUILD)/5_route.def $(TILE_CONFIG)
+
 tile-floorplan: $(TILE_BUILD)/2_floorplan.def
 
 tile-place: $(TILE_BUILD)/3_place.def tile-report tile-picture
@@ -35,23 +71,23 @@ tile-route: $(TILE_BUILD)/5_route.def
 
 tile-final: $(TILE_BUILD)/6_final.def
 
-$(TILE_BUILD)/2_floorplan.def: $(TILE_RESULTS)/1_2_yosys.v $(TILE_FLOW_SCRIPTS)
+$(TILE_BUILD)/2_floorplan.def: $(call content_stamp,$(TILE_BUILD)/2_floorplan,$(TILE_FLOORPLAN_INPUTS),$(LAYOUT_STAMP))
 	$(call layout_flow,$(TILE_CONFIG),$(TILE_FLOW),$(TILE_RESULTS),do-1_synth do-floorplan)
 	ODB_FILE=$(TILE_RESULTS)/2_floorplan.odb DEF_FILE=$@ $(call layout_script,flow/tile/write_def.tcl,$(TILE_BUILD)/2_floorplan_def.log)
 
-$(TILE_BUILD)/3_place.def: $(TILE_BUILD)/2_floorplan.def
+$(TILE_BUILD)/3_place.def: $(call content_stamp,$(TILE_BUILD)/3_place,$(TILE_PLACE_INPUTS),$(LAYOUT_STAMP))
 	$(call layout_flow,$(TILE_CONFIG),$(TILE_FLOW),$(TILE_RESULTS),do-place)
 	ODB_FILE=$(TILE_RESULTS)/3_place.odb DEF_FILE=$@ $(call layout_script,flow/tile/write_def.tcl,$(TILE_BUILD)/3_place_def.log)
 
-$(TILE_BUILD)/4_cts.def: $(TILE_BUILD)/3_place.def
+$(TILE_BUILD)/4_cts.def: $(call content_stamp,$(TILE_BUILD)/4_cts,$(TILE_CTS_INPUTS),$(LAYOUT_STAMP))
 	$(call layout_flow,$(TILE_CONFIG),$(TILE_FLOW),$(TILE_RESULTS),do-cts)
 	ODB_FILE=$(TILE_RESULTS)/4_cts.odb DEF_FILE=$@ $(call layout_script,flow/tile/write_def.tcl,$(TILE_BUILD)/4_cts_def.log)
 
-$(TILE_BUILD)/5_route.def: $(TILE_BUILD)/4_cts.def
+$(TILE_BUILD)/5_route.def: $(call content_stamp,$(TILE_BUILD)/5_route,$(TILE_ROUTE_INPUTS),$(LAYOUT_STAMP))
 	$(call layout_flow,$(TILE_CONFIG),$(TILE_FLOW),$(TILE_RESULTS),do-route)
 	ODB_FILE=$(TILE_RESULTS)/5_route.odb DEF_FILE=$@ $(call layout_script,flow/tile/write_def.tcl,$(TILE_BUILD)/5_route_def.log)
 
-$(TILE_BUILD)/6_final.def: $(TILE_BUILD)/5_route.def
+$(TILE_BUILD)/6_final.def: $(call content_stamp,$(TILE_BUILD)/6_final,$(TILE_FINAL_INPUTS),$(LAYOUT_STAMP))
 	$(call layout_flow,$(TILE_CONFIG),$(TILE_FLOW),$(TILE_RESULTS),do-finish do-gds)
 	cp $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.v $(TILE_BUILD)/
 
@@ -69,12 +105,17 @@ tile-picture: $(TILE_BUILD)/$(TILE_REPORT_STAGE).def
 		openroad -no_init -no_splash -threads 4 -exit flow/tile/picture.tcl > $(TILE_BUILD)/$(TILE_REPORT_STAGE)_picture.log 2>&1
 
 # timing views and abstract, one corner a session
-TILE_VIEW_STAGE = 6_final
-tile-views: $(TILE_BUILD)/$(TILE_VIEW_STAGE).def
-	sed '/set_driving_cell/d' constraints/tile_func.sdc > $(TILE_BUILD)/views.sdc
+# The cluster reads these views where they stand and never builds them, so the rule's target is the SDC that they
+# are written from, which no other rule names.
+TILE_VIEW_INPUTS = $(TILE_BUILD)/6_final.def flow/tile/views.tcl constraints/tile_func.sdc
+
+tile-views: $(TILE_BUILD)/views.sdc
+
+$(TILE_BUILD)/views.sdc: $(call content_stamp,$(TILE_BUILD)/views,$(TILE_VIEW_INPUTS),$(LAYOUT_STAMP))
+	sed '/set_driving_cell/d' constraints/tile_func.sdc > $@
 	for corner in SS TT FF; do \
-		TILE_SCAN_EN_FREE=1 VIEW_CORNER=$$corner STAGE_DB=$(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb \
-		STAGE_SPEF=$(TILE_RESULTS)/$(TILE_VIEW_STAGE).spef VIEW_SDC=$(TILE_BUILD)/views.sdc \
+		TILE_SCAN_EN_FREE=1 VIEW_CORNER=$$corner STAGE_DB=$(TILE_RESULTS)/6_final.odb \
+		STAGE_SPEF=$(TILE_RESULTS)/6_final.spef VIEW_SDC=$@ \
 		VIEW_LIB=$(TILE_BUILD)/cgra_tile_$$corner.lib VIEW_LEF=$(TILE_BUILD)/cgra_tile.lef \
 		$(call layout_script,flow/tile/views.tcl,$(TILE_BUILD)/views_$$corner.log) || exit 1; \
 	done
@@ -86,13 +127,158 @@ tile-equivalence: $(TILE_BUILD)/3_place.def
 	$(call equivalence_check,cgra_tile,$(TILE_BUILD)/equivalence,$(TILE_RTL),$(TILE_BUILD)/3_place.v,$(TILE_BUILD)/stages)
 
 # sign-off
+SIGNOFF_CORES = 4
+
 tile-early: $(TILE_BUILD)/3_place.def
-	signoff run signoff/tile.toml --early $(TILE_BUILD)/3_place.def
+	signoff run signoff/tile.toml -j $(SIGNOFF_CORES) --early $(TILE_BUILD)/3_place.def
 
 tile-signoff: $(TILE_BUILD)/6_final.def
-	signoff run signoff/tile.toml
+	signoff run signoff/tile.toml -j $(SIGNOFF_CORES)
 
 ci-tile: tile-synth tile-place tile-early tile-equivalence
 
 clean-tile:
 	rm -rf $(TILE_BUILD)
+
+# cluster sign-off, after the tile's whole run
+.PHONY: cluster-signoff
+
+cluster-signoff: $(CLUSTER_BUILD)/6_final.def
+	signoff run signoff/cluster.toml -j $(SIGNOFF_CORES)
+
+# steps of ci and signoff
+# Each step is a make call of its own, so a level reads the views that an earlier step wrote, and every step runs
+# even after another has failed. A step's output goes to its log, and its result and time to steps.txt. Given
+# STEP_DEADLINE, in seconds since 1970, a step still running then is stopped and later ones are not started;
+# without it a step has ten days.
+.PHONY: step-lane
+
+step-lane:
+	@for step in $(STEPS); do \
+		log=$(STEP_BUILD)/$$step.log; \
+		start=$$(date +%s); \
+		left=$$(($(or $(STEP_DEADLINE),start + 864000) - start)); \
+		if [ $$left -le 0 ]; then \
+			echo "not started: the time limit has passed" > $$log; \
+			result=FAIL; \
+		elif timeout $$left $(MAKE) --no-print-directory --keep-going $$step > $$log 2>&1; then \
+			result=pass; \
+		else \
+			result=FAIL; \
+		fi; \
+		seconds=$$(($$(date +%s) - start)); \
+		printf '%-24s %-4s %5d s\n' $$step $$result $$seconds | tee -a $(STEP_BUILD)/steps.txt; \
+		test $$result = pass || tail -15 $$log | sed 's/^/    /'; \
+	done
+
+# A step with no line in steps.txt did not finish and counts as failed.
+# $(1) step folder, $(2) steps in order
+define count_steps
+	@passed=0; \
+	failed=0; \
+	for step in $(2); do \
+		if grep -q "^$$step  *pass " $(1)/steps.txt; then \
+			passed=$$((passed + 1)); \
+		else \
+			failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+# continuous integration
+# Three lanes run side by side, each in its own order: the sign-off command on the sources of each level, and the
+# flow of both levels through placement with its checks. Every step ends within CI_MINUTES, which leaves ten
+# minutes of the three-hour limit for the checkout and packages.
+SIGNOFF_RUNS = build/signoff-runs
+CI_BUILD = build/ci
+CI_MINUTES = 170
+CI_TILE_STEPS = ci-lock ci-tile-bench ci-tile-mutants
+CI_CLUSTER_STEPS = ci-cluster-bench ci-cluster-mutants
+CI_FLOW_STEPS = tile-synth tile-place ci-tile-early tile-equivalence check-floorplan-tile cluster-place \
+	ci-cluster-early check-floorplan-cluster
+CI_STEPS = $(CI_TILE_STEPS) $(CI_CLUSTER_STEPS) $(CI_FLOW_STEPS)
+
+.PHONY: ci ci-lock ci-tile-bench ci-cluster-bench ci-tile-mutants ci-cluster-mutants ci-tile-early ci-cluster-early
+
+ci:
+	rm -rf $(CI_BUILD)
+	mkdir -p $(CI_BUILD)
+	@deadline=$$(($$(date +%s) + $(CI_MINUTES) * 60)); \
+	for steps in "$(CI_TILE_STEPS)" "$(CI_CLUSTER_STEPS)" "$(CI_FLOW_STEPS)"; do \
+		$(MAKE) --no-print-directory step-lane STEP_BUILD=$(CI_BUILD) STEPS="$$steps" STEP_DEADLINE=$$deadline & \
+	done; \
+	wait
+	$(call count_steps,$(CI_BUILD),$(CI_STEPS))
+
+ci-lock:
+	signoff lock
+
+ci-tile-bench:
+	signoff run signoff/tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_RUNS)/tile-bench
+
+ci-cluster-bench:
+	signoff run signoff/cluster.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_RUNS)/cluster-bench
+
+# A miss that signoff/pending lists leaves the run open, which exits 0 and so passes here.
+ci-tile-mutants:
+	signoff run signoff/tile.toml -j $(SIGNOFF_CORES) --only mutants --out $(SIGNOFF_RUNS)/tile-mutants
+
+ci-cluster-mutants:
+	signoff run signoff/cluster.toml -j $(SIGNOFF_CORES) --only mutants --out $(SIGNOFF_RUNS)/cluster-mutants
+
+ci-tile-early: $(TILE_BUILD)/3_place.def
+	signoff run signoff/tile.toml -j $(SIGNOFF_CORES) --early $(TILE_BUILD)/3_place.def --out $(SIGNOFF_RUNS)/tile-early
+
+# The cluster is placed with the tile views that the cluster's flow chose, which its early run then reads.
+CI_CLUSTER_VIEWS = $(CLUSTER_TILE_LEF) $(foreach corner,SS TT FF,$(CLUSTER_TILE_VIEWS)/cgra_tile_$(corner).lib)
+
+ci-cluster-early: $(CLUSTER_BUILD)/3_place.def $(CI_CLUSTER_VIEWS)
+	signoff run signoff/cluster.toml -j $(SIGNOFF_CORES) --early $(CLUSTER_BUILD)/3_place.def \
+		-D tile_views=$(CLUSTER_TILE_VIEWS) --out $(SIGNOFF_RUNS)/cluster-early
+
+# sign-off of every level from a clean checkout
+# The cluster is built after the tile's views exist, and the two sign-off runs go one at a time.
+SIGNOFF_BUILD = build/signoff-steps
+SIGNOFF_STEPS = tile-final tile-views cluster-final tile-signoff cluster-signoff checks
+
+.PHONY: signoff
+
+signoff:
+	rm -rf $(SIGNOFF_BUILD)
+	mkdir -p $(SIGNOFF_BUILD)
+	@$(MAKE) --no-print-directory step-lane STEP_BUILD=$(SIGNOFF_BUILD) STEPS="$(SIGNOFF_STEPS)"
+	$(call count_steps,$(SIGNOFF_BUILD),$(SIGNOFF_STEPS))
+
+# hand-off views of both levels
+HANDOFF = build/handoff
+MODES = func shift capture
+
+.PHONY: views tile-handoff cluster-handoff
+
+views: tile-handoff cluster-handoff
+
+TILE_VIEWS = $(TILE_BUILD)/cgra_tile.lef $(foreach corner,SS TT FF,$(TILE_BUILD)/cgra_tile_$(corner).lib)
+
+tile-handoff: $(TILE_BUILD)/6_final.def tile-views
+	rm -rf $(HANDOFF)/tile
+	mkdir -p $(HANDOFF)/tile
+	cp $(TILE_BUILD)/6_final.gds $(HANDOFF)/tile/cgra_tile.gds
+	cp $(TILE_VIEWS) $(HANDOFF)/tile/
+	cp $(TILE_BUILD)/6_final.v $(HANDOFF)/tile/cgra_tile.v
+	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/tile/cgra_tile.spef
+	for mode in $(MODES); do cp constraints/tile_$$mode.sdc $(HANDOFF)/tile/cgra_tile_$$mode.sdc; done
+
+# The cluster's own flow must write its LEF and Liberty here, as tile-views does for the tile.
+CLUSTER_VIEWS = $(CLUSTER_BUILD)/cgra_cluster.lef \
+	$(foreach corner,SS TT FF,$(CLUSTER_BUILD)/cgra_cluster_$(corner).lib)
+
+cluster-handoff: $(CLUSTER_VIEWS) $(CLUSTER_BUILD)/6_final.def
+	rm -rf $(HANDOFF)/cluster
+	mkdir -p $(HANDOFF)/cluster
+	cp $(CLUSTER_BUILD)/6_final.gds $(HANDOFF)/cluster/cgra_cluster.gds
+	cp $(CLUSTER_VIEWS) $(HANDOFF)/cluster/
+	cp $(CLUSTER_RESULTS)/6_final.v $(HANDOFF)/cluster/cgra_cluster.v
+	cp $(CLUSTER_RESULTS)/6_final.spef $(HANDOFF)/cluster/cgra_cluster.spef
+	for mode in $(MODES); do cp constraints/cluster_$$mode.sdc $(HANDOFF)/cluster/cgra_cluster_$$mode.sdc; done

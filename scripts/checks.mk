@@ -15,6 +15,7 @@ HOLD_BUFFER_LIMIT_PERCENT = 8
 # layouts, netlists and parasitics of both levels
 # Placed layouts serve the floorplan check. Final netlists and parasitics are the ones that sign-off writes for each
 # level; until they exist, the chain and threshold checks read the latest layout.
+CHECK_TILE_FLOORPLAN = build/tile/2_floorplan.def
 CHECK_TILE_PLACED = build/tile/3_place.def
 CHECK_CLUSTER_PLACED = build/cluster/3_place.def
 CHECK_TILE_FINAL = build/tile/6_final.def
@@ -49,7 +50,8 @@ check-floorplan: check-floorplan-tile check-floorplan-cluster
 
 check-floorplan-tile:
 	mkdir -p $(CHECKS_BUILD)/floorplan
-	CHECK_LEVEL=tile CHECK_DEF=$(CHECK_TILE_PLACED) CHECK_CONFIG=flow/tile/config.mk CHECK_LEFS="$(CHECK_LEFS)" \
+	CHECK_LEVEL=tile CHECK_DEF=$(CHECK_TILE_PLACED) CHECK_FLOORPLAN_DEF=$(CHECK_TILE_FLOORPLAN) CHECK_CONFIG=flow/tile/config.mk \
+		CHECK_LEFS="$(CHECK_LEFS)" \
 		$(CHECK_OPENROAD) scripts/floorplan.tcl > $(CHECKS_BUILD)/floorplan/tile.log 2>&1; \
 		status=$$?; $(call check_log,$(CHECKS_BUILD)/floorplan/tile.log); exit $$status
 
@@ -201,7 +203,8 @@ endef
 test-checks: $(CHECKS_BUILD)/cells/cells.f
 	mkdir -p $(CHECK_CASES)/shift
 	$(call expect_failure,floorplan,$(CHECK_CASES)/floorplan.log,n_in_data[0] is on east,\
-		CHECK_LEVEL=tile CHECK_DEF=tests/cases/floorplan/tile_north_pin_east.def CHECK_CONFIG=flow/tile/config.mk \
+		CHECK_LEVEL=tile CHECK_DEF=tests/cases/floorplan/tile_north_pin_east.def \
+		CHECK_FLOORPLAN_DEF=tests/cases/floorplan/tile_north_pin_east.def CHECK_CONFIG=flow/tile/config.mk \
 		CHECK_LEFS="$(CHECK_LEFS)" $(CHECK_OPENROAD) scripts/floorplan.tcl)
 	$(call expect_failure,chains,$(CHECK_CASES)/chains.log,chain 1 (group 2) runs through,\
 		$(CHECK_PYTHON) scripts/chains.py --package tests/cases/chains/package.sv \

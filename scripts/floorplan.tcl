@@ -294,9 +294,48 @@ foreach inst [$block getInsts] {
 }
 result [expr {$unplaced == 0}] "every instance placed ($unplaced unplaced)"
 if {$level eq "tile"} {
-  set utilization [expr {100.0 * $cell_area / $core_area}]
+  puts [format "placed utilization %.1f%%" [expr {100.0 * $cell_area / $core_area}]]
+}
+
+# utilization at the floorplan
+# The specification's 56% sizes the core from the cells after the scan swap; placement then adds repair buffers, so
+# the target is held at the floorplan stage, whose components are read from the DEF text.
+if {$level eq "tile"} {
+  set floorplan_def [require_env CHECK_FLOORPLAN_DEF]
+  set floorplan_area 0.0
+  set floorplan_cells 0
+  set unknown {}
+  set section 0
+  set layout [open $floorplan_def]
+  while {[gets $layout line] >= 0} {
+    if {[regexp {^\s*COMPONENTS\s+[0-9]+} $line]} {
+      set section 1
+      continue
+    }
+    if {[regexp {^\s*END\s+COMPONENTS} $line]} {
+      set section 0
+      continue
+    }
+    if {$section && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+      if {[regexp {^(FILLER|DECAP)} $master_name]} {
+        continue
+      }
+      set master [[ord::get_db] findMaster $master_name]
+      if {$master eq "NULL" || $master eq ""} {
+        lappend unknown $master_name
+        continue
+      }
+      incr floorplan_cells
+      set floorplan_area [expr {$floorplan_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  close $layout
+  result [expr {$floorplan_cells > 0 && ![llength $unknown]}] \
+    "floorplan components read from $floorplan_def ($floorplan_cells cells, [llength $unknown] unknown masters)"
+  set utilization [expr {100.0 * $floorplan_area / $core_area}]
   result [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-    [format "utilization %.1f%%, target %.0f%% within %.0f points" $utilization $utilization_target $utilization_tolerance]
+    [format "utilization %.1f%% at the floorplan, target %.0f%% within %.0f points" $utilization $utilization_target \
+    $utilization_tolerance]
 } else {
   set band_area [expr {$core_area - $macro_area}]
   puts [format "cluster: cells %.1f um2 in %.1f um2 outside the tiles, %.1f%%" $cell_area $band_area \

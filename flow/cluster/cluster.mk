@@ -23,7 +23,7 @@ export CLUSTER_TILE_FAST_LIB = $(CLUSTER_TILE_VIEWS)/cgra_tile_FF.lib
 
 cluster-synth: $(CLUSTER_BUILD)/synth.v
 
-$(CLUSTER_BUILD)/synth.v: $(CLUSTER_RTL) $(CLUSTER_SDC) tools/cluster_synth.tcl $(CLUSTER_TILE_SLOW_LIB)
+$(CLUSTER_BUILD)/synth.v: $(call content_stamp,$(CLUSTER_BUILD)/synth,$(CLUSTER_RTL) $(CLUSTER_SDC) tools/cluster_synth.tcl $(CLUSTER_TILE_SLOW_LIB),$(SYNTH_STAMP))
 	$(call synthesize_cluster,$(CLUSTER_SDC),$(CLUSTER_BUILD),$(CLUSTER_TILE_SLOW_LIB),$(CLUSTER_RTL))
 
 cluster-tile-abstract: $(CLUSTER_ABSTRACT)/cgra_tile.lef $(CLUSTER_ABSTRACT)/cgra_tile_SS.lib \
@@ -45,13 +45,14 @@ $(CLUSTER_RESULTS)/1_2_yosys.v: $(CLUSTER_BUILD)/synth.v
 	cp $(CLUSTER_SDC) $(CLUSTER_RESULTS)/1_2_yosys.sdc
 
 # The flow remakes no stage whose scripts or settings alone have changed, so each stage is cleaned before it runs.
+# The netlist's database is made afresh too, because -o keeps the flow from seeing that the netlist is newer.
 cluster-floorplan: $(CLUSTER_BUILD)/2_floorplan.def
 
 cluster-place: $(CLUSTER_BUILD)/3_place.def cluster-report cluster-picture
 
 $(CLUSTER_BUILD)/2_floorplan.def: $(CLUSTER_RESULTS)/1_2_yosys.v $(CLUSTER_FLOW_SCRIPTS) $(CLUSTER_TILE_LEF) \
 		$(CLUSTER_TILE_SLOW_LIB) $(CLUSTER_TILE_FAST_LIB)
-	$(call layout_flow,$(CLUSTER_CONFIG),$(CLUSTER_FLOW),$(CLUSTER_RESULTS),clean_floorplan floorplan)
+	$(call layout_flow,$(CLUSTER_CONFIG),$(CLUSTER_FLOW),$(CLUSTER_RESULTS),do-1_synth clean_floorplan floorplan)
 	ODB_FILE=$(CLUSTER_RESULTS)/2_floorplan.odb DEF_FILE=$@ \
 		$(call layout_script,flow/cluster/write_def.tcl,$(CLUSTER_BUILD)/2_floorplan_def.log)
 
