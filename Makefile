@@ -194,7 +194,7 @@ endef
 SIGNOFF_RUNS = build/signoff-runs
 CI_BUILD = build/ci
 CI_MINUTES = 170
-CI_TILE_STEPS = ci-lock ci-tile-bench ci-tile-mutants
+CI_TILE_STEPS = ci-lock ci-tile-bench ci-tile-mutants test-checks
 CI_CLUSTER_STEPS = ci-cluster-bench ci-cluster-mutants
 CI_FLOW_STEPS = tile-synth tile-place ci-tile-early tile-equivalence check-floorplan-tile cluster-place \
 	ci-cluster-early check-floorplan-cluster
@@ -216,10 +216,10 @@ ci-lock:
 	signoff lock
 
 ci-tile-bench:
-	signoff run signoff/tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_RUNS)/tile-bench
+	signoff run signoff/tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out $(SIGNOFF_RUNS)/tile-bench
 
 ci-cluster-bench:
-	signoff run signoff/cluster.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_RUNS)/cluster-bench
+	signoff run signoff/cluster.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out $(SIGNOFF_RUNS)/cluster-bench
 
 # A miss that signoff/pending lists leaves the run open, which exits 0 and so passes here.
 ci-tile-mutants:
