@@ -270,9 +270,19 @@ tile-handoff: $(TILE_BUILD)/6_final.def tile-views
 	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/tile/cgra_tile.spef
 	for mode in $(MODES); do cp constraints/tile_$$mode.sdc $(HANDOFF)/tile/cgra_tile_$$mode.sdc; done
 
-# The cluster's own flow must write its LEF and Liberty here, as tile-views does for the tile.
+# the cluster's timing views and abstract, one corner a session, from the functional constraints
 CLUSTER_VIEWS = $(CLUSTER_BUILD)/cgra_cluster.lef \
 	$(foreach corner,SS TT FF,$(CLUSTER_BUILD)/cgra_cluster_$(corner).lib)
+CLUSTER_VIEW_INPUTS = $(CLUSTER_BUILD)/6_final.def flow/cluster/views.tcl constraints/cluster_func.sdc $(TILE_VIEWS)
+
+$(CLUSTER_VIEWS) &: $(call content_stamp,$(CLUSTER_BUILD)/views,$(CLUSTER_VIEW_INPUTS),$(LAYOUT_STAMP))
+	sed '/set_driving_cell/d' constraints/cluster_func.sdc > $(CLUSTER_BUILD)/views.sdc
+	for corner in SS TT FF; do \
+		VIEW_CORNER=$$corner STAGE_DB=$(CLUSTER_RESULTS)/6_final.odb STAGE_SPEF=$(CLUSTER_RESULTS)/6_final.spef \
+		VIEW_SDC=$(CLUSTER_BUILD)/views.sdc TILE_VIEW_LIB=$(TILE_BUILD)/cgra_tile_$$corner.lib \
+		VIEW_LIB=$(CLUSTER_BUILD)/cgra_cluster_$$corner.lib VIEW_LEF=$(CLUSTER_BUILD)/cgra_cluster.lef \
+		$(call layout_script,flow/cluster/views.tcl,$(CLUSTER_BUILD)/views_$$corner.log) || exit 1; \
+	done
 
 cluster-handoff: $(CLUSTER_VIEWS) $(CLUSTER_BUILD)/6_final.def
 	rm -rf $(HANDOFF)/cluster
