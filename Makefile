@@ -28,6 +28,7 @@ FORCE:
 
 include flow/cluster/cluster.mk
 include scripts/checks.mk
+include flow/shift_ir.mk
 
 # tile
 TILE_RTL = $(shell python3 -c 'import json; print(*json.load(open("designs/tile.json"))["files"])')

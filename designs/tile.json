@@ -50,8 +50,7 @@
     "plusargs": [
       "+test=workload",
       "+test=routes +seed=1",
-      "+test=routes +seed=2",
-      "+test=routes +seed=3",
+      "+test=routes +seed=2 +rounds=2",
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
@@ -59,6 +58,7 @@
       "+test=reconfigure",
       "+test=latency",
       "+test=scan_protocol",
+      "+test=shift_power",
       "+test=streams"
     ],
     "timescale": "1ns/1ps",

@@ -291,8 +291,9 @@ whatever the order in which the branches become ready. ``clear`` and reset clear
 Feed-through arcs are those from a side input to a side output. Such an arc is allowed when its input is on the west side
 and ``edge_west`` is high, or when its output is on the east side and ``edge_east`` is high. On an arc that is not
 allowed the switch box forces the output's valid low, the source's ready low, and the output's data to zero, so tied
-straps cut data, valid and ready alike. A route over such an arc stalls its source forever; the model and the testbench
-treat it as a configuration error and never use it.
+straps cut data, valid and ready alike. A route over such an arc stalls its source forever, so its tokens stay in the
+array until a flush and the array does not read as idle. Such a route is a configuration error. The testbench sets one
+up only in a directed check that its source stalls, that no token passes and that a flush empties the array.
 
 Data and valid pass the switch box combinationally, and so does ready on the way back.
 

@@ -753,7 +753,9 @@ Verification plan
 -----------------
 
 The self-checking testbench of the cluster is written from the interface specification and a reference model. Its runs
-are selected with ``+test=NAME``:
+are selected with ``+test=NAME``, a random seed with ``+seed=N``, and ``+rounds=N`` repeats a run with the seeds N
+upwards, each round from the clock phase and random state that a run of its own would have. Sign-off takes these
+twelve runs:
 
 .. list-table::
    :header-rows: 1
@@ -761,24 +763,54 @@ are selected with ``+test=NAME``:
    * - Run
      - What it checks
    * - ``workload``
-     - the 32-tap FIR against the model, and ``fir_cycles_per_thousand_outputs``. Its activity feeds the power and IR runs
-   * - ``routes``
-     - random routes and forks with independently stalled branches, token for token against the model, and a route over a
-       disallowed feed-through arc
+     - the FIR with one tap per PE (40 taps with five PEs) token for token against the model and the FIR formula, the
+       identity register, and ``fir_cycles_per_thousand_outputs``. It prints the bounds of its steady state, which
+       give the window of the power and IR runs
+   * - ``routes``, seed 1
+     - two random plans of lanes, forks and joins across the array, topologies 3 and 4, with the ingress valid and
+       egress ready rates drawn at random in four phases and one phase of egress stopped, token for token against the
+       model, then a flush and the array idle
+   * - ``routes``, seed 2, two rounds
+     - the same for topologies 1 and 2 and then, from a fresh reset, 4 and 0, so all five topologies are covered
    * - ``ring``
-     - back-to-back frames for this and other clusters, exact latency, replies in their own slot, busy, refused and late
+     - every node 0 register and one PE's registers in every tile, unused bits, read-only and unmapped addresses, node
+       numbers above 8, every row of the control register's outcomes, writes refused while running, a busy array
+       (a join without B, and routes over cut feed-through arcs whose sources stall and pass nothing) until a flush,
+       back-to-back requests with busy replies, requests between frames for other clusters, frames cut short, exact
+       latency and replies in their own slot throughout, and a sweep of ``clk`` from 850 MHz down to 200 MHz in which
+       no reply is late
    * - ``core_reset``
-     - a core reset alone in mid-traffic and in mid-request, and an access in the first cycle after it ends
+     - a core reset alone in mid-traffic and during a request (answered busy), requests during the reset answered busy,
+       ``tready`` low during it, a word offered during the reset taken first once it ends, and the configuration read
+       back cleared
    * - ``ring_reset``
-     - a ring reset alone in mid-request, and a request in the first ring cycle after it ends
+     - a ring reset alone with frames and streams in flight, a write already handed to the core side that still
+       lands, a request cut by the reset, a frame that starts one ring cycle before the reset ends, and a request in the
+       first ring cycle after it ends
    * - ``flush``
-     - flush in mid-stream and after an odd token count, then a clean second run
+     - an odd token count at egress written out by a flush, an accumulation cut short and restarted, a fork with one
+       branch blocked, emptied by a flush and followed by a clean run, and a mesh of forks, joins and an accumulation
+       under back-pressure
    * - ``reconfigure``
-     - reconfiguration after a run, a write while running (refused), accumulators and forks after a flush
+     - the FIR with egress stopped until back-pressure reaches the ingress FIFO and then random stalls, followed by a
+       random plan written into the configuration that the FIR left
    * - ``latency``
-     - the four-cycle ingress bound, by assertion
+     - the ingress-to-egress latency through pass PEs against the four-cycle ingress bound and the PE pipeline, and
+       the cycles each PE adds
    * - ``scan_protocol``
-     - the tester's ``scan_en`` protocol and the capture pulses, by assertion
+     - two shift and capture patterns with the tester's ``scan_en`` protocol checked by assertion, then functional
+       operation again from reset
+   * - ``shift_power``
+     - 2,000 cycles of all five groups shifting at 100 MHz, staggered by 2 ns, with fresh random data on every
+       ``scan_in`` bit at every shift, ``scan_en`` raised and lowered by the protocol, then functional operation from
+       reset with no control output unknown. ``scan_out`` is not judged, since the RTL has no chains. It prints the
+       bounds of the shift, which give the window of the second power and IR run
+   * - ``streams``
+     - full and empty FIFOs and their levels, back-pressure from a blocked egress to its ingress FIFO, a disabled
+       ingress, and a disabled egress that keeps the array busy until a flush
+
+Both levels' sign-off configurations take the FIR's steady state for power and IR. The second run replaces the
+workload, the mode and the window (``make shift-ir``, for the tile and the cluster), against the same limits.
 
 The project's own scripts add the scan shift simulation through every chain on the final netlist with all five groups
 staggered, the four-state simulation in which no control output is unknown after reset, and the flat timing of the

@@ -1,6 +1,13 @@
 include = "signoff/tile.limits.toml"
 design = "designs/tile.json"
 
+# The power and IR runs take the FIR's steady state by default; the shift workload replaces all four entries.
+[vars]
+workload = "test=workload"
+power_mode = "func"
+power_from = "fir_steady_start_ns"
+power_to = "fir_steady_end_ns"
+
 [files]
 synth = "build/tile/synth.v"
 def = "build/tile/6_final.def"
@@ -37,6 +44,12 @@ input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+[power]
+workload = "$workload"
+mode = "$power_mode"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 [[inserted]]
 hold = { scan_en = 0 }
