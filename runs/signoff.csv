@@ -4,7 +4,9 @@ tile,bench_fir_steady_end_ns,34686
 tile,bench_fir_steady_start_ns,28383
 tile,bench_ingress_to_egress_cycles,14
 tile,bench_ring_busy_replies_of_eight,4
-tile,bench_ring_requests_checked,312
+tile,bench_ring_requests_checked,328
+tile,bench_shift_end_ns,20103
+tile,bench_shift_start_ns,93
 tile,cell_area_um2,2788.03
 tile,core_area_um2,4703.22
 tile,die_area_um2,5004.15
@@ -14,7 +16,7 @@ tile,hold_slack_ns,0.010629
 tile,max_delays_ns,1.495
 tile,multicycles,3
 tile,period_ns,1.176
-tile,power_mw,3.60395
+tile,power_mw,6.77035
 tile,setup_slack_ns,0.002859
 tile,synth_cells,17791
 tile,timed_endpoints,18789
