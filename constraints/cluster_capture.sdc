@@ -9,6 +9,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Capture runs with test_mode high and scan_en low, after the last shift edge.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+# With scan_en low no chain shifts during the two pulses, so scan_in reaches no register through a selected path.
+# It is held low as part of the mode, which keeps the shift mode's hold buffers on the tiles' scan inputs out of
+# capture setup.
+set_case_analysis 0 [get_ports scan_in]
 
 # group clock selection
 # test_mode high makes the mode mux pass the capture gate's clk pulses and the ring mux pass group 0's clock. The

@@ -67,21 +67,26 @@ set_input_delay {*}$ring -min -10 $ring_inputs
 set_output_delay {*}$ring -max 5000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 set_input_delay {*}$core -max $core_default -add_delay $ring_inputs
-set_input_delay {*}$core -min -10 -add_delay $ring_inputs
+# In capture the ring side's clock passes the ring mux after group 0's tree and arrives about 35 ps after the mean
+# arrival that the budget counts from (fast corner), so hold at these inputs is asked 30 ps early.
+set_input_delay {*}$core -min -30 -add_delay $ring_inputs
 set_output_delay {*}$core -max $core_default -add_delay $ring_outputs
 set_output_delay {*}$core -min 0 -add_delay $ring_outputs
 set_input_delay {*}$group_0 -max $shift_budget -add_delay $ring_inputs
 set_input_delay {*}$group_0 -min 0 -add_delay $ring_inputs
 set_output_delay {*}$group_0 -max $shift_budget -add_delay $ring_outputs
 set_output_delay {*}$group_0 -min 0 -add_delay $ring_outputs
-# The ring ports' ring_clk budgets belong to func, where the ring side runs on ring_clk; the bound on the ring
-# crossing is for registers on both sides, not for these ports.
+# The ring ports' ring_clk budgets belong to func, where the ring side runs on ring_clk, and their clk budgets to
+# capture, where it runs on clk. The bound on the ring crossing is for registers on both sides, not for these ports:
+# applied to a clk budget that ends at a ring_clk register, it held back the hold repair that capture needs.
 set_false_path -from [get_clocks ring_clk] -through $ring_inputs -to [get_clocks clk]
+set_false_path -from [get_clocks clk] -through $ring_inputs -to [get_clocks ring_clk]
 set_false_path -from [get_clocks clk] -through $ring_outputs -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -through $ring_outputs -to [get_clocks clk]
 
-# scan ports: core clock budget, and the chain's group clock in shift
-set_input_delay {*}$core -max $core_default [get_ports scan_in]
-set_input_delay {*}$core -min 0 [get_ports scan_in]
+# scan ports: the chain's group clock in shift, and the core clock's budget at the outputs
+# scan_in is held low in func and capture, where no chain shifts, so it has only its shift budget here. Timed
+# against clk too, it would let setup repair undo the hold buffers that shift needs at the tiles' scan inputs.
 set_output_delay {*}$core -max $core_default [get_ports scan_out]
 set_output_delay {*}$core -min 0 [get_ports scan_out]
 foreach port [get_ports {scan_in[*] scan_out[*]}] {
@@ -89,8 +94,8 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
   set group [expr {$chain < 4 * $tile_chains ? $chain / $tile_chains + 1 : 0}]
   set chain_clock [at_mean_arrival scan_clk_$group]
   if {[get_property $port direction] eq "input"} {
-    set_input_delay {*}$chain_clock -max $shift_budget -add_delay $port
-    set_input_delay {*}$chain_clock -min 0 -add_delay $port
+    set_input_delay {*}$chain_clock -max $shift_budget $port
+    set_input_delay {*}$chain_clock -min 0 $port
   } else {
     set_output_delay {*}$chain_clock -max $shift_budget -add_delay $port
     set_output_delay {*}$chain_clock -min 0 -add_delay $port
@@ -110,6 +115,9 @@ set_input_delay {*}$ring 0 [get_ports ring_rst_n]
 # As in func: the resets are bounded from the pin and have no hold check. The bound ends at the functional clocks,
 # since the shift budgets of the stream ports leave no room for it.
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to [get_clocks {clk ring_clk}] 1176
+# The synchronizers' bypass passes each reset straight to its domain in shift and capture, where the modes bound it
+# to one shift period, and case analysis cuts it in func. Paths through the bypass get the test modes' bound.
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -through [get_pins u_test_controller.*.u_bypass/A1] 10000
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # ring crossing

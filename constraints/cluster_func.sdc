@@ -9,6 +9,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # functional mode
 # Functional operation holds both test inputs low.
 set_case_analysis 0 [get_ports {test_mode scan_en}]
+# With scan_en low no chain shifts, so scan_in reaches no register through a selected path. It is held low as
+# part of the mode, which keeps the shift mode's hold buffers on the tiles' scan inputs out of functional setup.
+set_case_analysis 0 [get_ports scan_in]
 
 # group clock selection
 # test_mode low makes the mode mux pass clk and the ring mux pass ring_clk. The group muxes' select is the AND of

@@ -87,13 +87,6 @@ set_input_delay {*}$group_0 0 [get_ports {rst_n ring_rst_n}]
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] 10000
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
-# capture controller crossing
-# In shift the capture controller runs on clk and group 0 on scan_clk_0, which are asynchronous. Besides scan_en the
-# controller hears group 0 only through its reset, which the tester holds still while it shifts, so the crossing is
-# bounded to one shift period and has no hold check.
-set_max_delay -ignore_clock_latency -from [get_clocks scan_clk_0] -to [get_clocks clk] 10000
-set_false_path -hold -from [get_clocks scan_clk_0] -to [get_clocks clk]
-
 # feed-through arcs
 # The tile's views give each side-to-side arc bit by bit: data bit b of either input track to bit b of either output
 # track, valid track to valid track, and ready back from the output track to the input track.

@@ -10,6 +10,12 @@ related_clocks = [["scan_clk_0", "scan_clk_1", "scan_clk_2", "scan_clk_3", "scan
 [vars]
 tile_views = "build/tile"
 
+# The power and IR runs take the FIR's steady state by default; the shift workload replaces these four entries.
+workload = "test=workload"
+power_mode = "func"
+power_from = "fir_steady_start_ns"
+power_to = "fir_steady_end_ns"
+
 [files]
 synth = "build/cluster/synth.v"
 def = "build/cluster/6_final.def"
@@ -36,7 +42,10 @@ sdc = ["constraints/cluster_capture.sdc"]
 # Bumps 50 um apart, VDD and VSS alternating, 7 x 3 over the die; each feeds the M9 straps of its net under its
 # 16 um pad. Written by flow/cluster/bumps.tcl from the floorplan.
 [power]
-mode = "func"
+workload = "$workload"
+mode = "$power_mode"
+from_ns = "$power_from"
+to_ns = "$power_to"
 sources.VDD = [["M9", 29.700, 32.080], ["M9", 18.900, 32.080], ["M9", 126.900, 32.080], ["M9", 116.100, 32.080],
                ["M9", 224.100, 32.080], ["M9", 321.300, 32.080], ["M9", 72.900, 82.080], ["M9", 180.900, 82.080],
                ["M9", 170.100, 82.080], ["M9", 278.100, 82.080], ["M9", 267.300, 82.080], ["M9", 29.700, 132.080],
@@ -82,15 +91,6 @@ from = ["u_ring_controller.u_ring_side.request_node", "u_ring_controller.u_ring_
         "u_ring_controller.u_ring_core.reply_refused", "u_ring_controller.u_ring_core.reply_data"]
 modes = ["func"]
 reason = "request and reply words are held while the handshake's synchronized request or acknowledge is high, and read only then"
-
-# In test modes the capture controller's reset is rst_n through the synchronizer's bypass. Synthesis folds the
-# bypass mux into the controller's gates, so the synchronizer's unselected output still reaches them in the netlist.
-[[crossing]]
-scheme = "other"
-from = ["u_test_controller.u_core_reset_synchronizer.second_stage"]
-to = ["u_test_controller.u_capture_controller.count", "u_test_controller.u_capture_controller.u_scan_en_synchronizer.second_stage"]
-modes = ["shift"]
-reason = "in shift the bypass selects rst_n, which the tester holds still, and the synchronizer's output reaches the capture controller only through the bypass mux's unselected input"
 
 # loops through the tiles
 [[allow]]

@@ -54,6 +54,8 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 10
+# Repair would otherwise take out buffers that placement put at the ports, and every port that switches needs one.
+export SKIP_BUFFER_REMOVAL = 1
 
 # clock trees
 # Five group trees start at the test controller's clock muxes; each of groups 1 to 4 reaches its two tiles' clk pins,

@@ -15,9 +15,10 @@ foreach term [$block getBTerms] {
   }
 }
 
-# No chain may end on a synchronizer's first stage.
+# No chain may end on a synchronizer's first stage. Nor may a chain end in the ring side, which runs on ring_clk in
+# func, while scan_out is timed against clk there.
 set scan_chain_file $::env(SCAN_CHAIN_FILE)
-set scan_last_avoid {*.first_stage*}
+set scan_last_avoid {*.first_stage* u_ring_controller.u_ring_side.*}
 source flow/scan/stitch.tcl
 foreach entry $hidden {
   lassign $entry term name
