@@ -1,6 +1,10 @@
-run,level,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,router_violations,cell_area_um2,cells,record
-tile-01,tile,b9541a6~,placed,-63.6,-123.3,16.1,,,2379.8,16388,tile_01_first_synthesis.rst
-tile-02,tile,b9541a6,routed,2.9,0.0,10.6,0,0,2788.0,19624,tile_02_five_pes.rst
-tile-03,tile,5d8f693,signoff,2.9,0.0,10.6,0,0,2788.0,19624,tile_03_signoff.rst
-cluster-01,cluster,d302890,placed,33.2,0.0,34.7,,,1660.3,10523,cluster_01_first_pass.rst
-cluster-02,cluster,d302890,routed,-48.0,,-4.0,0,0,,,cluster_01_first_pass.rst
+run,level,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,router_violations,drc_markers_judged,cell_area_um2,cells,record
+tile-01,tile,uncommitted,placed,-63.6,-123.3,16.1,,,,2379.8,16388,tile_01_first_synthesis.rst
+tile-02,tile,b9541a6,routed,2.9,0.0,10.6,0,0,,2788.0,19624,tile_02_five_pes.rst
+tile-03,tile,5d8f693,signoff,2.9,0.0,10.6,0,0,0,2788.0,19624,tile_03_signoff.rst
+tile-04,tile,b2f759c,signoff,2.9,0.0,10.6,0,0,0,2788.0,19624,tile_03_signoff.rst
+flat-01,cluster,31a933c,flat,-216.2,,-19.8,,,,,,flat_01_strap_gating.rst
+cluster-01,cluster,d302890,placed,33.2,0.0,34.7,,,,1660.3,10523,cluster_01_first_pass.rst
+cluster-02,cluster,d302890,routed,-47.8,-174.5,-3.8,,0,,1904.3,,cluster_01_first_pass.rst
+cluster-03,cluster,9c5b455,routed,96.9,0.0,5.2,6,0,0,1974.9,14232,cluster_02_closure.rst
+cluster-04,cluster,9c5b455,signoff,96.9,0.0,5.2,6,0,,1974.9,14232,cluster_03_bumps.rst

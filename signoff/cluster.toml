@@ -39,22 +39,24 @@ sdc = ["constraints/cluster_shift.sdc"]
 name = "capture"
 sdc = ["constraints/cluster_capture.sdc"]
 
-# Bumps 50 um apart, VDD and VSS alternating, 7 x 3 over the die; each feeds the M9 straps of its net under its
+# Bumps 50 um apart, VDD and VSS alternating, 7 x 4 over the die; each feeds the M9 straps of its net under its
 # 16 um pad. Written by flow/cluster/bumps.tcl from the floorplan.
 [power]
 workload = "$workload"
 mode = "$power_mode"
 from_ns = "$power_from"
 to_ns = "$power_to"
-sources.VDD = [["M9", 29.700, 32.080], ["M9", 18.900, 32.080], ["M9", 126.900, 32.080], ["M9", 116.100, 32.080],
-               ["M9", 224.100, 32.080], ["M9", 321.300, 32.080], ["M9", 72.900, 82.080], ["M9", 180.900, 82.080],
-               ["M9", 170.100, 82.080], ["M9", 278.100, 82.080], ["M9", 267.300, 82.080], ["M9", 29.700, 132.080],
-               ["M9", 18.900, 132.080], ["M9", 126.900, 132.080], ["M9", 116.100, 132.080], ["M9", 224.100, 132.080],
-               ["M9", 321.300, 132.080]]
-sources.VSS = [["M9", 78.300, 32.080], ["M9", 67.500, 32.080], ["M9", 175.500, 32.080], ["M9", 272.700, 32.080],
-               ["M9", 24.300, 82.080], ["M9", 121.500, 82.080], ["M9", 229.500, 82.080], ["M9", 218.700, 82.080],
-               ["M9", 326.700, 82.080], ["M9", 315.900, 82.080], ["M9", 78.300, 132.080], ["M9", 67.500, 132.080],
-               ["M9", 175.500, 132.080], ["M9", 272.700, 132.080]]
+sources.VDD = [["M9", 29.700, 7.300], ["M9", 18.900, 7.300], ["M9", 126.900, 7.300], ["M9", 116.100, 7.300],
+               ["M9", 224.100, 7.300], ["M9", 321.300, 7.300], ["M9", 72.900, 57.080], ["M9", 180.900, 57.080],
+               ["M9", 170.100, 57.080], ["M9", 278.100, 57.080], ["M9", 267.300, 57.080], ["M9", 29.700, 107.080],
+               ["M9", 18.900, 107.080], ["M9", 126.900, 107.080], ["M9", 116.100, 107.080], ["M9", 224.100, 107.080],
+               ["M9", 321.300, 107.080], ["M9", 72.900, 157.080], ["M9", 180.900, 157.080], ["M9", 170.100, 157.080],
+               ["M9", 278.100, 157.080], ["M9", 267.300, 157.080]]
+sources.VSS = [["M9", 78.300, 7.080], ["M9", 67.500, 7.080], ["M9", 175.500, 7.080], ["M9", 272.700, 7.080],
+               ["M9", 24.300, 57.080], ["M9", 121.500, 57.080], ["M9", 229.500, 57.080], ["M9", 218.700, 57.080],
+               ["M9", 326.700, 57.080], ["M9", 315.900, 57.080], ["M9", 78.300, 107.080], ["M9", 67.500, 107.080],
+               ["M9", 175.500, 107.080], ["M9", 272.700, 107.080], ["M9", 24.300, 154.700], ["M9", 121.500, 154.700],
+               ["M9", 229.500, 154.700], ["M9", 218.700, 154.700], ["M9", 326.700, 154.700], ["M9", 315.900, 154.700]]
 
 # scan of the cluster's own flops
 [[inserted]]

@@ -2,7 +2,7 @@
 # Bumps stand on a 50 um grid centred on the die, as many as fit with at most half a pitch left at each edge, VDD
 # and VSS alternating in both directions. A bump's pad (16 um
 # across) lands on every M9 strap of its own net that it covers, and each such strap gets one feed point under the
-# pad's centre. The points are written as the [power] sources of the sign-off configuration.
+# pad's centre, or at the strap's end where the pad covers only that end. The points are written as the [power] sources of the sign-off configuration.
 read_db $env(ODB_FILE)
 set block [ord::get_db_block]
 set pitch 50.0
@@ -10,8 +10,8 @@ set pad 16.0
 set die [$block getDieArea]
 set width [ord::dbu_to_microns [$die dx]]
 set height [ord::dbu_to_microns [$die dy]]
-set columns [expr {round($width / $pitch)}]
-set rows [expr {round($height / $pitch)}]
+set columns [expr {int(ceil(($width - $pitch) / $pitch)) + 1}]
+set rows [expr {int(ceil(($height - $pitch) / $pitch)) + 1}]
 set x0 [expr {($width - ($columns - 1) * $pitch) / 2}]
 set y0 [expr {($height - ($rows - 1) * $pitch) / 2}]
 
@@ -40,8 +40,9 @@ for {set row 0} {$row < $rows} {incr row} {
     set landed 0
     foreach strap [straps $block $net] {
       lassign $strap strap_x bottom top
-      if {abs($strap_x - $x) <= $pad / 2 && $y >= $bottom && $y <= $top} {
-        dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x $y]
+      if {abs($strap_x - $x) <= $pad / 2 && $y >= $bottom - $pad / 2 && $y <= $top + $pad / 2} {
+        set feed_y [expr {min(max($y, $bottom), $top)}]
+        dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x $feed_y]
         incr landed
       }
     }
