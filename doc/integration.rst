@@ -186,9 +186,10 @@ Power connection
 
 The cluster has no supply pins on its edges. VDD and VSS enter only from bumps at 50 um pitch, alternating in both
 directions, which land on the cluster's M9 straps. The bump map handed over gives each bump's net and position relative
-to the cluster's origin, with a VDD bump 25 um east and 25 um north of the origin. The IR drop is signed off for that
-map only, so every instance must be placed with the SoC's bump grid in that position. Instances whose origins lie a
-multiple of 100 um apart in each direction see the same map. Any other placement needs its own IR run.
+to the cluster's origin, with a VDD bump 23.18 um east and 7.08 um north of the origin, seven columns by four rows.
+The IR drop is judged for that map only, so every instance must be placed with the SoC's bump grid in that position.
+Instances whose origins lie a multiple of 100 um apart in each direction see the same map. Any other placement needs
+its own IR run.
 
 The IR limit of 3% per rail at 1.25 times the FIR workload's power is divided as 0.6% in the tile and 1.8% in the
 cluster at the workload's power. Drop in the bumps and the package is outside that budget.

@@ -534,22 +534,25 @@ Supply enters only from bumps at 50 um pitch over the whole cluster, VDD and VSS
      - rails on every row, each net at 0.54 um pitch
    * - tile
      - M5
-     - vertical straps, 0.144 um wide, a VDD and VSS pair every 4.32 um
+     - vertical straps, 0.12 um wide, a VDD and VSS pair every 1.8 um
    * - tile
      - M6
-     - horizontal straps, 0.288 um wide, a pair every 5.4 um, which are the tile's supply pins
+     - horizontal straps, 0.288 um wide, a pair every 2.7 um, which are the tile's supply pins
+   * - cluster
+     - M5, M6
+     - the bands' straps, a pair every 5.4 um
    * - cluster
      - M7
-     - vertical straps, 0.288 um wide, a pair every 5.4 um, landing on the tiles' M6 pins and the bands' grid
+     - vertical straps, 0.544 um wide, a pair every 10.8 um, landing on the tiles' M6 pins and the bands' grid
    * - cluster
      - M8
-     - horizontal straps, 1.0 um wide, a pair every 10 um
+     - horizontal straps, 1.6 um wide, a pair every 10.8 um
    * - cluster
      - M9
-     - vertical straps, 2.0 um wide, a pair under every bump column, each bump landing on its own net's strap
+     - vertical straps, 1.6 um wide, a pair every 10.8 um, on which the bumps land
 
-The tile's straps take 6.7% of the M5 tracks and 10.7% of the M6 tracks, which leaves the crossbar its tracks on M3 to
-M6. Widths and pitches are first choices, and the IR runs confirm them.
+The tile's M5 straps are three times as dense as the platform's, because a first estimate over a packed multiplier
+gave 2 to 4% of static drop with the platform's grid; they cost about 7 ps of setup (tile run 02).
 
 The IR limit is divided between the two levels, because their drops add. Static drop scales with current, so the limit
 at 1.25 times the workload's power is met when the two levels together stay within 3% / 1.25 = 2.4% at the workload's
@@ -578,11 +581,11 @@ The cluster takes three quarters of the sum because its current travels tens of 
 the tile's grid only spreads it within 67 um. The same limits hold for the second run, with every chain shifting random
 data at 100 MHz.
 
-With the cluster's origin 25 um south and west of a VDD bump, bumps fall on x = 25 to 275 um and y = 25 to 125 um, six
-columns by three rows: 9 VDD and 9 VSS bumps. Each VDD bump serves 2 x 50 x 50 = 5,000 um², about one tile. Within the
-area that the bumps span no point is more than 50 um from a VDD bump, because the VDD bumps form a square lattice turned
-by 45 degrees whose cells have their corners at the VSS bumps. The north-east corner is 89 um from its nearest VDD bump,
-at (275, 75) um, so the egress band and tile ``r1c3`` are where the cluster's drop is expected to peak.
+The bump array is centred on the die with as many rows and columns as leave no edge more than half a pitch from the
+outermost bumps. On the 346.36 x 164.16 um die that is seven columns by four rows, with the first bump (VDD) 23.18 um
+from the west edge and 7.08 um from the south edge: 14 VDD and 14 VSS bumps. Each VDD bump serves 2 x 50 x 50 = 5,000
+um², about one tile. A first array of three rows left 32 um at the south and north edges, where the cluster's drop
+then peaked at 1.93% (cluster run 03).
 
 Timing budgets
 --------------
