@@ -2,9 +2,9 @@ Integration notes
 =================
 
 These notes are for the team that places the cluster in the SoC. The SoC carries four clusters. Each is a hard block
-with its own outline, supplied only from bumps above it, with stream ports on its west and east edges and every other
-signal on its south edge. Ports, registers, frames and outcomes are defined in the interface specification, and the
-design behind them in the specification.
+with its own outline of 346.36 x 164.16 um, supplied only from bumps above it, with stream ports on its west and east
+edges and every other signal on its south edge. Ports, registers, frames and outcomes are defined in the interface
+specification, and the design behind them in the specification.
 
 Clocks
 ------
@@ -119,7 +119,7 @@ FIFO.
 An ingress port accepts words while its FIFO has space and the core is out of reset, also while ``run`` is clear, so up
 to 16 words can be queued before a run starts. A word accepted into an empty FIFO, with the splitter idle and the first
 operand buffer ready, has both tokens in the first PE within four cycles, and each word queued ahead adds two cycles.
-For the 32-tap FIR the first output reaches the egress FIFO about 165 cycles after its word was accepted.
+For the 40-tap FIR the first output reaches the egress FIFO about 205 cycles after its word was accepted.
 
 An egress port whose ``tready`` stays low stops its packer, and the array then stalls back to the ingress FIFOs, so no
 data is lost. An egress port that is disabled in the stream register takes no tokens and stalls the array in the same
@@ -192,7 +192,9 @@ Instances whose origins lie a multiple of 100 um apart in each direction see the
 its own IR run.
 
 The IR limit of 3% per rail at 1.25 times the FIR workload's power is divided as 0.6% in the tile and 1.8% in the
-cluster at the workload's power. Drop in the bumps and the package is outside that budget.
+cluster at the workload's power. Drop in the bumps and the package is outside that budget. On the FIR workload the
+cluster draws 58.6 mW, and its static drop is 1.45% on VDD and 1.16% on VSS with this bump map. The tile's own grid
+adds 0.070%.
 
 Views handed over
 -----------------

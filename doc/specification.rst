@@ -4,9 +4,10 @@ Specification
 Piestewa-CGRA is one cluster of an elastic dataflow array for a baseband and imaging SoC, which carries four clusters.
 The cluster holds eight identical tiles in two rows of four, two AXI4-Stream ingress ports and two egress ports with
 their FIFOs, a ring controller for configuration, and a test controller. Every tile has ``PE_COUNT`` processing elements
-(planned 4, accepted 3 to 5) joined by one bufferless switch box, and a node of the configuration ring. Tokens are
-16-bit values that move with a valid and a ready signal, so every link stalls on its own. The cluster is built in ASAP7
-for 850 MHz at the slow corner (SS, 0.63 V, 100 C) without SRAM macros, with about 195,000 placed cells. The tile is
+(5 of the accepted 3 to 5, set under Floorplan) joined by one bufferless switch box, and a node of the configuration
+ring. Tokens are 16-bit values that move with a valid and a ready signal, so every link stalls on its own. The cluster
+is built in ASAP7 for 850 MHz at the slow corner (SS, 0.63 V, 100 C) without SRAM macros, for about 195,000 placed
+cells. The built cluster has 151,535 synthesized and 171,224 placed cells (tile run 02 and cluster run 02). The tile is
 hardened once and placed eight times, all in orientation R0.
 
 This document is the plan: how the units are built, clocked, reset, tested, placed and powered, and the budgets and
@@ -38,8 +39,9 @@ The pipeline between the operand buffers and the output buffers has ``PE_PIPELIN
      - addition of B or the accumulator, saturation, result and forward tokens
 
 The pipeline advances as a whole. It holds only when its last stage holds a firing and an enabled output buffer is full.
-The stall is decided from registered ``ready`` values, which keeps it short in timing. Placed timing in the first layout
-confirms the stage split, and ``PE_PIPELINE_STAGES`` moves only with the reference model.
+The stall is decided from registered ``ready`` values, which keeps it short in timing. The routed tile confirms the
+stage split: its tightest paths are boundary paths, not pipeline stages (tile run 02). ``PE_PIPELINE_STAGES`` moves only
+with the reference model.
 
 The forward output carries the delay register, which holds the A operand of the previous firing. It is the one-sample
 delay of a systolic FIR and lets a chain of PEs pass the sample stream along without a relay PE. No buffer is ever
@@ -50,9 +52,9 @@ cleared by ``clear`` and by reset.
 Switch box
 ----------
 
-The switch box is a bufferless crossbar from ``SOURCES`` sources to ``OUTPUTS`` outputs, 16 by 16 with four PEs, each 16
+The switch box is a bufferless crossbar from ``SOURCES`` sources to ``OUTPUTS`` outputs, 18 by 18 with five PEs, each 16
 bits of data and a valid bit forward and a ready bit back. Each output has a route register with an enable bit and a
-source select, which drive a 16-to-1 multiplexer of 17 bits. The fork is eager, with one taken flag per output, so each
+source select, which drive an 18-to-1 multiplexer of 17 bits. The fork is eager, with one taken flag per output, so each
 branch takes every token exactly once and no output's valid depends on another output's ready. A source's ready is the
 AND, over the enabled outputs that select it, of each output's ready or taken flag. The numbering and the fork rules are
 in the interface specification, section Switch box.
@@ -76,10 +78,10 @@ byte and its valid bit, counts bytes of a frame, decrements the hop count, and r
 interface specification describes in sections Configuration ring and Tile registers. Because the ring is registered on
 entry to every node, it never forms a combinational path through a tile.
 
-Configuration registers are flops behind clock gates, one gate for each route register and one for each PE's group of
-registers. A gate opens for a write to its group and while the core reset is asserted, so that the synchronous reset
-reaches every configuration flop. Its test enable is the tile's ``scan_en``, so configuration flops shift with all
-others. Clock gates and synchronisers are instantiated through wrapper modules.
+Configuration registers are flops behind clock gates, one gate for the route registers and one for each PE's group of
+registers, six in all with five PEs (tile run 02). A gate opens for a write to its group and while the core reset is
+asserted, so that the synchronous reset reaches every configuration flop. Its test enable is the tile's ``scan_en``, so
+configuration flops shift with all others. Clock gates and synchronisers are instantiated through wrapper modules.
 
 The tile registers ``rst_n`` and ``clear`` once on entry, so both act one cycle after they reach the pins, at the same
 edge in every tile. ``idle`` is a flop that is high when no buffer or pipeline stage held a token in the previous cycle.
@@ -251,9 +253,9 @@ the capture controller's gates are closed except during its two pulses, which en
 clock can glitch.
 
 Uncertainty is 35 ps for setup and 8 ps for hold on every clock, with 5% OCV. Each group's clock tree reaches its two
-tile ``clk`` pins through the channels and is balanced against the tile's own insertion delay, so that the skew between
-any two group clocks at the tile pins, with the derate on their non-common paths, stays within the 40 ps allowance used
-under Timing budgets.
+tile ``clk`` pins through the channels and is balanced against the tile's own insertion delay of 179 ps, with 11.8 ps
+of skew inside the tile (tile run 02), so that the skew between any two group clocks at the tile pins, with the derate
+on their non-common paths, stays within the 35 ps allowance used under Timing budgets.
 
 Shift stagger
 ~~~~~~~~~~~~~
@@ -261,9 +263,9 @@ Shift stagger
 No more than one group may switch on a clock edge, because the tester supply and the package cannot take every flop
 switching at once. The five shift clocks are spread evenly over the 10 ns period, 2 ns apart, which is the largest equal
 spacing and exceeds the required 1.5 ns by 0.5 ns. That 0.5 ns is the limit on the difference in insertion delay between
-any two group trees in ``shift``. No group holds more than two tiles' flops, about a fifth of all flops of the cluster,
-so each edge switches at most that fifth. The shift-mode constraints give each shift clock its real waveform, so every
-path between groups is timed with its real offset.
+any two group trees in ``shift``. No group holds more than two tiles' flops, 5,226 of the 23,388 flops on the chains
+(22%), so each edge switches at most that share. The shift-mode constraints give each shift clock its real waveform, so
+every path between groups is timed with its real offset.
 
 Capture wait
 ~~~~~~~~~~~~
@@ -303,9 +305,10 @@ two tiles of a group is a hold path at the fast corner, and it is fixed with buf
 has only an inverted output, so the chain description gives each chain's inversion parity with its length.
 
 The chains must be within 10% of each other in length, and ``TILE_SCAN_CHAINS`` (T) and ``TOP_SCAN_CHAINS`` are set from
-the flop counts of the first synthesis. The estimate is about 1,900 flops per tile (four PEs of about 440 flops each, 80
-route bits, 16 taken flags and the ring node) and about 2,500 in the cluster's own logic (2,048 in the four FIFOs). A
-group 1 to 4 chain then holds 3,800 / T flops and a group 0 chain 2,500 / ``TOP_SCAN_CHAINS``:
+the flop counts of synthesis. The tile has 2,613 flops with five PEs (tile run 02) and the cluster's own logic 2,499
+(cluster run 01). The capture controller's nine flops and the reset synchronisers' flops stay off the chains, which
+leaves 2,484 in group 0. A group 1 to 4 chain then holds 2 x 2,613 / T = 5,226 / T flops and a group 0 chain 2,484 /
+``TOP_SCAN_CHAINS``. The spread is the longest chain's excess over the shortest:
 
 .. list-table::
    :header-rows: 1
@@ -315,33 +318,35 @@ group 1 to 4 chain then holds 3,800 / T flops and a group 0 chain 2,500 / ``TOP_
      - Top chains
      - Top chain
      - Spread
-   * - 4
-     - 950
-     - 4
-     - 625
-     - 34%, fails
    * - 3
-     - 1,267
+     - 1,742
      - 2
-     - 1,250
-     - 1.3%
+     - 1,242
+     - 40%, fails
+   * - 4
+     - 1,306 to 1,308
+     - 2
+     - 1,242
+     - 5.3%
    * - 6
-     - 633
-     - 4
-     - 625
-     - 1.3%
+     - 871
+     - 3
+     - 828
+     - 5.2%
 
-The package's present values (4 and 4) are placeholders. With the estimate, three tile chains and two top chains meet
-the target with the fewest scan pins, and a load then takes 1,267 shift cycles, 12.7 us.
+The package sets ``TILE_SCAN_CHAINS`` = 4 and ``TOP_SCAN_CHAINS`` = 2, 18 chains in all (``CLUSTER_SCAN_CHAINS``), which
+meet the target with fewer scan pins than six tile chains. Each tile's four chains hold 653, 653, 653 and 654 flops
+(tile run 02), so the group 1 to 4 chains hold 1,306 or 1,308 flops and the two group 0 chains 1,242 each. A load takes
+1,308 shift cycles, 13.1 us.
 
 FIR mapping and throughput
 --------------------------
 
-The throughput workload is a 32-tap FIR, one tap per PE. Samples enter at ingress 0, two to a word. The chain visits the
-tiles in the order ``r0c0``, ``r1c0``, ``r1c1``, ``r0c1``, ``r0c2``, ``r1c2``, ``r1c3``, ``r0c3`` and the four PEs of
-each, and leaves at egress 0. PE k runs the tap operation with coefficient h(k). It takes the sample x(n-k) on A and the
-partial sum y(k) on B, and computes y(k+1) = y(k) + h(k) x(n-k). PE 0 takes B as the constant 0, and the last PE has its
-forward output disabled.
+The throughput workload is a 40-tap FIR, one tap per PE, eight tiles of five PEs. Samples enter at ingress 0, two to a
+word. The chain visits the tiles in the order ``r0c0``, ``r1c0``, ``r1c1``, ``r0c1``, ``r0c2``, ``r1c2``, ``r1c3``,
+``r0c3`` and the five PEs of each, and leaves at egress 0. PE k runs the tap operation with coefficient h(k). It takes
+the sample x(n-k) on A and the partial sum y(k) on B, and computes y(k+1) = y(k) + h(k) x(n-k). PE 0 takes B as the
+constant 0, and the last PE has its forward output disabled.
 
 PE k's forward output sends x(n-k-1) from its delay register to PE k+1's A, and its result goes to PE k+1's B. Both
 leave at the same edge, so the two paths between any pair of PEs hold the same number of tokens and every buffer can
@@ -356,17 +361,18 @@ crosses one or two switch boxes, and every PE fires in every cycle, so the FIR g
    * - outputs
      - 850 million a second, one a cycle
    * - multiply-accumulates
-     - 32 a cycle, 27.2 billion a second
+     - 40 a cycle, 34 billion a second
    * - ingress and egress words
      - one every two cycles on each port, half of the port's rate
    * - latency from a word into ingress 0 to its first output at the egress FIFO
-     - about 165 cycles, 32 hops of 5 cycles and the stream units
-   * - taps with ``PE_COUNT`` of 3 or 5
-     - 24 or 40, with the same rate
+     - about 205 cycles, 40 hops of 5 cycles and the stream units
+   * - taps with ``PE_COUNT`` of 3 or 4
+     - 24 or 32, with the same rate
 
 When the stream ends, no token is left behind in the array. An odd count of outputs leaves a low half in the packer,
 which a flush writes out. The testbench prints ``FIGURE fir_cycles_per_thousand_outputs N``, the cycles between egress
-beats that are 1,000 outputs apart in steady state, which must be 1,000.
+beats that are 1,000 outputs apart in steady state, which must be 1,000. The tile's sign-off run reads 1,000, with the
+steady state from 28,383 to 34,686 ns of the bench run (tile run 03).
 
 Floorplan
 ---------
@@ -374,51 +380,37 @@ Floorplan
 Tile
 ~~~~
 
-The tile is square, with a core area set from its synthesised cell area at 56% utilization and rounded up to whole
-placement rows of 0.27 um. The first synthesis fixes the figure. Until then it is estimated from the 23,000 placed cells
-planned and an average cell area taken from the kit's LEF for a datapath mix like the tile's:
+``PE_COUNT`` is set from the first synthesis. With four PEs the tile synthesized to 15,463 cells and 2,401 registers
+and placed 16,388 cells (tile run 01), so eight tiles and the cluster's own logic would place about 150,000 cells
+against the 195,000 asked for. Five PEs bring the whole cluster nearest, and five is the largest count accepted:
 
 .. list-table::
    :header-rows: 1
 
-   * - Cells
-     - Share
-     - Typical cell and LEF size
-     - Average area
-   * - AOI21 and OAI21
-     - 39%
-     - OAI21xp5, 0.270 x 0.270 um
-     - 0.073 um²
-   * - three- and four-input compound gates
-     - 18%
-     - OAI211xp5, 0.324 x 0.270 um
-     - 0.105 um²
-   * - NAND2 and NOR2
-     - 12%
-     - NAND2xp5, 0.216 x 0.270 um
-     - 0.060 um²
-   * - XOR2 and XNOR2
-     - 9%
-     - XNOR2xp5, 0.486 x 0.270 um
-     - 0.131 um²
-   * - scan flops
-     - 8.5%
-     - SDFHx1, 1.350 x 0.270 um
-     - 0.365 um²
-   * - AND, OR, AO, OA and majority gates
-     - 9%
-     -
-     - 0.100 um²
-   * - inverters
-     - 4.5%
-     - INVx1, 0.162 x 0.270 um
-     - 0.044 um²
-   * - weighted average
-     -
-     -
-     - 0.108 um²
+   * - Figure
+     - Tile
+     - Cluster's own logic
+     - Whole cluster
+     - Run
+   * - synthesized cells
+     - 17,791
+     - 9,207
+     - 9,207 + 8 x 17,791 = 151,535
+     - tile run 02, cluster run 01
+   * - registers
+     - 2,613
+     - 2,499
+     - 2,499 + 8 x 2,613 = 23,403
+     - tile run 02, cluster run 01
+   * - placed cells
+     - 19,624
+     - 14,232
+     - 14,232 + 8 x 19,624 = 171,224
+     - tile run 02, cluster run 02
 
-The flop share agrees with the tile's estimated 1,900 flops in 23,000 cells (8.3%). The tile side follows:
+The tile is square, with a core area set from its synthesized cell area, counted with every flop at the area of its
+scan twin, at 56% utilization and rounded up to a 0.54 um grid (two placement rows and ten sites), so that both edges
+of the core land on rows and sites. A margin of 1.08 um on each side makes the die:
 
 .. list-table::
    :header-rows: 1
@@ -426,28 +418,40 @@ The flop share agrees with the tile's estimated 1,900 flops in 23,000 cells (8.3
    * - Quantity
      - Arithmetic
      - Value
-   * - cell area
-     - 23,000 x 0.108 um²
-     - 2,484 um²
+   * - cell area after the scan swap
+     - 17,791 cells
+     - 2,614.5 um²
    * - core area at 56%
-     - 2,484 / 0.56
-     - 4,436 um²
+     - 2,614.5 / 0.56
+     - 4,668.8 um²
    * - side
-     - square root of 4,436 um²
-     - 66.6 um
-   * - side in whole rows
-     - 247 x 0.27 um
-     - 66.69 um
-   * - utilization at that side
-     - 2,484 / 66.69²
-     - 55.9%
+     - square root of 4,668.8 um²
+     - 68.33 um
+   * - core side on the grid
+     - 127 x 0.54 um
+     - 68.58 um
+   * - die side
+     - 68.58 + 2 x 1.08
+     - 70.74 um
+   * - utilization at the floorplan, with the tap cells
+     -
+     - 56.2%
+   * - placed cells and cell area after routing
+     -
+     - 19,624 cells, 2,788 um²
+   * - utilization after routing
+     -
+     - 59.75%
+
+All figures are from tile run 02. Flops are 2,613 of the 17,791 synthesized cells (14.7%), and the tile has six clock
+gates.
 
 The switch box sits in the middle of the tile in a cross that joins the middles of the four edges, where the side pins
-are. One PE sits in each quadrant around it, so the four multipliers are spread apart and the crossbar keeps its routing
+are. The PEs sit in the quadrants around it, so the multipliers are spread apart and the crossbar keeps its routing
 tracks. The crossbar is about 5,500 cells of the tile, which makes the arms of the cross about 7 um wide. The ring node,
 the route registers and the reset and clear entry registers sit at the south edge next to their pins. The floorplan
-script finds the PEs and the switch box by instance name and gives each its region. With three or five PEs the quadrants
-are recut evenly around the cross.
+script finds the PEs and the switch box by instance name and gives each its region. With five PEs the quadrants are
+recut evenly around the cross.
 
 The side pins take the middle of each edge, and the control pins take the west part of the south edge. Every tile is
 placed R0, so each side's pins sit opposite the matching pins of the neighbour's facing side. Along the east and west
@@ -455,15 +459,19 @@ edges, from south to north, the order is: track 0 eastward, track 0 westward, tr
 group is 16 data bits from bit 0 up, then valid, then ready. On the east edge the eastward groups are the ``out`` pins
 and the westward groups the ``in`` pins, and on the west edge the reverse, at the same heights. The north and south
 edges follow the same rule from west to east with northward and southward groups. Side pins are on M4 (east and west)
-and M5 (north and south) at a pitch of 0.48 um, so the 72 pins of a side take 34.6 um of its 66.7 um.
+and M5 (north and south) on every eighth track, at a pitch of 0.384 um, so the 72 pins of a side take 27.3 um of its
+70.74 um. Every east and west and every north and south pin pair lines up, 321 signal pins in all (tile run 02).
 
 Signals and supply of the tile use M1 to M6.
 
 Cluster
 ~~~~~~~
 
-The cluster places the eight tiles in a 2 x 4 array with 10 um channels, the largest allowed, because the channels carry
-the group clock branches, the chain hops between rows and the row 1 tiles' south pins. Bands on the edges hold the
+The cluster places the eight tiles in a 2 x 4 array with channels of 9.61 um between columns and 9.18 um between rows,
+the widest within the 10 um allowed on the placement grid, because the channels carry the group clock branches, the
+chain hops between rows and the row 1 tiles' south pins. Every tile corner lies on a grid of 0.432 um across and 2.16 um
+up, a whole number of sites and M5 tracks across and of rows and M4 tracks up, so that every tile pin lies on a routing
+track of the cluster (cluster run 01). Bands on the edges hold the
 cluster's own logic next to the ports that it serves:
 
 .. list-table::
@@ -473,19 +481,20 @@ cluster's own logic next to the ports that it serves:
      - Width
      - Contents
    * - west
-     - 10 um
+     - 17.28 um
      - ingress FIFOs and splitters, port 0 beside ``r0c0`` and port 1 beside ``r1c0``
    * - east
-     - 10 um
+     - 17.28 um
      - egress packers and FIFOs, port 0 beside ``r0c3`` and port 1 beside ``r1c3``
    * - south
-     - 6 um
+     - 10.8 um
      - ring controller, node 0, test controller, reset synchronisers, the clock entry and the group clock gates
    * - north
-     - 4 um
+     - 2.7 um
      - the ties of the row 1 tiles' north edge
 
-With the tile side S = 66.69 um:
+With the tile side S = 70.74 um (tile run 02), a column pitch of S + 9.61 = 80.352 um and a row pitch of S + 9.18 =
+79.92 um on the grid:
 
 .. list-table::
    :header-rows: 1
@@ -494,29 +503,29 @@ With the tile side S = 66.69 um:
      - Arithmetic
      - Value
    * - width
-     - 10 + 4 S + 3 x 10 + 10
-     - 316.76 um
+     - 17.28 + 3 x 80.352 + S + 17.28
+     - 346.36 um
    * - height
-     - 6 + 2 S + 10 + 4
-     - 153.38 um
+     - 10.8 + 79.92 + S + 2.7
+     - 164.16 um
    * - area
      -
-     - 48,585 um²
+     - 56,858 um²
    * - tiles' share of the area
-     - 8 x 4,448 um²
-     - 73%
-   * - cell area of the cluster's own logic
-     - about 2,500 flops x 0.365 um² and 8,500 cells x 0.084 um²
-     - 1,630 um²
+     - 8 x 5,004.1 um²
+     - 70%
+   * - cell area of the cluster's own logic, placed
+     - 14,232 placed cells (cluster run 02)
+     - 1,974.9 um²
    * - utilization of the west, east and south bands
-     - 1,630 / (2 x 10 x 143.38 + 6 x 316.76)
-     - 34%
+     - 1,974.9 / (2 x 17.28 x 150.66 + 10.8 x 346.36)
+     - 22%
 
 Each band has room to spare beyond 56% so that the stream paths to the tiles and the clock gates can be placed at their
-ports. The outline is recomputed from the tile's real side by the same sums. The clock enters in the middle of the south
-edge. The ingress ports are on the west edge, the egress ports on the east, and the ring, scan, test, clock and reset
-ports on the south edge, with each group's scan ports below its tile column. The cluster routes signals on M1 to M7 and
-uses M8 and M9 for power only.
+ports. The die is 346.36 x 164.16 um (cluster run 01). The clock enters in the middle of the south edge. The ingress
+ports are on the west edge, the egress ports on the east, and the ring, scan, test, clock and reset ports on the south
+edge, with each group's scan ports below its tile column. The cluster routes signals on M1 to M7 and uses M8 and M9 for
+power only.
 
 Power grid
 ----------
@@ -564,22 +573,29 @@ power:
    * - Level
      - Limit at the workload's power
      - At 0.63 V
+     - Measured, worst rail
    * - tile
      - 0.6%
      - 3.8 mV
+     - 0.070% at 6.77 mW (tile run 03)
    * - cluster
      - 1.8%
      - 11.3 mV
+     - 1.45% VDD and 1.16% VSS at 58.6 mW (cluster run 03)
    * - sum
      - 2.4%
      - 15.1 mV
+     - 1.52%
    * - sum at 1.25 times the power
      - 3.0%
      - 18.9 mV
+     - 1.90%
 
 The cluster takes three quarters of the sum because its current travels tens of micrometres sideways to the bumps, while
-the tile's grid only spreads it within 67 um. The same limits hold for the second run, with every chain shifting random
-data at 100 MHz.
+the tile's grid only spreads it within 71 um. The same limits hold for the second run, with every chain shifting random
+data at 100 MHz. There the tile draws 1.59 mW with 0.012% of drop (tile run 03). The cluster's shift run has been made
+only on the first bump array of three rows, with the tiles counted at their FIR power, and read 1.65% (cluster run
+03).
 
 The bump array is centred on the die with as many rows and columns as leave no edge more than half a pitch from the
 outermost bumps. On the 346.36 x 164.16 um die that is seven columns by four rows, with the first bump (VDD) 23.18 um
@@ -637,9 +653,10 @@ period, 65%. A path that enters a tile on one side and leaves it on another has 
 The port delays alone would let one tile spend 1,176 - 385 - 35 = 756 ps from a register to a side output, and its
 neighbour 1,176 - 380 - 35 = 761 ps from a side input to a register. Both tiles would pass on their own while the path
 between them needs 1,517 ps of the 1,141 ps available. So each tile's constraints also bound its own shares. A register
-to a side output gets 380 ps and a side input to a register 385 ps, each less a 40 ps allowance for the skew between
+to a side output gets 380 ps and a side input to a register 385 ps, each less a 35 ps allowance for the skew between
 group clocks, because east and west neighbours are in different shift groups and their clocks part at the group
-selection:
+selection. The output share leaves out the launching register's clock latency, because the neighbour's input delay
+counts from the mean clock arrival, and the input share includes the capturing register's setup:
 
 .. list-table::
    :header-rows: 1
@@ -648,25 +665,49 @@ selection:
      - Arithmetic
      - Budget
    * - register to side output in one tile
-     - 380 - 40
-     - 340 ps
-   * - side input to register in one tile
-     - 385 - 40
+     - 380 - 35
      - 345 ps
+   * - side input to register in one tile
+     - 385 - 35
+     - 350 ps
    * - register in one tile to register in its neighbour
-     - 340 + 345, against 1,141
-     - 685 ps, 456 ps to spare
+     - 345 + 350, against 1,141
+     - 695 ps, 446 ps to spare
    * - register, feed-through tile, register
-     - 340 + 376 + 345, against 1,141
-     - 1,061 ps, 80 ps to spare
+     - 345 + 376 + 350, against 1,141
+     - 1,071 ps, 70 ps to spare
 
-The bounds are needed for the path through a feed-through tile. Its middle tile meets its own 376 ps, but the path also
-holds a share of each outer tile, and without the bounds those shares could take up to 756 and 761 ps. The 80 ps left on
-that path cover the two 10 um channel hops and the skew between the launching and capturing group clocks. The same sums
-hold for the ready path, which runs the other way through the same three tiles. Next to a stream port the splitter or
-packer takes the place of the outer tile, with the same 340 or 345 ps. The cluster is timed with the tiles' views and
-also flat, with both netlists and their parasitics, in every mode at the slow and fast corners. The flat run is the
-binding check.
+The bounds are needed for the path through a feed-through tile. Its middle tile meets its own 376 ps, which the tile's
+clock constraints hold without a bound of their own, but the path also holds a share of each outer tile, and without the
+bounds those shares could take up to 756 and 761 ps. The 70 ps left on that path cover the two channel hops of 9.61 um
+and the skew between the launching and capturing group clocks. The same sums hold for the ready path, which runs the
+other way through the same three tiles. Next to a stream port the splitter or packer takes the place of the outer tile,
+with the same 345 or 350 ps. The cluster is timed with the tiles' views and also flat, with both netlists and their
+parasitics, in every mode at the slow and fast corners. The flat run is the binding check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing run
+     - Setup slack
+     - Hold slack
+     - Run
+   * - tile, routed, sign-off extraction
+     - +2.9 ps
+     - +10.6 ps
+     - tile run 02
+   * - cluster with the tiles' views
+     - +96.9 ps
+     - +5.2 ps
+     - cluster run 02
+   * - cluster flat, both netlists
+     - -216.2 ps
+     - -19.8 ps
+     - flat timing run 01
+
+The flat run fails. Synthesis merges the straps into compound gates together with live signals, so the timer does not
+see the disallowed feed-through arcs as constant, breaks 82 combinational loops in each mode at places of its own
+choosing, and times false paths through up to five tiles.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
@@ -700,7 +741,7 @@ These are the only exceptions planned. Each constraint file gives the reason bes
      - cluster and tile, shift
      - the tester changes ``scan_en`` only while every shift clock is held low for two shift periods before and after
        the edge. A testbench assertion checks that protocol
-   * - maximum delay of 340 ps from registers to side outputs and 345 ps from side inputs to registers
+   * - maximum delay of 345 ps from registers to side outputs and 350 ps from side inputs to registers
      - tile, func and capture
      - the boundary budget above, for paths through a feed-through tile with group clock skew
 
@@ -715,26 +756,29 @@ Summary of derived figures
    * - Figure
      - Value
      - Derived under
-   * - tile side (estimate until the first synthesis)
-     - 66.69 um, 55.9% utilization
+   * - ``PE_COUNT`` and FIR taps
+     - 5 PEs, 40 taps
      - Floorplan, Tile
-   * - cluster outline (estimate)
-     - 316.76 x 153.38 um
+   * - tile side
+     - core 68.58 um, die 70.74 um, 56.2% utilization at the floorplan
+     - Floorplan, Tile
+   * - cluster outline
+     - 346.36 x 164.16 um, channels 9.61 and 9.18 um
      - Floorplan, Cluster
    * - feed-through budget
      - 376 ps, 358 ps nominal
      - Timing budgets
    * - tile's own shares
-     - 340 ps out, 345 ps in
+     - 345 ps out, 350 ps in
      - Timing budgets
    * - margin on a path through a feed-through tile
-     - 80 ps
+     - 70 ps
      - Timing budgets
    * - IR limits at the workload's power
      - 0.6% tile, 1.8% cluster
      - Power grid
    * - bumps over the cluster
-     - 9 VDD and 9 VSS
+     - 7 x 4, 14 VDD and 14 VSS
      - Power grid
    * - shift stagger
      - 2 ns, 0.5 ns above the 1.5 ns required
@@ -748,8 +792,8 @@ Summary of derived figures
    * - clear duration
      - 4 cycles
      - Clear, run start and flush
-   * - chain length (estimate)
-     - 1,267 flops with three tile chains and two top chains
+   * - chain length
+     - 1,242 to 1,308 flops with four tile chains and two top chains, 5.3% spread
      - Scan and shift groups
 
 Verification plan
