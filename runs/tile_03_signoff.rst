@@ -20,3 +20,34 @@ of crossings, constrained, exceptions and sdc passed. The record row comes from 
 Figures of this run: setup slack +2.9 ps, hold slack +10.6 ps, power 3.60 mW on the FIR workload, IR drop within the
 tile's 0.6% limit, mutants and coverage passed, DRC with only the marker classes that stock blocks also show (26,663
 markers in 10 such rules, on 36 of 64 windows).
+
+Rerun with the shift workload
+-----------------------------
+
+The bench then gained the ``shift_power`` run (two routes runs share one, so it keeps twelve), and the power check
+took the FIR's steady state (28,383 to 34,686 ns) instead of the whole run. A second whole run (tile-04 in the table)
+passed every check again and was recorded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 03
+     - Run 04
+   * - Power on the FIR workload
+     - 3.60 mW (whole run)
+     - 6.77 mW (steady state)
+   * - IR drop on the FIR workload
+     - 0.067%
+     - 0.070%
+   * - Power and IR drop on the shift workload
+     - not run
+     - 1.59 mW, 0.012% (``make shift-ir``)
+   * - Mutants
+     - 96.7% and 95%
+     - 96.7% and 95%
+   * - Lines and branches covered
+     - 100% and 100%
+     - 100% and 100%
+
+The cell area after the scan swap, which sized the core, is 2,614.5 um2.
