@@ -107,7 +107,7 @@ still fails.
      - The controller waits 24 cycles (28.2 ns) after the synchronised fall before the first pulse. The tester keeps the
        shift clocks low for two shift periods around each ``scan_en`` edge.
      - ``+test=scan_protocol``, sign-off timing in ``shift``, which bounds the settling to 16 ns, and the scan shift
-       simulation
+       simulation. No run counts the wait against the settling at the flops, since the bench sees only the ports
    * - Flush and run start sent as ring writes reach the tiles up to nine ring stages apart, so a token moving from a
        cleared tile into one not yet cleared survives the flush, and a tile may fire before its neighbour has cleared.
      - serious
