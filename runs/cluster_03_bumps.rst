@@ -35,5 +35,6 @@ unchanged.
      - 1.45%
      - 1.16%
 
-The shift workload, with the tiles still counted at their FIR power, read 1.65% on the 7 x 3 array. A whole sign-off
-run with the 7 x 4 array has not been made.
+The shift workload, with the tiles still counted at their FIR power, read 1.65% on the 7 x 3 array. A second whole
+sign-off run on the 7 x 4 array (cluster-05 in the table) passed all 29 checks: SIGNOFF PASS, with the tile's own
+SIGNOFF PASS as its level check.

@@ -8,3 +8,4 @@ cluster-01,cluster,d302890,placed,33.2,0.0,34.7,,,,1660.3,10523,cluster_01_first
 cluster-02,cluster,d302890,routed,-47.8,-174.5,-3.8,,0,,1904.3,,cluster_01_first_pass.rst
 cluster-03,cluster,9c5b455,routed,96.9,0.0,5.2,6,0,0,1974.9,14232,cluster_02_closure.rst
 cluster-04,cluster,9c5b455,signoff,96.9,0.0,5.2,6,0,,1974.9,14232,cluster_03_bumps.rst
+cluster-05,cluster,d9cc114,signoff,96.9,0.0,5.2,6,0,0,1974.9,14232,cluster_03_bumps.rst

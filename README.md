@@ -13,7 +13,7 @@ The tile is hardened once and placed eight times, all R0.
 | Target | Measured | From | State |
 |---|---|---|---|
 | Setup and hold in func, shift and capture at SS and FF, 5% OCV: tile | setup +2.9 ps, hold +10.6 ps | tile sign-off (tile-04) | met |
-| The same at the cluster, with the tile's views | setup +96.9 ps, hold +5.2 ps | cluster sign-off (cluster-04) | met |
+| The same at the cluster, with the tile's views | setup +96.9 ps, hold +5.2 ps | cluster sign-off (cluster-05) | met |
 | Flat timing of both netlists, every mode, SS and FF, the binding check | setup -216 ps, hold -20 ps, 82 loop arcs | flat timing run 01 | open |
 | One FIR output per cycle (40 taps) | 1,000 cycles per 1,000 outputs | bench, `+test=workload` | met |
 | IR drop on the FIR workload: tile 0.6%, cluster 1.8%, so 3% at 1.25 times the power | tile 0.070% at 6.77 mW; cluster 1.45% VDD, 1.16% VSS at 58.6 mW | tile-04, cluster run 03 | met |
@@ -22,15 +22,15 @@ The tile is hardened once and placed eight times, all R0.
 | Hold buffers under 8% of cell area | tile 0.52%, cluster 5.73% | own script, cluster run 02 | met |
 | Chains within 10% of each other | 1,242 to 1,308 flops, 5.3% | own chain check | met |
 | Shift simulation with all five groups staggered, final netlists | 18 chains, 1,326 bits compared | own shift check | met |
-| Sign-off (`signoff run`) | tile SIGNOFF PASS; cluster 28 of 29 checks, IR failing on the first bump array | tile-04, cluster-04 | tile met |
+| Sign-off (`signoff run`) | SIGNOFF PASS at the tile and at the cluster | tile-04, cluster-05 | met |
 
-The figures come from commit e74d7f1 and the runs named, whose records are in runs/. The design is not signed off:
-the flat timing fails, and the cluster's whole sign-off run with the corrected bump array had not finished when these
-figures were taken. signoff/pending lists the misses.
+The figures come from commit d9cc114 and the runs named, whose records are in runs/. Both levels give SIGNOFF PASS,
+but the design is not signed off: the project's flat timing across the hierarchy, the binding check, fails, and
+signoff/pending lists it.
 
 ## Sizes and RTL freeze
 
-The RTL is frozen at commit e74d7f1; a later change needs its reason from a report, a review or a failing test.
+The RTL is frozen at commit d9cc114; a later change needs its reason from a report, a review or a failing test.
 `PE_COUNT` is 5, the largest accepted, because four PEs would have placed about 150,000 cells in all.
 
 | Level | Estimate | Synthesized | Placed | Die | Utilization |
@@ -43,13 +43,11 @@ The RTL is frozen at commit e74d7f1; a later change needs its reason from a repo
 
 Closed: the specification, interface and review table; the RTL at full size; the self-checking testbench (twelve runs,
 about 18 s in Verilator, mutants 96.7% and 95% at the tile and 93.3% and 95% at the cluster, 100% of lines and branches
-at both levels); the tile from RTL to GDS with SIGNOFF PASS; the cluster to GDS, passing every sign-off check but IR
-on the first bump array; the project's own checks, each seen to fail on its bad input; CI (`make ci`, about 19 minutes).
+at both levels); the tile and the cluster from RTL to GDS, each with SIGNOFF PASS; the project's own checks, each seen to fail on its bad input; CI (`make ci`, about 19 minutes).
 
 Open: the flat timing, where synthesis merges the feed-through straps into compound gates with live signals, so that
 the timer keeps the loops and false paths through neighbouring tiles (flat timing run 01 has the cause and the attempt
-at a fix); a whole cluster sign-off run on the corrected bump array; `make signoff` from a clean checkout, not yet run
-as a whole.
+at a fix); `make signoff` from a clean checkout and `make views`, not yet run as a whole.
 
 ## Building
 
