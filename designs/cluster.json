@@ -6,6 +6,7 @@
     "rtl/pe_datapath.sv",
     "rtl/cgra_pe.sv",
     "rtl/clock_gate.sv",
+    "rtl/strap_gate.sv",
     "rtl/cgra_switch_box.sv",
     "rtl/cgra_tile_config.sv",
     "rtl/cgra_ring_node.sv",

@@ -40,12 +40,18 @@ module cgra_tile import cgra_pkg::*; (
 
   logic rst_n_registered;
   logic clear_registered;
-  logic [SOURCES-1:0][DATA_WIDTH-1:0] source_data;
-  logic [SOURCES-1:0] source_valid;
-  logic [SOURCES-1:0] source_ready;
-  logic [OUTPUTS-1:0][DATA_WIDTH-1:0] output_data;
-  logic [OUTPUTS-1:0] output_valid;
-  logic [OUTPUTS-1:0] output_ready;
+  logic [SIDE_PORTS-1:0][DATA_WIDTH-1:0] side_in_data;
+  logic [SIDE_PORTS-1:0] side_in_valid;
+  logic [SIDE_PORTS-1:0] side_in_ready;
+  logic [SIDE_PORTS-1:0][DATA_WIDTH-1:0] side_out_data;
+  logic [SIDE_PORTS-1:0] side_out_valid;
+  logic [SIDE_PORTS-1:0] side_out_ready;
+  logic [PE_PORTS-1:0][DATA_WIDTH-1:0] pe_out_data;
+  logic [PE_PORTS-1:0] pe_out_valid;
+  logic [PE_PORTS-1:0] pe_out_ready;
+  logic [PE_PORTS-1:0][DATA_WIDTH-1:0] pe_in_data;
+  logic [PE_PORTS-1:0] pe_in_valid;
+  logic [PE_PORTS-1:0] pe_in_ready;
   logic [OUTPUTS-1:0][SOURCES-1:0] route_select;
   pe_config_t [PE_COUNT-1:0] pe_config;
   logic [PE_COUNT-1:0] pe_idle;
@@ -62,54 +68,54 @@ module cgra_tile import cgra_pkg::*; (
   end
 
   // side tracks
-  assign source_data[SIDE_NORTH*TRACKS +: TRACKS] = n_in_data;
-  assign source_data[SIDE_EAST*TRACKS +: TRACKS] = e_in_data;
-  assign source_data[SIDE_SOUTH*TRACKS +: TRACKS] = s_in_data;
-  assign source_data[SIDE_WEST*TRACKS +: TRACKS] = w_in_data;
-  assign source_valid[SIDE_NORTH*TRACKS +: TRACKS] = n_in_valid;
-  assign source_valid[SIDE_EAST*TRACKS +: TRACKS] = e_in_valid;
-  assign source_valid[SIDE_SOUTH*TRACKS +: TRACKS] = s_in_valid;
-  assign source_valid[SIDE_WEST*TRACKS +: TRACKS] = w_in_valid;
-  assign n_in_ready = source_ready[SIDE_NORTH*TRACKS +: TRACKS];
-  assign e_in_ready = source_ready[SIDE_EAST*TRACKS +: TRACKS];
-  assign s_in_ready = source_ready[SIDE_SOUTH*TRACKS +: TRACKS];
-  assign w_in_ready = source_ready[SIDE_WEST*TRACKS +: TRACKS];
+  assign side_in_data[SIDE_NORTH*TRACKS +: TRACKS] = n_in_data;
+  assign side_in_data[SIDE_EAST*TRACKS +: TRACKS] = e_in_data;
+  assign side_in_data[SIDE_SOUTH*TRACKS +: TRACKS] = s_in_data;
+  assign side_in_data[SIDE_WEST*TRACKS +: TRACKS] = w_in_data;
+  assign side_in_valid[SIDE_NORTH*TRACKS +: TRACKS] = n_in_valid;
+  assign side_in_valid[SIDE_EAST*TRACKS +: TRACKS] = e_in_valid;
+  assign side_in_valid[SIDE_SOUTH*TRACKS +: TRACKS] = s_in_valid;
+  assign side_in_valid[SIDE_WEST*TRACKS +: TRACKS] = w_in_valid;
+  assign n_in_ready = side_in_ready[SIDE_NORTH*TRACKS +: TRACKS];
+  assign e_in_ready = side_in_ready[SIDE_EAST*TRACKS +: TRACKS];
+  assign s_in_ready = side_in_ready[SIDE_SOUTH*TRACKS +: TRACKS];
+  assign w_in_ready = side_in_ready[SIDE_WEST*TRACKS +: TRACKS];
 
-  assign n_out_data = output_data[SIDE_NORTH*TRACKS +: TRACKS];
-  assign e_out_data = output_data[SIDE_EAST*TRACKS +: TRACKS];
-  assign s_out_data = output_data[SIDE_SOUTH*TRACKS +: TRACKS];
-  assign w_out_data = output_data[SIDE_WEST*TRACKS +: TRACKS];
-  assign n_out_valid = output_valid[SIDE_NORTH*TRACKS +: TRACKS];
-  assign e_out_valid = output_valid[SIDE_EAST*TRACKS +: TRACKS];
-  assign s_out_valid = output_valid[SIDE_SOUTH*TRACKS +: TRACKS];
-  assign w_out_valid = output_valid[SIDE_WEST*TRACKS +: TRACKS];
-  assign output_ready[SIDE_NORTH*TRACKS +: TRACKS] = n_out_ready;
-  assign output_ready[SIDE_EAST*TRACKS +: TRACKS] = e_out_ready;
-  assign output_ready[SIDE_SOUTH*TRACKS +: TRACKS] = s_out_ready;
-  assign output_ready[SIDE_WEST*TRACKS +: TRACKS] = w_out_ready;
+  assign n_out_data = side_out_data[SIDE_NORTH*TRACKS +: TRACKS];
+  assign e_out_data = side_out_data[SIDE_EAST*TRACKS +: TRACKS];
+  assign s_out_data = side_out_data[SIDE_SOUTH*TRACKS +: TRACKS];
+  assign w_out_data = side_out_data[SIDE_WEST*TRACKS +: TRACKS];
+  assign n_out_valid = side_out_valid[SIDE_NORTH*TRACKS +: TRACKS];
+  assign e_out_valid = side_out_valid[SIDE_EAST*TRACKS +: TRACKS];
+  assign s_out_valid = side_out_valid[SIDE_SOUTH*TRACKS +: TRACKS];
+  assign w_out_valid = side_out_valid[SIDE_WEST*TRACKS +: TRACKS];
+  assign side_out_ready[SIDE_NORTH*TRACKS +: TRACKS] = n_out_ready;
+  assign side_out_ready[SIDE_EAST*TRACKS +: TRACKS] = e_out_ready;
+  assign side_out_ready[SIDE_SOUTH*TRACKS +: TRACKS] = s_out_ready;
+  assign side_out_ready[SIDE_WEST*TRACKS +: TRACKS] = w_out_ready;
 
   // processing elements
   for (genvar k = 0; k < PE_COUNT; k++) begin : g_pe
-    localparam int PORT_A = SIDE_PORTS + 2 * k;
-    localparam int PORT_B = SIDE_PORTS + 2 * k + 1;
+    localparam int PORT_A = 2 * k;
+    localparam int PORT_B = 2 * k + 1;
 
     cgra_pe u_pe (
       .clk(clk),
       .rst_n(rst_n_registered),
       .clear(clear_registered),
       .pe_config(pe_config[k]),
-      .a_data(output_data[PORT_A]),
-      .a_valid(output_valid[PORT_A]),
-      .a_ready(output_ready[PORT_A]),
-      .b_data(output_data[PORT_B]),
-      .b_valid(output_valid[PORT_B]),
-      .b_ready(output_ready[PORT_B]),
-      .result_data(source_data[PORT_A]),
-      .result_valid(source_valid[PORT_A]),
-      .result_ready(source_ready[PORT_A]),
-      .forward_data(source_data[PORT_B]),
-      .forward_valid(source_valid[PORT_B]),
-      .forward_ready(source_ready[PORT_B]),
+      .a_data(pe_in_data[PORT_A]),
+      .a_valid(pe_in_valid[PORT_A]),
+      .a_ready(pe_in_ready[PORT_A]),
+      .b_data(pe_in_data[PORT_B]),
+      .b_valid(pe_in_valid[PORT_B]),
+      .b_ready(pe_in_ready[PORT_B]),
+      .result_data(pe_out_data[PORT_A]),
+      .result_valid(pe_out_valid[PORT_A]),
+      .result_ready(pe_out_ready[PORT_A]),
+      .forward_data(pe_out_data[PORT_B]),
+      .forward_valid(pe_out_valid[PORT_B]),
+      .forward_ready(pe_out_ready[PORT_B]),
       .idle(pe_idle[k])
     );
   end
@@ -121,12 +127,18 @@ module cgra_tile import cgra_pkg::*; (
     .route_select(route_select),
     .edge_west(edge_west),
     .edge_east(edge_east),
-    .source_data(source_data),
-    .source_valid(source_valid),
-    .source_ready(source_ready),
-    .output_data(output_data),
-    .output_valid(output_valid),
-    .output_ready(output_ready)
+    .side_in_data(side_in_data),
+    .side_in_valid(side_in_valid),
+    .side_in_ready(side_in_ready),
+    .side_out_data(side_out_data),
+    .side_out_valid(side_out_valid),
+    .side_out_ready(side_out_ready),
+    .pe_out_data(pe_out_data),
+    .pe_out_valid(pe_out_valid),
+    .pe_out_ready(pe_out_ready),
+    .pe_in_data(pe_in_data),
+    .pe_in_valid(pe_in_valid),
+    .pe_in_ready(pe_in_ready)
   );
 
   // configuration
