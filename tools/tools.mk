@@ -52,22 +52,77 @@ define equivalence_check
 		--remove-port scan_out --findings $(2)/inputs/reference.findings -o $(2)/inputs/reference.v $(3)
 	cp $(4) $(2)/inputs/netlist.v
 	cp -r $(5) $(2)/inputs/stages
-	printf '%s\n' \
-		"input_paths:" \
-		"  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
-		"  - ['inputs/netlist.v', 'inputs/reference.v.boxes']" \
-		"verilog_design1_top: '$(1)'" \
-		"verilog_design2_top: '$(1)'" \
-		"liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIVALENCE_LIBS),'$(lib)'))]" \
-		"mode: replace" \
-		"golden_x: free" \
-		"coarse_cells: true" \
-		"clock: ['clk']" \
-		"constants: {scan_en: 0}" \
-		"hints: ['inputs/stages']" \
-		"threads: $(SYNTH_THREADS)" \
-		"budget_wall_s: 900" \
-		"report_json: report.json" \
-		> $(2)/job.yaml
+	printf '%s\n' $(call equivalence_job,$(1),scan_en: 0,report.json) > $(2)/job.yaml
 	cd $$(realpath $(2)) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+endef
+
+# lines of a job file, each quoted for the shell
+# $(1) top, $(2) held inputs, $(3) report
+define equivalence_job
+	"input_paths:" \
+	"  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
+	"  - ['inputs/netlist.v', 'inputs/reference.v.boxes']" \
+	"verilog_design1_top: '$(1)'" \
+	"verilog_design2_top: '$(1)'" \
+	"liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIVALENCE_LIBS),'$(lib)'))]" \
+	"mode: replace" \
+	"golden_x: free" \
+	"coarse_cells: true" \
+	"clock: ['clk']" \
+	"constants: {$(2)}" \
+	"hints: ['inputs/stages']" \
+	"threads: $(SYNTH_THREADS)" \
+	"budget_wall_s: 900" \
+	"report_json: $(3)"
+endef
+
+# the tile against a reference of other sources, with the straps free and at each setting
+# $(1) work folder, $(2) reference sources, $(3) netlist, $(4) synthesis stages
+# A setting gives edge_west and then edge_east. Every run is made whatever the one before it gave, and results.txt
+# has a line for each: the setting, eqcheck's exit code, its verdict, the points compared, the seconds taken and the
+# first output found to differ.
+# The scan outputs stay on both sides, because the synthesized netlist ties them low as the RTL does.
+STRAP_SETTINGS = free 00 01 10 11
+define strap_equivalence
+	rm -rf $(1) && mkdir -p $(1)/inputs
+	gatesyn ref --top cgra_tile $(addprefix --lib ,$(filter %RVT_SS_nldm_220123.lib,$(EQUIVALENCE_LIBS))) \
+		--findings $(1)/inputs/reference.findings -o $(1)/inputs/reference.v $(2) > $(1)/reference.log 2>&1
+	cp $(3) $(1)/inputs/netlist.v
+	cp -r $(4) $(1)/inputs/stages
+	for setting in $(STRAP_SETTINGS); do \
+		case $$setting in \
+			free) held="scan_en: 0" ;; \
+			*) held="scan_en: 0, edge_west: $${setting%?}, edge_east: $${setting#?}" ;; \
+		esac; \
+		printf '%s\n' $(call equivalence_job,cgra_tile,$$held,report_$$setting.json) > $(1)/job_$$setting.yaml; \
+	done
+	cd $$(realpath $(1)) && \
+	printf '%-8s %-5s %-16s %-7s %-8s %s\n' setting exit verdict points seconds difference > results.txt && \
+	for setting in $(STRAP_SETTINGS); do \
+		eqcheck --config job_$$setting.yaml > eqcheck_$$setting.log 2>&1; \
+		code=$$?; \
+		python3 -c 'import json, sys; report = json.load(open(sys.argv[2])); \
+			differences = report["comparison"]["differences"]; \
+			print("%-8s %-5s %-16s %-7s %-8.1f %s" % (sys.argv[1], sys.argv[3], report["verdict"], \
+			report["comparison"]["compare_points_compared"], report["resources"]["wall_s"], \
+			differences[0]["golden"] if differences else "-"))' \
+			$$setting report_$$setting.json $$code 2> /dev/null >> results.txt \
+			|| printf '%-8s %-5s %s\n' $$setting $$code "no report" >> results.txt; \
+		tail -1 eqcheck_$$setting.log | sed "s/^/$$setting: /"; \
+	done; \
+	cat results.txt
+endef
+
+# Only exit 0 is a proof: 2 is no answer, which a real difference can also end in.
+# $(1) work folder
+define strap_equivalence_proved
+	awk 'NR > 1 && $$2 != 0 { failed++ } END { exit NR != $(words $(STRAP_SETTINGS)) + 1 || failed > 0 }' $(1)/results.txt
+endef
+
+# The bad case must be shown different, exit 1, at the planted output, with the straps free and at one setting or
+# more.
+# $(1) work folder, $(2) output that differs
+define strap_equivalence_refuted
+	awk '$$2 == 1 && $$6 == "$(2)" { if ($$1 == "free") free = 1; else set = 1 } END { exit !(free && set) }' \
+		$(1)/results.txt
 endef
