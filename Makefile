@@ -56,7 +56,7 @@ $(TILE_RESULTS)/1_2_yosys.v: $(TILE_BUILD)/synth.v
 # layout stages, each kept as a database and a DEF
 # Each stage's inputs are the previous stage's DEF, the flow settings and the scripts that the settings name for it.
 TILE_FLOORPLAN_INPUTS = $(TILE_RESULTS)/1_2_yosys.v $(TILE_CONFIG) constraints/tile_func.sdc \
-	$(addprefix flow/tile/,die_area.tcl pins.tcl pdn.tcl scan_swap.tcl write_def.tcl) flow/scan/swap.tcl
+	$(addprefix flow/tile/,die_area.tcl pins.tcl pdn.tcl post_floorplan.tcl scan_swap.tcl write_def.tcl) flow/scan/swap.tcl
 TILE_PLACE_INPUTS = $(TILE_BUILD)/2_floorplan.def $(TILE_CONFIG) flow/tile/scan_chains.tcl flow/scan/stitch.tcl
 TILE_CTS_INPUTS = $(TILE_BUILD)/3_place.def $(TILE_CONFIG) flow/tile/post_cts.tcl constraints/tile_func.sdc
 TILE_ROUTE_INPUTS = $(TILE_BUILD)/4_cts.def $(TILE_CONFIG)
@@ -126,6 +126,29 @@ tile-equivalence: $(TILE_BUILD)/3_place.def
 	STAGE_DB=$(TILE_RESULTS)/3_place.odb NETLIST=$(TILE_BUILD)/3_place.v \
 		$(call layout_script,flow/tile/equivalence_netlist.tcl,$(TILE_BUILD)/3_place_netlist.log)
 	$(call equivalence_check,cgra_tile,$(TILE_BUILD)/equivalence,$(TILE_RTL),$(TILE_BUILD)/3_place.v,$(TILE_BUILD)/stages)
+
+# the restructured switch box against the frozen one
+# The reference is the tile with the switch box and tile of the RTL freeze, which tests/cases keeps. The synthesized
+# tile must equal it with the straps free and at each of their four settings. The bad case gates one bit of the east
+# feed-through with the wrong strap, and its proof must fail.
+SWITCH_PROOF_BUILD = build/eqproof
+FROZEN_TILE_RTL = $(patsubst rtl/cgra_tile.sv,tests/cases/frozen_tile/cgra_tile.sv,\
+	$(patsubst rtl/cgra_switch_box.sv,tests/cases/frozen_tile/cgra_switch_box.sv,$(TILE_RTL)))
+BAD_TILE_RTL = $(patsubst rtl/cgra_switch_box.sv,tests/cases/frozen_tile_bad/cgra_switch_box.sv,$(TILE_RTL))
+BAD_TILE_SYNTH_INPUTS = $(BAD_TILE_RTL) constraints/tile_func.sdc tools/synth.tcl
+
+.PHONY: prove-switch-box try-prove-switch-box-bad
+
+prove-switch-box: $(TILE_BUILD)/synth.v
+	$(call strap_equivalence,$(SWITCH_PROOF_BUILD)/proof,$(FROZEN_TILE_RTL),$(TILE_BUILD)/synth.v,$(TILE_BUILD)/stages)
+	$(call strap_equivalence_proved,$(SWITCH_PROOF_BUILD)/proof)
+
+$(SWITCH_PROOF_BUILD)/bad/synth.v: $(call content_stamp,$(SWITCH_PROOF_BUILD)/bad/synth,$(BAD_TILE_SYNTH_INPUTS),$(SYNTH_STAMP))
+	$(call synthesize,cgra_tile,constraints/tile_func.sdc,$(SWITCH_PROOF_BUILD)/bad,$(BAD_TILE_RTL))
+
+try-prove-switch-box-bad: $(SWITCH_PROOF_BUILD)/bad/synth.v
+	$(call strap_equivalence,$(SWITCH_PROOF_BUILD)/bad_proof,$(FROZEN_TILE_RTL),$<,$(SWITCH_PROOF_BUILD)/bad/stages)
+	$(call strap_equivalence_refuted,$(SWITCH_PROOF_BUILD)/bad_proof,e_out_data[0])
 
 # sign-off
 SIGNOFF_CORES = 4

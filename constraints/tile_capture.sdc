@@ -56,3 +56,8 @@ set_max_delay -ignore_clock_latency [expr {380 - 35 + 385}] -from [all_registers
 # counts from the clock arrival. It names the inputs with -through, so that they stay timed against clk as
 # synchronous inputs and only their paths into registers are tightened.
 set_max_delay [expr {385 + 380}] -through $side_inputs -to [all_registers -data_pins]
+
+# straps
+# The cluster ties edge_west and edge_east to constants, so they never switch in any mode and only their hold check
+# is kept. A testbench assertion checks that every tile's straps hold one value through each run.
+set_false_path -setup -from [get_ports {edge_west edge_east}]
