@@ -39,11 +39,12 @@ CHECK_TILE_VIEW_LIBERTY = $(or $(CLUSTER_TILE_SLOW_LIB),$(firstword $(wildcard b
 check_log = grep -v -e '^\[INFO' -e '^\[WARNING STA-0349' $(1)
 
 .PHONY: checks check-floorplan check-floorplan-tile check-floorplan-cluster check-chains check-shift check-vt-share \
-	check-hold-buffers check-clock-figures check-flat-timing check-reset-x check-reset-x-netlist try-clock-figures \
-	try-flat-timing test-checks
+	check-hold-buffers check-clock-figures check-flat-timing check-hold-difference check-reset-x check-reset-x-netlist \
+	try-clock-figures try-flat-timing test-checks scan-description integration-description check-views check-views-lef \
+	check-views-liberty
 
 checks: check-floorplan check-chains check-shift check-vt-share check-hold-buffers check-clock-figures \
-	check-flat-timing check-reset-x check-reset-x-netlist
+	check-flat-timing check-hold-difference check-reset-x check-reset-x-netlist
 
 # floorplan and scan targets on the placed layout
 check-floorplan: check-floorplan-tile check-floorplan-cluster
@@ -151,9 +152,32 @@ check-flat-timing:
 	for mode in $(CHECK_MODES); do \
 		FLAT_MODE=$$mode FLAT_SDC=constraints/cluster_$$mode.sdc FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
 		FLAT_CLUSTER_NETLIST=$(CHECK_CLUSTER_NETLIST) FLAT_TILE_SPEF=$(CHECK_TILE_SPEF) \
-		FLAT_CLUSTER_SPEF=$(CHECK_CLUSTER_SPEF) FLAT_PLATFORM=$(CHECK_PLATFORM) \
-		$(CHECK_OPENROAD) scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing/final/$$mode.log 2>&1 || status=1; \
+		FLAT_CLUSTER_SPEF=$(CHECK_CLUSTER_SPEF) FLAT_PLATFORM=$(CHECK_PLATFORM) FLAT_PACKAGE=rtl/cgra_pkg.sv \
+		$(CHECK_FLAT_TIMER) scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing/final/$$mode.log 2>&1 || status=1; \
 		grep '^flat_timing\|^FIGURE\|^  u_' $(CHECKS_BUILD)/flat_timing/final/$$mode.log; \
+	done; \
+	exit $$status
+
+# hold of the tile alone against the same endpoints in the eight copies timed flat, at FF in every mode
+# The tile's hold margin in its flow settings must cover the worst difference.
+TILE_HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/tile/config.mk)
+CHECK_HOLD = $(CHECKS_BUILD)/hold_difference
+
+check-hold-difference:
+	mkdir -p $(CHECK_HOLD)
+	status=0; \
+	for mode in $(CHECK_MODES); do \
+		HOLD_LEVEL=tile HOLD_CORNER=ff HOLD_PLATFORM=$(CHECK_PLATFORM) HOLD_OUTPUT=$(CHECK_HOLD)/tile_$$mode.txt \
+		HOLD_TILE_NETLIST=$(CHECK_TILE_NETLIST) HOLD_TILE_SPEF=$(CHECK_TILE_SPEF) HOLD_SDC=constraints/tile_$$mode.sdc \
+		$(CHECK_FLAT_TIMER) scripts/hold_endpoints.tcl > $(CHECK_HOLD)/tile_$$mode.log 2>&1 || status=1; \
+		HOLD_LEVEL=cluster HOLD_CORNER=ff HOLD_PLATFORM=$(CHECK_PLATFORM) HOLD_OUTPUT=$(CHECK_HOLD)/flat_$$mode.txt \
+		HOLD_TILE_NETLIST=$(CHECK_TILE_NETLIST) HOLD_TILE_SPEF=$(CHECK_TILE_SPEF) \
+		HOLD_CLUSTER_NETLIST=$(CHECK_CLUSTER_NETLIST) HOLD_CLUSTER_SPEF=$(CHECK_CLUSTER_SPEF) \
+		HOLD_SDC=constraints/cluster_$$mode.sdc \
+		$(CHECK_FLAT_TIMER) scripts/hold_endpoints.tcl > $(CHECK_HOLD)/flat_$$mode.log 2>&1 || status=1; \
+		echo "$$mode:"; \
+		$(CHECK_PYTHON) scripts/hold_difference.py $(CHECK_HOLD)/tile_$$mode.txt $(CHECK_HOLD)/flat_$$mode.txt \
+			$(TILE_HOLD_MARGIN) || status=1; \
 	done; \
 	exit $$status
 
@@ -163,8 +187,8 @@ try-flat-timing:
 	status=0; \
 	for mode in $(CHECK_MODES); do \
 		FLAT_MODE=$$mode FLAT_SDC=constraints/cluster_$$mode.sdc FLAT_TILE_NETLIST=build/tile/synth.v \
-		FLAT_CLUSTER_NETLIST=build/cluster/synth.v FLAT_WITHOUT_PARASITICS=1 FLAT_PLATFORM=$(CHECK_PLATFORM) \
-		$(CHECK_OPENROAD) scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing/synthesized/$$mode.log 2>&1 || status=1; \
+		FLAT_CLUSTER_NETLIST=build/cluster/synth.v FLAT_WITHOUT_PARASITICS=1 FLAT_PLATFORM=$(CHECK_PLATFORM) FLAT_PACKAGE=rtl/cgra_pkg.sv \
+		$(CHECK_FLAT_TIMER) scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing/synthesized/$$mode.log 2>&1 || status=1; \
 		grep '^flat_timing\|^FIGURE\|^  u_' $(CHECKS_BUILD)/flat_timing/synthesized/$$mode.log; \
 	done; \
 	exit $$status
@@ -188,6 +212,97 @@ check-reset-x-netlist: $(CHECKS_BUILD)/cells/cells.f
 	$(call check_simulate_netlist,$(CHECK_RESET)/netlist.f,cluster_reset_tb,$(CHECK_RESET)) \
 		> $(CHECK_RESET)/netlist.log 2>&1; \
 		status=$$?; grep '^reset_x\|ERROR' $(CHECK_RESET)/netlist.log; exit $$status
+
+# hand-off documents
+# The tables of the scan and integration documents are written from one build of both levels, and each names the
+# layout it came from by the first digits of the final DEF's checksum. The DOC_ variables may point at a saved build.
+DOC_TILE_DEF = $(CHECK_TILE_FINAL)
+DOC_CLUSTER_DEF = $(CHECK_CLUSTER_FINAL)
+DOC_TILE_NETLIST = build/tile/6_final.v
+DOC_CLUSTER_NETLIST = $(CLUSTER_RESULTS)/6_final.v
+DOC_TILE_CHAINS = $(CHECK_TILE_CHAINS)
+DOC_CLUSTER_CHAINS = $(CHECK_CLUSTER_CHAINS)
+DOC_TILE_VIEWS = build/tile
+DOC_CLUSTER_VIEWS = build/cluster
+DOC_TILE_PARASITICS = build/signoff/tile/parasitics
+DOC_CLUSTER_PARASITICS = build/signoff/cluster/parasitics
+# the bump grid that flow/cluster/bumps.tcl places
+BUMP_PITCH_UM = 50
+BUMP_PAD_UM = 16
+
+scan-description:
+	$(CHECK_PYTHON) scripts/scan_description.py --package rtl/cgra_pkg.sv --tile-chains $(DOC_TILE_CHAINS) \
+		--cluster-chains $(DOC_CLUSTER_CHAINS) --tile-netlist $(DOC_TILE_NETLIST) \
+		--cluster-netlist $(DOC_CLUSTER_NETLIST) --tile-def $(DOC_TILE_DEF) --cluster-def $(DOC_CLUSTER_DEF) \
+		--shift-sdc constraints/cluster_shift.sdc --output doc/scan_chains.rst.inc
+
+integration-description:
+	$(CHECK_PYTHON) scripts/integration_description.py --cluster-def $(DOC_CLUSTER_DEF) --tile-def $(DOC_TILE_DEF) \
+		--signoff-config signoff/cluster.toml --pitch $(BUMP_PITCH_UM) --pad $(BUMP_PAD_UM) \
+		--cluster-views $(DOC_CLUSTER_VIEWS) --tile-views $(DOC_TILE_VIEWS) --output doc
+
+# hand-off views against the layouts that they model
+# The abstract must give every pin of the routed DEF with its layer and shape, the die as its size, and
+# obstructions over the die on every layer that the level routes; the cluster's M8 and M9 carry its grid and may be
+# covered by its supply pins instead. The timing views are compared at the slow and fast corners with a timing run
+# of the routed netlist and its parasitics, port by port.
+check-views: check-views-lef check-views-liberty
+
+check-views-lef:
+	$(CHECK_PYTHON) scripts/lef_against_def.py --lef $(DOC_TILE_VIEWS)/cgra_tile.lef --def $(DOC_TILE_DEF) \
+		--macro cgra_tile --layers M1,M2,M3,M4,M5,M6
+	$(CHECK_PYTHON) scripts/lef_against_def.py --lef $(DOC_CLUSTER_VIEWS)/cgra_cluster.lef --def $(DOC_CLUSTER_DEF) \
+		--macro cgra_cluster --layers M1,M2,M3,M4,M5,M6,M7 --supply-layers M8,M9
+
+VIEW_CORNERS = SS FF
+VIEW_TOLERANCE_PS = 10
+VIEW_TOLERANCE_PERCENT = 5
+VIEW_DERATE_PERCENT = 5
+# the output load of the views' constraints, in fF
+VIEW_OUTPUT_LOAD = 10
+VIEW_STA = sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
+VIEW_BUILD = $(CHECKS_BUILD)/views
+VIEW_TILE_PORTS = clk n_* clk e_* clk s_* clk w_* clk cfg_*
+VIEW_CLUSTER_PORTS = clk s0_axis_* clk s1_axis_* clk m0_axis_* clk m1_axis_* ring_clk ring_in* ring_clk ring_out*
+VIEW_CLUSTER_HELD_LOW = test_mode scan_en scan_in*
+
+# $(1) level, $(2) top, $(3) netlist, $(4) parasitics folder, $(5) views folder, $(6) clocks, $(7) ports,
+# $(8) ports held low, $(9) more Liberty for the layout
+define view_timing
+	mkdir -p $(VIEW_BUILD)
+	$(CHECK_PYTHON) scripts/view_against_layout.py wrapper --liberty $(5)/$(2)_SS.lib --output $(VIEW_BUILD)/$(2)_view.v
+	status=0; \
+	for corner in $(VIEW_CORNERS); do \
+		for source in layout view; do \
+			VIEW_SOURCE=$$source VIEW_CORNER=$$corner VIEW_PLATFORM=$(CHECK_PLATFORM) VIEW_TOP=$(2) \
+			VIEW_CLOCKS="$(6)" VIEW_PORTS="$(7)" VIEW_HELD_LOW="$(8)" VIEW_LOAD=$(VIEW_OUTPUT_LOAD) \
+			VIEW_DERATE_PERCENT=$(VIEW_DERATE_PERCENT) VIEW_NETLIST=$(3) VIEW_SPEF=$(4)/$$corner.spef \
+			VIEW_EXTRA_LIBERTY="$(if $(9),$(9)_$$corner.lib)" VIEW_LIBERTY=$(5)/$(2)_$$corner.lib \
+			VIEW_WRAPPER=$(VIEW_BUILD)/$(2)_view.v VIEW_OUTPUT=$(VIEW_BUILD)/$(1)_$${corner}_$$source.tsv \
+			$(VIEW_STA) scripts/view_timing.tcl > $(VIEW_BUILD)/$(1)_$${corner}_$$source.log 2>&1 || \
+			{ grep 'view_timing' $(VIEW_BUILD)/$(1)_$${corner}_$$source.log; status=1; continue 2; }; \
+		done; \
+		$(CHECK_PYTHON) scripts/view_against_layout.py compare --liberty $(5)/$(2)_$$corner.lib \
+			--layout $(VIEW_BUILD)/$(1)_$${corner}_layout.tsv --view $(VIEW_BUILD)/$(1)_$${corner}_view.tsv \
+			--corner $$corner --tolerance-ps $(VIEW_TOLERANCE_PS) --tolerance-percent $(VIEW_TOLERANCE_PERCENT) \
+			|| status=1; \
+	done; \
+	exit $$status
+endef
+
+# Each level's timing views are compared on the sign-off extraction of its final layout.
+check-views-liberty: check-views-liberty-tile check-views-liberty-cluster
+
+.PHONY: check-views-liberty-tile check-views-liberty-cluster
+
+check-views-liberty-tile:
+	$(call view_timing,tile,cgra_tile,$(DOC_TILE_NETLIST),$(DOC_TILE_PARASITICS),$(DOC_TILE_VIEWS),\
+		clk 1176,$(VIEW_TILE_PORTS),,)
+
+check-views-liberty-cluster:
+	$(call view_timing,cluster,cgra_cluster,$(DOC_CLUSTER_NETLIST),$(DOC_CLUSTER_PARASITICS),\
+		$(DOC_CLUSTER_VIEWS),clk 1176 ring_clk 10000,$(VIEW_CLUSTER_PORTS),$(VIEW_CLUSTER_HELD_LOW),\
+		$(DOC_TILE_VIEWS)/cgra_tile)
 
 # every check on its bad case
 # Each must exit non-zero and name the planted fault.
@@ -226,12 +341,34 @@ test-checks: $(CHECKS_BUILD)/cells/cells.f
 		CLOCK_LEVEL=tile CLOCK_DEF=tests/cases/clock_figures/unclocked.def \
 		CLOCK_SDC=tests/cases/clock_figures/clock.sdc CLOCK_PLATFORM=$(CHECK_PLATFORM) CLOCK_ESTIMATE=1 \
 		$(CHECK_OPENROAD) scripts/clock_figures.tcl)
+	$(call expect_failure,hold_difference,$(CHECK_CASES)/hold_difference.log,FAIL hold reads up to 15.0 ps worse,\
+		$(CHECK_PYTHON) scripts/hold_difference.py tests/cases/hold_difference/alone.txt \
+		tests/cases/hold_difference/flat.txt 10)
 	$(call expect_failure,flat_timing,$(CHECK_CASES)/flat_timing.log,arcs disabled to break combinational loops,\
 		FLAT_MODE=func FLAT_SDC=tests/cases/flat_timing/loop.sdc FLAT_TILE_NETLIST=tests/cases/flat_timing/tile.v \
 		FLAT_CLUSTER_NETLIST=tests/cases/flat_timing/cluster.v FLAT_WITHOUT_PARASITICS=1 \
-		FLAT_PLATFORM=$(CHECK_PLATFORM) $(CHECK_OPENROAD) scripts/flat_timing.tcl)
+		FLAT_PLATFORM=$(CHECK_PLATFORM) $(CHECK_FLAT_TIMER) scripts/flat_timing.tcl)
 	cat $(CHECKS_BUILD)/cells/cells.f > $(CHECK_CASES)/reset_x.f
 	echo rtl/cgra_pkg.sv tests/cases/reset_x_unknown.sv tests/cluster_reset_tb.sv | tr ' ' '\n' >> $(CHECK_CASES)/reset_x.f
 	$(call expect_failure,reset_x,$(CHECK_CASES)/reset_x.log,m1_axis_tvalid x,\
 		$(call check_simulate_rtl,$(CHECK_CASES)/reset_x.f,cluster_reset_tb,$(CHECK_CASES)))
+	$(call expect_failure,lef_against_def,$(CHECK_CASES)/lef_against_def.log,shape within 1 nm: 1 differ,\
+		$(CHECK_PYTHON) scripts/lef_against_def.py --lef tests/cases/views/shifted_pin.lef \
+		--def tests/cases/views/shifted_pin.def --macro small --layers M1,M2,M3,M4)
+	mkdir -p $(CHECK_CASES)/views
+	$(CHECK_PYTHON) scripts/view_against_layout.py wrapper --liberty tests/cases/views/small_slow_output.lib \
+		--output $(CHECK_CASES)/views/small_view.v
+	for source in layout view; do \
+		VIEW_SOURCE=$$source VIEW_CORNER=SS VIEW_PLATFORM=$(CHECK_PLATFORM) VIEW_TOP=small VIEW_CLOCKS="clk 1176" \
+		VIEW_PORTS="clk a clk y" VIEW_LOAD=$(VIEW_OUTPUT_LOAD) VIEW_DERATE_PERCENT=$(VIEW_DERATE_PERCENT) \
+		VIEW_NETLIST=tests/cases/views/small.v VIEW_SPEF=none VIEW_LIBERTY=tests/cases/views/small_slow_output.lib \
+		VIEW_WRAPPER=$(CHECK_CASES)/views/small_view.v VIEW_OUTPUT=$(CHECK_CASES)/views/$$source.tsv \
+		$(VIEW_STA) scripts/view_timing.tcl > $(CHECK_CASES)/views/$$source.log 2>&1 || exit 1; \
+	done
+	$(call expect_failure,view_against_layout,$(CHECK_CASES)/view_against_layout.log,FAIL y latest output,\
+		$(CHECK_PYTHON) scripts/view_against_layout.py compare --liberty tests/cases/views/small_slow_output.lib \
+		--layout $(CHECK_CASES)/views/layout.tsv --view $(CHECK_CASES)/views/view.tsv --corner SS \
+		--tolerance-ps $(VIEW_TOLERANCE_PS) --tolerance-percent $(VIEW_TOLERANCE_PERCENT))
+	$(call expect_failure,ir_excerpt,$(CHECK_CASES)/ir_excerpt.log,has no item drop/VSS,\
+		$(CHECK_PYTHON) scripts/ir_excerpt.py tests/cases/ir_excerpt)
 	@echo "test-checks: every check fails on its bad case"

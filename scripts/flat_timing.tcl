@@ -75,6 +75,19 @@ if {$parasitics} {
       read_spef -corner $corner -path $tile $tile_spef
     }
   }
+
+  # A timer that drops a copy's parasitics leaves its nets at their pin loads and reads hold far too short. The tile
+  # alone has 44 drivers without parasitics (full-adder carry and tie outputs), the eight copies 352.
+  with_output_to_variable annotation { report_parasitic_annotation }
+  if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]} {
+    fail "cannot read the parasitic annotation report"
+    finish
+  }
+  puts "flat_timing: $unannotated drivers without parasitics"
+  if {$unannotated > 1000} {
+    fail "$unannotated drivers without parasitics"
+    finish
+  }
 }
 
 # constraints of the mode
@@ -144,6 +157,69 @@ foreach corner {ss ff} {
       report_checks -path_delay $path_delay -scenes $corner -group_path_count 3
       fail "$mode $corner: worst $check slack $worst ps"
     }
+  }
+}
+
+# scan enable settling against the capture wait
+# The fall of scan_en must reach every scan flop and clock gate before the first capture pulse, which comes
+# CAPTURE_WAIT_CYCLES clk cycles after the capture controller's synchronizer has taken the fall. The delays are taken
+# from the port alone, so the case analysis on scan_en is lifted and a reference clock of its own replaces its budget.
+if {$mode in {shift capture}} {
+  set package [readable [setting FLAT_PACKAGE]]
+  set package_file [open $package]
+  set package_text [read $package_file]
+  close $package_file
+  if {![regexp {CAPTURE_WAIT_CYCLES\s*=\s*([0-9]+)} $package_text -> wait_cycles]} {
+    fail "$mode: no CAPTURE_WAIT_CYCLES in $package"
+    finish
+  }
+  set wait_ps [expr {$wait_cycles * [get_property [get_clocks clk] period]}]
+
+  unset_case_analysis [get_ports scan_en]
+  remove_input_delay [get_ports scan_en]
+  create_clock -name scan_en_reference -period 100000
+  set_input_delay 0 -clock scan_en_reference [get_ports scan_en]
+
+  proc latest_arrival {pins path_delay} {
+    with_output_to_variable report \
+      "report_checks -from [get_ports scan_en] -through $pins -path_delay $path_delay \
+        -group_path_count 100000 -endpoint_path_count 1 -unconstrained -format end"
+    set arrivals {}
+    foreach line [split $report "\n"] {
+      if {[regexp {^(\S+)\s+\(\S+\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> pin required arrival]} {
+        lappend arrivals [list $arrival $pin]
+      }
+    }
+    return $arrivals
+  }
+
+  set scan_enables [get_pins -hierarchical -filter "ref_name =~ SDFH* && name == SE"]
+  set gate_enables [get_pins -hierarchical -filter "ref_name =~ ICG* && name == SE"]
+  set synchronizer [get_pins -hierarchical *u_capture_controller.u_scan_en_synchronizer.first_stage*/D]
+  if {![llength $scan_enables] || ![llength $gate_enables] || [llength $synchronizer] != 1} {
+    fail "$mode: scan enable pins not found ([llength $scan_enables] flops, [llength $gate_enables] gates,\
+      [llength $synchronizer] synchronizers)"
+    finish
+  }
+  set flop_arrivals [latest_arrival $scan_enables max]
+  set gate_arrivals [latest_arrival $gate_enables max]
+  set synchronizer_arrivals [latest_arrival $synchronizer min]
+  if {![llength $flop_arrivals] || ![llength $gate_arrivals] || ![llength $synchronizer_arrivals]} {
+    fail "$mode: no scan_en path reported ([llength $flop_arrivals] flops, [llength $gate_arrivals] gates,\
+      [llength $synchronizer_arrivals] synchronizers)"
+    finish
+  }
+  lassign [lindex [lsort -real -decreasing -index 0 $flop_arrivals] 0] flop_latest flop_pin
+  lassign [lindex [lsort -real -decreasing -index 0 $gate_arrivals] 0] gate_latest gate_pin
+  set synchronizer_earliest [lindex [lsort -real -index 0 $synchronizer_arrivals] 0 0]
+  set settling [expr {max($flop_latest, $gate_latest) - $synchronizer_earliest}]
+  puts "flat_timing: $mode: scan_en reaches [llength $flop_arrivals] scan flops by $flop_latest ps ($flop_pin)"
+  puts "flat_timing: $mode: scan_en reaches [llength $gate_arrivals] clock gates by $gate_latest ps ($gate_pin)"
+  puts "flat_timing: $mode: scan_en reaches the capture synchronizer from $synchronizer_earliest ps"
+  puts [format "FIGURE flat_scan_en_latest_%s_ps %.1f" $mode [expr {max($flop_latest, $gate_latest)}]]
+  puts [format "FIGURE flat_capture_wait_margin_%s_ps %.1f" $mode [expr {$wait_ps - $settling}]]
+  if {$settling >= $wait_ps} {
+    fail "$mode: scan_en settles [format %.1f $settling] ps after the synchronizer takes it, the wait is $wait_ps ps"
   }
 }
 

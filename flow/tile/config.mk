@@ -25,7 +25,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # scan
-export POST_FLOORPLAN_TCL = flow/tile/scan_swap.tcl
+export POST_FLOORPLAN_TCL = flow/tile/post_floorplan.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/tile/scan_chains.tcl
 export SCAN_CHAIN_FILE = build/tile/scan_chains.tsv
 
@@ -34,6 +34,8 @@ export PLACE_DENSITY = 0.64
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+# Hold inside a tile reads the same timed flat in the cluster as timed alone (no endpoint worse, shift at FF, hold
+# difference run 01), so the margin only covers the gap between the flow's and sign-off's extraction.
 export HOLD_SLACK_MARGIN = 10
 
 # clock tree

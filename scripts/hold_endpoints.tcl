@@ -1,0 +1,56 @@
+# hold slack of every endpoint, for one level alone or for both netlists flat
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "hold_endpoints: FAIL $name is not set"
+    exit 1
+  }
+  return $::env($name)
+}
+
+set level [setting HOLD_LEVEL]
+set corner [setting HOLD_CORNER]
+set platform [setting HOLD_PLATFORM]
+set output [setting HOLD_OUTPUT]
+
+source [file join [file dirname [info script]] asap7_libraries.tcl]
+read_asap7_libraries $platform [list $corner]
+
+read_verilog [setting HOLD_TILE_NETLIST]
+if {$level eq "tile"} {
+  link_design cgra_tile
+  read_spef -corner $corner [setting HOLD_TILE_SPEF]
+} else {
+  read_verilog [setting HOLD_CLUSTER_NETLIST]
+  link_design -hier cgra_cluster
+  read_spef -corner $corner [setting HOLD_CLUSTER_SPEF]
+  foreach row {0 1} {
+    foreach column {0 1 2 3} {
+      read_spef -corner $corner -path u_tile_r${row}c$column [setting HOLD_TILE_SPEF]
+    }
+  }
+}
+
+set ::clock_tree_built 1
+source [setting HOLD_SDC]
+set_propagated_clock [all_clocks]
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+with_output_to_variable report \
+  "report_checks -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -format end"
+set file [open $output w]
+set count 0
+foreach line [split $report "\n"] {
+  if {[regexp {^(\S+)\s+(\(\S+\)\s+)?(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)} $line -> endpoint - required arrival slack]} {
+    puts $file "$endpoint $slack"
+    incr count
+  }
+}
+close $file
+if {!$count} {
+  puts "hold_endpoints: FAIL no hold endpoint reported"
+  exit 1
+}
+puts "hold_endpoints: $level $corner: $count endpoints written to $output"
