@@ -56,10 +56,11 @@ $(TILE_RESULTS)/1_2_yosys.v: $(TILE_BUILD)/synth.v
 # layout stages, each kept as a database and a DEF
 # Each stage's inputs are the previous stage's DEF, the flow settings and the scripts that the settings name for it.
 TILE_FLOORPLAN_INPUTS = $(TILE_RESULTS)/1_2_yosys.v $(TILE_CONFIG) constraints/tile_func.sdc \
-	$(addprefix flow/tile/,die_area.tcl pins.tcl pdn.tcl post_floorplan.tcl scan_swap.tcl write_def.tcl) flow/scan/swap.tcl
+	$(addprefix flow/tile/,die_area.tcl pins.tcl pdn.tcl scan_swap.tcl write_def.tcl) flow/scan/swap.tcl
 TILE_PLACE_INPUTS = $(TILE_BUILD)/2_floorplan.def $(TILE_CONFIG) flow/tile/scan_chains.tcl flow/scan/stitch.tcl
-TILE_CTS_INPUTS = $(TILE_BUILD)/3_place.def $(TILE_CONFIG) flow/tile/post_cts.tcl constraints/tile_func.sdc
-TILE_ROUTE_INPUTS = $(TILE_BUILD)/4_cts.def $(TILE_CONFIG)
+TILE_CTS_INPUTS = $(TILE_BUILD)/3_place.def $(TILE_CONFIG) flow/tile/post_cts.tcl flow/tile/strap_gates.tcl \
+	constraints/tile_func.sdc
+TILE_ROUTE_INPUTS = $(TILE_BUILD)/4_cts.def $(TILE_CONFIG) flow/tile/route_eco.tcl constraints/tile_func.sdc
 TILE_FINAL_INPUTS = $(TILE_BUILD)/5_route.def $(TILE_CONFIG)
 
 tile-floorplan: $(TILE_BUILD)/2_floorplan.def

@@ -60,6 +60,8 @@ set_max_delay -ignore_clock_latency [expr {380 - 35 + 385}] -from [all_registers
 set_max_delay [expr {385 + 380}] -through $side_inputs -to [all_registers -data_pins]
 
 # straps
-# The cluster ties edge_west and edge_east to constants, so they never switch in any mode and only their hold check
-# is kept. A testbench assertion checks that every tile's straps hold one value through each run.
-set_false_path -setup -from [get_ports {edge_west edge_east}]
+# The cluster ties edge_west and edge_east to constants, so they never switch in any mode. Their paths get two cycles
+# rather than none, so that every input keeps a bound. A testbench assertion checks that every tile's straps hold one
+# value through each run.
+set_multicycle_path 2 -setup -from [get_ports {edge_west edge_east}]
+set_multicycle_path 1 -hold -from [get_ports {edge_west edge_east}]

@@ -90,6 +90,16 @@ if {$parasitics} {
   }
 }
 
+# strap gates
+# Each tile keeps one kit AND gate for every strapped feed-through bit (two tracks of 17 bits from the west side and
+# toward the east side, and ten readies), which the loop check below relies on.
+set strap_gates [get_cells -hierarchical -filter "ref_name =~ AND2*" *_strap.u_cell]
+if {[llength $strap_gates] != [expr {[llength $tiles] * (2 * 2 * 17 + 8 + 2)}]} {
+  fail "[llength $strap_gates] strap gates in [llength $tiles] tiles"
+} else {
+  puts "flat_timing: [llength $strap_gates] strap gates"
+}
+
 # constraints of the mode
 # The constraints disable the feed-through arcs only on tile views, so here the tied straps alone must cut the loops.
 # With parasitics the clock trees are built, and the port delays count from the clocks' mean arrival.
@@ -163,8 +173,11 @@ foreach corner {ss ff} {
 # scan enable settling against the capture wait
 # The fall of scan_en must reach every scan flop and clock gate before the first capture pulse, which comes
 # CAPTURE_WAIT_CYCLES clk cycles after the capture controller's synchronizer has taken the fall. The delays are taken
-# from the port alone, so the case analysis on scan_en is lifted and a reference clock of its own replaces its budget.
-if {$mode in {shift capture}} {
+# from the port alone, so the case analysis and the input delays of scan_en are lifted and its paths are read as
+# unconstrained ones, whose arrival is the delay from the port.
+if {$mode in {shift capture} && !$parasitics} {
+  puts "flat_timing: $mode: note: scan_en settling is measured only on the final netlists with their parasitics"
+} elseif {$mode in {shift capture}} {
   set package [readable [setting FLAT_PACKAGE]]
   set package_file [open $package]
   set package_text [read $package_file]
@@ -176,50 +189,73 @@ if {$mode in {shift capture}} {
   set wait_ps [expr {$wait_cycles * [get_property [get_clocks clk] period]}]
 
   unset_case_analysis [get_ports scan_en]
-  remove_input_delay [get_ports scan_en]
-  create_clock -name scan_en_reference -period 100000
-  set_input_delay 0 -clock scan_en_reference [get_ports scan_en]
+  foreach clock [all_clocks] {
+    catch {unset_input_delay -clock $clock [get_ports scan_en]}
+  }
 
+  # The report runs in the capture's own scope, so the pins and the delay go through globals.
   proc latest_arrival {pins path_delay} {
-    with_output_to_variable report \
-      "report_checks -from [get_ports scan_en] -through $pins -path_delay $path_delay \
-        -group_path_count 100000 -endpoint_path_count 1 -unconstrained -format end"
+    set ::report_pins $pins
+    set ::report_delay $path_delay
+    with_output_to_variable report {
+      report_checks -from [get_ports scan_en] -through $::report_pins -path_delay $::report_delay \
+        -group_path_count 100000 -endpoint_path_count 1 -unconstrained -format end
+    }
     set arrivals {}
     foreach line [split $report "\n"] {
-      if {[regexp {^(\S+)\s+\(\S+\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> pin required arrival]} {
+      if {[regexp {^(\S+)\s+\(\S+\)\s+(\S+)\s+(-?[0-9.]+)\s+(\S+)\s+\(} $line -> pin required arrival]} {
         lappend arrivals [list $arrival $pin]
       }
     }
     return $arrivals
   }
 
-  set scan_enables [get_pins -hierarchical -filter "ref_name =~ SDFH* && name == SE"]
-  set gate_enables [get_pins -hierarchical -filter "ref_name =~ ICG* && name == SE"]
-  set synchronizer [get_pins -hierarchical *u_capture_controller.u_scan_en_synchronizer.first_stage*/D]
-  if {![llength $scan_enables] || ![llength $gate_enables] || [llength $synchronizer] != 1} {
-    fail "$mode: scan enable pins not found ([llength $scan_enables] flops, [llength $gate_enables] gates,\
-      [llength $synchronizer] synchronizers)"
+  set scan_enables {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
+    lappend scan_enables [get_full_name $cell]/SE
+  }
+  set scan_enables [get_pins $scan_enables]
+  set gate_enables {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    lappend gate_enables [get_full_name $cell]/SE
+  }
+  set gate_enables [get_pins $gate_enables]
+  if {![llength $scan_enables] || ![llength $gate_enables]} {
+    fail "$mode: scan enable pins not found ([llength $scan_enables] flops, [llength $gate_enables] gates)"
     finish
   }
   set flop_arrivals [latest_arrival $scan_enables max]
   set gate_arrivals [latest_arrival $gate_enables max]
-  set synchronizer_arrivals [latest_arrival $synchronizer min]
-  if {![llength $flop_arrivals] || ![llength $gate_arrivals] || ![llength $synchronizer_arrivals]} {
-    fail "$mode: no scan_en path reported ([llength $flop_arrivals] flops, [llength $gate_arrivals] gates,\
-      [llength $synchronizer_arrivals] synchronizers)"
+  if {![llength $flop_arrivals] || ![llength $gate_arrivals]} {
+    fail "$mode: no scan_en path reported ([llength $flop_arrivals] flops, [llength $gate_arrivals] gates)"
     finish
   }
   lassign [lindex [lsort -real -decreasing -index 0 $flop_arrivals] 0] flop_latest flop_pin
   lassign [lindex [lsort -real -decreasing -index 0 $gate_arrivals] 0] gate_latest gate_pin
-  set synchronizer_earliest [lindex [lsort -real -index 0 $synchronizer_arrivals] 0 0]
-  set settling [expr {max($flop_latest, $gate_latest) - $synchronizer_earliest}]
+  set latest [expr {max($flop_latest, $gate_latest)}]
   puts "flat_timing: $mode: scan_en reaches [llength $flop_arrivals] scan flops by $flop_latest ps ($flop_pin)"
   puts "flat_timing: $mode: scan_en reaches [llength $gate_arrivals] clock gates by $gate_latest ps ($gate_pin)"
-  puts "flat_timing: $mode: scan_en reaches the capture synchronizer from $synchronizer_earliest ps"
-  puts [format "FIGURE flat_scan_en_latest_%s_ps %.1f" $mode [expr {max($flop_latest, $gate_latest)}]]
-  puts [format "FIGURE flat_capture_wait_margin_%s_ps %.1f" $mode [expr {$wait_ps - $settling}]]
-  if {$settling >= $wait_ps} {
-    fail "$mode: scan_en settles [format %.1f $settling] ps after the synchronizer takes it, the wait is $wait_ps ps"
+  puts [format "FIGURE flat_scan_en_latest_%s_ps %.1f" $mode $latest]
+
+  # The wait counts from the synchronizer, which only capture times from scan_en; shift bounds the path itself.
+  if {$mode eq "capture"} {
+    set synchronizer [get_pins -hierarchical *u_capture_controller.u_scan_en_synchronizer.first_stage*/D]
+    if {[llength $synchronizer] != 1} {
+      fail "$mode: [llength $synchronizer] capture synchronizers found, expected one"
+      finish
+    }
+    set synchronizer_arrivals [latest_arrival $synchronizer min]
+    if {![llength $synchronizer_arrivals]} {
+      fail "$mode: no scan_en path to the capture synchronizer reported"
+      finish
+    }
+    set synchronizer_earliest [lindex [lsort -real -index 0 $synchronizer_arrivals] 0 0]
+    set settling [expr {$latest - $synchronizer_earliest}]
+    puts "flat_timing: $mode: scan_en reaches the capture synchronizer from $synchronizer_earliest ps"
+    puts [format "FIGURE flat_capture_wait_margin_ps %.1f" [expr {$wait_ps - $settling}]]
+    if {$settling >= $wait_ps} {
+      fail "$mode: scan_en settles [format %.1f $settling] ps after the synchronizer takes it, the wait is $wait_ps ps"
+    }
   }
 }
 

@@ -25,7 +25,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # scan
-export POST_FLOORPLAN_TCL = flow/tile/post_floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/tile/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/tile/scan_chains.tcl
 export SCAN_CHAIN_FILE = build/tile/scan_chains.tsv
 
@@ -45,3 +45,6 @@ export POST_CTS_TCL = flow/tile/post_cts.tcl
 # The tree is held within 30 ps of skew, the spread that sign-off allows the registers on port paths, and to 60 ps
 # of clock slew at the slow corner.
 export CTS_ARGS = -max_skew 30 -max_slew 60
+
+# routing
+export POST_DETAIL_ROUTE_TCL = flow/tile/route_eco.tcl

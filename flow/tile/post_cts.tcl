@@ -1,3 +1,5 @@
+source flow/tile/strap_gates.tcl
+
 # port budgets against the built tree
 # The constraints are read again now that the tree exists, so that port delays count from the registers' mean
 # clock arrival, and timing is repaired against them.
