@@ -213,6 +213,32 @@ check-reset-x-netlist: $(CHECKS_BUILD)/cells/cells.f
 		> $(CHECK_RESET)/netlist.log 2>&1; \
 		status=$$?; grep '^reset_x\|ERROR' $(CHECK_RESET)/netlist.log; exit $$status
 
+# static drop maps of both levels, on the workload and on the shift run
+# Bins are one rail pitch in the tile and 1.35 um in the cluster, whose filler cells stand 1.19 um apart. Each map
+# is made even after another has failed.
+DROP_MAPS = $(CHECKS_BUILD)/drop_maps
+DROP_MAP_TILE_FIR = build/signoff/tile
+DROP_MAP_CLUSTER_FIR = build/signoff/cluster
+DROP_MAP_TILE_SHIFT = $(SIGNOFF_RUNS)/tile-shift-ir
+DROP_MAP_CLUSTER_SHIFT = $(SIGNOFF_RUNS)/cluster-shift-ir
+DROP_MAP_RUNS = tile_fir:$(DROP_MAP_TILE_FIR):0.54 cluster_fir:$(DROP_MAP_CLUSTER_FIR):1.35 \
+	tile_shift:$(DROP_MAP_TILE_SHIFT):0.54 cluster_shift:$(DROP_MAP_CLUSTER_SHIFT):1.35
+
+.PHONY: drop-maps
+
+drop-maps:
+	mkdir -p $(DROP_MAPS)
+	status=0; \
+	for run in $(DROP_MAP_RUNS); do \
+		name=$${run%%:*}; folder=$${run#*:}; bin=$${folder#*:}; folder=$${folder%:*}; \
+		for net in VDD VSS; do \
+			rm -f $(DROP_MAPS)/$${name}_$${net}_*; \
+			$(CHECK_PYTHON) scripts/drop_map.py $$folder --net $$net --name $$name --bin-um $$bin \
+				--output-dir $(DROP_MAPS) || status=1; \
+		done; \
+	done; \
+	exit $$status
+
 # hand-off documents
 # The tables of the scan and integration documents are written from one build of both levels, and each names the
 # layout it came from by the first digits of the final DEF's checksum. The DOC_ variables may point at a saved build.
@@ -371,4 +397,7 @@ test-checks: $(CHECKS_BUILD)/cells/cells.f
 		--tolerance-ps $(VIEW_TOLERANCE_PS) --tolerance-percent $(VIEW_TOLERANCE_PERCENT))
 	$(call expect_failure,ir_excerpt,$(CHECK_CASES)/ir_excerpt.log,has no item drop/VSS,\
 		$(CHECK_PYTHON) scripts/ir_excerpt.py tests/cases/ir_excerpt)
+	$(call expect_failure,drop_map,$(CHECK_CASES)/drop_map.log,VDD.voltage.csv line 5: 4 fields,\
+		$(CHECK_PYTHON) scripts/drop_map.py tests/cases/drop_map --net VDD --name bad \
+		--output-dir $(CHECK_CASES)/drop_map)
 	@echo "test-checks: every check fails on its bad case"
