@@ -182,4 +182,9 @@ module cgra_tile import cgra_pkg::*; (
   // scan chains are stitched in the layout
   assign scan_out = '0;
 
+  // straps
+  // The cluster ties both straps, which is the reason for their two-cycle paths in the tile's constraints.
+  assert property (@(posedge clk) disable iff (!rst_n) $stable({edge_west, edge_east}))
+    else $error("straps changed after reset");
+
 endmodule
