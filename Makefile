@@ -152,13 +152,15 @@ try-prove-switch-box-bad: $(SWITCH_PROOF_BUILD)/bad/synth.v
 	$(call strap_equivalence_refuted,$(SWITCH_PROOF_BUILD)/bad_proof,e_out_data[0])
 
 # sign-off
+# A release run adds SIGNOFF_FLAGS='--release --record', so that nothing may stay open and the figures are recorded.
 SIGNOFF_CORES = 4
+SIGNOFF_FLAGS =
 
 tile-early: $(TILE_BUILD)/3_place.def
 	signoff run signoff/tile.toml -j $(SIGNOFF_CORES) --early $(TILE_BUILD)/3_place.def
 
 tile-signoff: $(TILE_BUILD)/6_final.def
-	signoff run signoff/tile.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 ci-tile: tile-synth tile-place tile-early tile-equivalence
 
@@ -169,7 +171,7 @@ clean-tile:
 .PHONY: cluster-signoff
 
 cluster-signoff: $(CLUSTER_BUILD)/6_final.def
-	signoff run signoff/cluster.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/cluster.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # steps of ci and signoff
 # Each step is a make call of its own, so a level reads the views that an earlier step wrote, and every step runs
@@ -266,7 +268,7 @@ ci-cluster-early: $(CLUSTER_BUILD)/3_place.def $(CI_CLUSTER_VIEWS)
 # sign-off of every level from a clean checkout
 # The cluster is built after the tile's views exist, and the two sign-off runs go one at a time.
 SIGNOFF_BUILD = build/signoff-steps
-SIGNOFF_STEPS = tile-final tile-views cluster-final tile-signoff cluster-signoff checks
+SIGNOFF_STEPS = tile-final tile-views cluster-final tile-signoff cluster-signoff checks shift-ir drop-maps
 
 .PHONY: signoff
 

@@ -170,6 +170,14 @@ foreach corner {ss ff} {
   }
 }
 
+# worst paths for the run record
+foreach corner {ss ff} {
+  foreach path_delay {max min} {
+    puts "flat_timing: $mode $corner $path_delay: worst paths"
+    report_checks -path_delay $path_delay -scenes $corner -group_path_count 12 -format summary
+  }
+}
+
 # scan enable settling against the capture wait
 # The fall of scan_en must reach every scan flop and clock gate before the first capture pulse, which comes
 # CAPTURE_WAIT_CYCLES clk cycles after the capture controller's synchronizer has taken the fall. The delays are taken
