@@ -29,17 +29,17 @@ tile,bench_ring_busy_replies_of_eight,4
 tile,bench_ring_requests_checked,328
 tile,bench_shift_end_ns,20103
 tile,bench_shift_start_ns,93
-tile,cell_area_um2,2788.03
+tile,cell_area_um2,2780.13
 tile,core_area_um2,4703.22
 tile,die_area_um2,5004.15
-tile,excepted_endpoints,7002
-tile,exceptions,8
-tile,hold_slack_ns,0.010629
+tile,excepted_endpoints,7974
+tile,exceptions,14
+tile,hold_slack_ns,0.010657
 tile,max_delays_ns,1.495
 tile,multicycles,3
 tile,period_ns,1.176
-tile,power_mw,6.77035
-tile,setup_slack_ns,0.002859
-tile,synth_cells,17791
+tile,power_mw,6.7477
+tile,setup_slack_ns,0.002649
+tile,synth_cells,17758
 tile,timed_endpoints,18789
-tile,wire_length_um,112101
+tile,wire_length_um,117008
