@@ -40,7 +40,7 @@ check_log = grep -v -e '^\[INFO' -e '^\[WARNING STA-0349' $(1)
 
 .PHONY: checks check-floorplan check-floorplan-tile check-floorplan-cluster check-chains check-shift check-vt-share \
 	check-hold-buffers check-clock-figures check-flat-timing check-hold-difference check-reset-x check-reset-x-netlist \
-	try-clock-figures try-flat-timing test-checks scan-description integration-description check-views check-views-lef \
+	try-clock-figures try-flat-timing flat-boundary test-checks scan-description integration-description check-views check-views-lef \
 	check-views-liberty
 
 checks: check-floorplan check-chains check-shift check-vt-share check-hold-buffers check-clock-figures \
@@ -178,6 +178,20 @@ check-hold-difference:
 		echo "$$mode:"; \
 		$(CHECK_PYTHON) scripts/hold_difference.py $(CHECK_HOLD)/tile_$$mode.txt $(CHECK_HOLD)/flat_$$mode.txt \
 			$(TILE_HOLD_MARGIN) || status=1; \
+	done; \
+	exit $$status
+
+# the worst flat paths across the tile boundaries, by class, for the run record
+flat-boundary:
+	mkdir -p $(CHECKS_BUILD)/flat_timing/boundary
+	status=0; \
+	for mode in $(CHECK_MODES); do \
+		FLAT_BOUNDARY=1 FLAT_MODE=$$mode FLAT_SDC=constraints/cluster_$$mode.sdc FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
+		FLAT_CLUSTER_NETLIST=$(CHECK_CLUSTER_NETLIST) FLAT_TILE_SPEF=$(CHECK_TILE_SPEF) \
+		FLAT_CLUSTER_SPEF=$(CHECK_CLUSTER_SPEF) FLAT_PLATFORM=$(CHECK_PLATFORM) FLAT_PACKAGE=rtl/cgra_pkg.sv \
+		$(CHECK_FLAT_TIMER) scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing/boundary/$$mode.log 2>&1 || status=1; \
+		grep '^FIGURE flat_[a-z0-9_]*_\(setup\|hold\)_\|^flat_timing: .* \(setup\|hold\): ' \
+			$(CHECKS_BUILD)/flat_timing/boundary/$$mode.log; \
 	done; \
 	exit $$status
 

@@ -178,6 +178,56 @@ foreach corner {ss ff} {
   }
 }
 
+# paths across the tile boundaries
+# Each class is the worst path through its pins, set against the views-based run in the run record.
+if {[info exists ::env(FLAT_BOUNDARY)]} {
+  set side_outputs {}
+  set ready_outputs {}
+  set column_0_inputs {}
+  set column_3_outputs {}
+  foreach tile $tiles {
+    foreach side {n e s w} {
+      lappend side_outputs $tile/${side}_out_data* $tile/${side}_out_valid*
+      lappend ready_outputs $tile/${side}_in_ready*
+    }
+    if {[string match *c0 $tile]} {
+      lappend column_0_inputs $tile/w_in_data* $tile/w_in_valid*
+    }
+    if {[string match *c3 $tile]} {
+      lappend column_3_outputs $tile/e_out_data* $tile/e_out_valid*
+    }
+  }
+  foreach {class pins} [list neighbour_data $side_outputs ready_return $ready_outputs \
+                          splitter_to_column_0 $column_0_inputs column_3_to_packer $column_3_outputs] {
+    set ::boundary_pins [get_pins $pins]
+    foreach corner {ss ff} {
+      foreach {check path_delay} {setup max hold min} {
+        set ::boundary_corner $corner
+        set ::boundary_delay $path_delay
+        with_output_to_variable report {
+          report_checks -through $::boundary_pins -path_delay $::boundary_delay -scenes $::boundary_corner \
+            -group_path_count 1 -format summary
+        }
+        set worst {}
+        foreach line [split $report "\n"] {
+          if {[regexp {^(\S+) \(\S+\)\s+(\S+) \(\S+\)\s+(-?[0-9.]+)\s*$} $line -> start end slack]} {
+            if {$worst eq "" || $slack < [lindex $worst 0]} {
+              set worst [list $slack $start $end]
+            }
+          }
+        }
+        if {$worst eq ""} {
+          fail "$mode $corner: no $check path through the $class pins"
+          continue
+        }
+        lassign $worst slack start end
+        puts [format "FIGURE flat_%s_%s_%s_%s_ps %.1f" $class $check $mode $corner $slack]
+        puts "flat_timing: $mode $corner $class $check: $start to $end"
+      }
+    }
+  }
+}
+
 # scan enable settling against the capture wait
 # The fall of scan_en must reach every scan flop and clock gate before the first capture pulse, which comes
 # CAPTURE_WAIT_CYCLES clk cycles after the capture controller's synchronizer has taken the fall. The delays are taken
