@@ -152,7 +152,8 @@ try-prove-switch-box-bad: $(SWITCH_PROOF_BUILD)/bad/synth.v
 	$(call strap_equivalence_refuted,$(SWITCH_PROOF_BUILD)/bad_proof,e_out_data[0])
 
 # sign-off
-# A release run adds SIGNOFF_FLAGS='--release --record', so that nothing may stay open and the figures are recorded.
+# A release run adds SIGNOFF_FLAGS=--release, so that nothing may stay open. It compares its figures with
+# runs/signoff.csv, which a run of its own must have written with --record beforehand.
 SIGNOFF_CORES = 4
 SIGNOFF_FLAGS =
 
