@@ -179,13 +179,20 @@ foreach corner {ss ff} {
 }
 
 # paths across the tile boundaries
-# Each class is the worst path through its pins, set against the views-based run in the run record.
+# Each class is the worst path through its pins, set against the views-based run in the run record. The tile to
+# tile class takes the side inputs that a neighbouring tile drives, so every side input but column 0's west ones.
 if {[info exists ::env(FLAT_BOUNDARY)]} {
   set side_outputs {}
   set ready_outputs {}
   set column_0_inputs {}
   set column_3_outputs {}
+  set neighbour_inputs {}
   foreach tile $tiles {
+    foreach side {n e s w} {
+      if {$side ne "w" || ![string match *c0 $tile]} {
+        lappend neighbour_inputs $tile/${side}_in_data* $tile/${side}_in_valid*
+      }
+    }
     foreach side {n e s w} {
       lappend side_outputs $tile/${side}_out_data* $tile/${side}_out_valid*
       lappend ready_outputs $tile/${side}_in_ready*
@@ -197,7 +204,7 @@ if {[info exists ::env(FLAT_BOUNDARY)]} {
       lappend column_3_outputs $tile/e_out_data* $tile/e_out_valid*
     }
   }
-  foreach {class pins} [list neighbour_data $side_outputs ready_return $ready_outputs \
+  foreach {class pins} [list neighbour_data $side_outputs tile_to_tile $neighbour_inputs ready_return $ready_outputs \
                           splitter_to_column_0 $column_0_inputs column_3_to_packer $column_3_outputs] {
     set ::boundary_pins [get_pins $pins]
     foreach corner {ss ff} {
