@@ -48,7 +48,7 @@ comma = ,
 EQUIVALENCE_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_SS_nldm_2*.lib*)
 define equivalence_check
 	rm -rf $(2) && mkdir -p $(2)/inputs
-	gatesyn ref --top $(1) $(addprefix --lib ,$(filter %RVT_SS_nldm_220123.lib,$(EQUIVALENCE_LIBS))) \
+	gatesyn ref --top $(1) $(addprefix --lib ,$(filter %SEQ_RVT_SS_nldm_220123.lib %SIMPLE_RVT_SS_nldm_211120.lib.gz,$(EQUIVALENCE_LIBS))) \
 		--remove-port scan_out --findings $(2)/inputs/reference.findings -o $(2)/inputs/reference.v $(3)
 	cp $(4) $(2)/inputs/netlist.v
 	cp -r $(5) $(2)/inputs/stages
@@ -85,7 +85,7 @@ endef
 STRAP_SETTINGS = free 00 01 10 11
 define strap_equivalence
 	rm -rf $(1) && mkdir -p $(1)/inputs
-	gatesyn ref --top cgra_tile $(addprefix --lib ,$(filter %RVT_SS_nldm_220123.lib,$(EQUIVALENCE_LIBS))) \
+	gatesyn ref --top cgra_tile $(addprefix --lib ,$(filter %SEQ_RVT_SS_nldm_220123.lib %SIMPLE_RVT_SS_nldm_211120.lib.gz,$(EQUIVALENCE_LIBS))) \
 		--findings $(1)/inputs/reference.findings -o $(1)/inputs/reference.v $(2) > $(1)/reference.log 2>&1
 	cp $(3) $(1)/inputs/netlist.v
 	cp -r $(4) $(1)/inputs/stages
