@@ -7,5 +7,7 @@ read_lef $env(CLUSTER_TILE_LEF)
 read_def $env(DEF_FILE)
 
 # cells and tiles without the supply mesh, which would cover them
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+# The committed picture takes a coarser resolution.
+set resolution [expr {[info exists env(IMAGE_RESOLUTION)] ? $env(IMAGE_RESOLUTION) : 0.1}]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $env(IMAGE)

@@ -4,4 +4,6 @@ foreach flavour {R L SL} {
   read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 read_def $env(DEF_FILE)
-save_image -resolution 0.05 $env(IMAGE)
+# The committed picture takes a coarser resolution.
+set resolution [expr {[info exists env(IMAGE_RESOLUTION)] ? $env(IMAGE_RESOLUTION) : 0.05}]
+save_image -resolution $resolution $env(IMAGE)
