@@ -7,20 +7,20 @@ cluster,bench_ring_busy_replies_of_eight,4
 cluster,bench_ring_requests_checked,328
 cluster,bench_shift_end_ns,20103
 cluster,bench_shift_start_ns,93
-cluster,cell_area_um2,1974.92
+cluster,cell_area_um2,1945.93
 cluster,core_area_um2,56857.8
 cluster,die_area_um2,56857.8
-cluster,excepted_endpoints,6366
+cluster,excepted_endpoints,6346
 cluster,exceptions,27
-cluster,hold_slack_ns,0.005242
+cluster,hold_slack_ns,0.006886
 cluster,max_delays_ns,11.176
 cluster,multicycles,3
 cluster,period_ns,1.176
-cluster,power_mw,58.5893
-cluster,setup_slack_ns,0.096924
-cluster,synth_cells,9251
+cluster,power_mw,58.2293
+cluster,setup_slack_ns,0.131488
+cluster,synth_cells,9284
 cluster,timed_endpoints,20325
-cluster,wire_length_um,97647.4
+cluster,wire_length_um,90128.2
 tile,bench_fir_cycles_per_thousand_outputs,1000
 tile,bench_fir_steady_end_ns,34686
 tile,bench_fir_steady_start_ns,28383
