@@ -6,8 +6,7 @@ recomputing its budgets. A second review then worked through the interface, the 
 a failing case that was shown, its severity, the fix now in the specification and the interface specification (or the
 reason for none), and the testbench run, assertion or check that covers it. Testbench runs are named by their
 ``+test=`` argument, sign-off checks by what they check, and the project's own checks are the flat timing of the cluster
-and the scan shift simulation. The last row is still open, and the flat timing that the boundary budget row relies on
-still fails.
+and the scan shift simulation. Every row is closed.
 
 .. list-table::
    :header-rows: 1
@@ -48,9 +47,9 @@ still fails.
      - Each tile's constraints bound its own shares to 345 ps out and 350 ps in (380 and 385 ps less a 35 ps skew
        allowance), with a written reason. The feed-through gets 358 ps of nominal delay. Flat cluster timing is the
        binding check.
-     - sign-off timing and port budgets of each level (tile +2.9 ps, tile run 02; cluster with the tiles' views
-       +96.9 ps, cluster run 02), and the flat timing of both netlists with parasitics in every mode at the slow and
-       fast corners, which still fails (flat timing run 01)
+     - sign-off timing and port budgets of each level (tile +2.6 ps, tile run 09; cluster with the tiles' views
+       +131.5 ps, cluster run 06), and the flat timing of both netlists with parasitics in every mode at the slow and
+       fast corners, +20.9 ps and +8.1 ps, with the boundary paths by class (flat timing run 02)
    * - ``scan_en`` with a 4 ns input delay against one shift clock arrives exactly at the edge of group r+2, leaving no
        setup window, and a change of ``scan_en`` while any shift clock is high gives some groups an extra edge that is not
        staggered.
@@ -106,8 +105,9 @@ still fails.
      - serious
      - The controller waits 24 cycles (28.2 ns) after the synchronised fall before the first pulse. The tester keeps the
        shift clocks low for two shift periods around each ``scan_en`` edge.
-     - ``+test=scan_protocol``, sign-off timing in ``shift``, which bounds the settling to 16 ns, and the scan shift
-       simulation. No run counts the wait against the settling at the flops, since the bench sees only the ports
+     - ``+test=scan_protocol``, sign-off timing in ``shift``, which bounds the settling to 16 ns, the scan shift
+       simulation, and the flat timing check in ``capture``, which finds ``scan_en`` at every scan flop and clock gate
+       within 1.22 ns of the port and the wait 27.1 ns longer than the settling (flat timing run 02)
    * - Flush and run start sent as ring writes reach the tiles up to nine ring stages apart, so a token moving from a
        cleared tile into one not yet cleared survives the flush, and a tile may fire before its neighbour has cleared.
      - serious
@@ -125,7 +125,8 @@ still fails.
        its own choosing and may so hide real paths.
      - serious
      - The straps force the data of a disallowed arc to zero as well, so with the straps tied the arcs carry no value.
-       The flat timing run fails on any loop that it finds.
-     - open: the flat timing check fails, because synthesis merges the straps into compound gates with live signals, so
-       the timer still finds 82 loops in each mode (flat timing run 01). ``+test=ring`` routes over disallowed arcs,
-       which pass nothing
+       Each strapped arc passes a kit AND gate with its strap, which synthesis keeps, so a tied strap makes the arc
+       constant in the netlist and not only in the function. The flat timing run fails on any loop that it finds.
+     - the flat timing check, with no loop in any mode and all 624 strap gates present (flat timing run 02), the
+       proof of the switch box against the frozen one with the straps free and at all four settings
+       (``make prove-switch-box``), and ``+test=ring``, which routes over disallowed arcs that pass nothing

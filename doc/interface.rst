@@ -157,7 +157,8 @@ Tile ports
    * - ``edge_west``, ``edge_east``
      - in
      - 1 each
-     - feed-through straps, tied at the cluster
+     - feed-through straps, tied at the cluster. They must hold one value after reset, which an assertion in the tile
+       checks
    * - ``idle``
      - out
      - 1

@@ -66,6 +66,13 @@ allowed only next to a stream port. The straps ``edge_west`` and ``edge_east`` a
 straps tied, these arcs are false by construction and carry no value at all, which removes every structural
 combinational loop that the crossbars would otherwise close through neighbouring tiles.
 
+Each strapped arc passes a kit AND gate with its strap, behind the ``strap_gate`` wrapper: the 17 token bits of each
+west track before they reach a side output, the 17 token bits of each east output's feed-through part, the ready of
+each side output toward the west sources and the ready of each east output toward every side source, 78 gates a tile.
+With a strap tied low the gate's output net is a constant, so the arc is cut in the netlist itself and not only in the
+function. Synthesis would otherwise merge the strap into compound gates with live signals, and the timer would still
+find the loops.
+
 The longest combinational path of the design runs through the switch box: a buffer's registered output, the source
 multiplexer, the fork's AND reduction and the select fanout, once in the local tile and once in the neighbour. Its
 budget is derived under Timing budgets below.
@@ -693,21 +700,23 @@ parasitics, in every mode at the slow and fast corners. The flat run is the bind
      - Hold slack
      - Run
    * - tile, routed, sign-off extraction
-     - +2.9 ps
-     - +10.6 ps
-     - tile run 02
+     - +2.6 ps
+     - +10.7 ps
+     - tile run 09
    * - cluster with the tiles' views
-     - +96.9 ps
-     - +5.2 ps
-     - cluster run 02
+     - +131.5 ps
+     - +6.9 ps
+     - cluster run 06
    * - cluster flat, both netlists
-     - -216.2 ps
-     - -19.8 ps
-     - flat timing run 01
+     - +20.9 ps
+     - +8.1 ps
+     - flat timing run 02
 
-The flat run fails. Synthesis merges the straps into compound gates together with live signals, so the timer does not
-see the disallowed feed-through arcs as constant, breaks 82 combinational loops in each mode at places of its own
-choosing, and times false paths through up to five tiles.
+The flat run passes in every mode with no combinational loop, because every feed-through arc passes a kit AND gate
+whose strap the cluster ties, so the disallowed arcs are constant from each tile's input pins to its output pins. Its
+worst setup path lies inside a tile, and the worst paths across the tile boundaries are compared with the views-based
+run in flat timing run 02. Hold inside a tile reads at most 0.9 ps worse flat than in the tile alone, which the tile's
+10 ps hold margin covers.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
@@ -723,11 +732,15 @@ These are the only exceptions planned. Each constraint file gives the reason bes
    * - case analysis on ``test_mode``, ``scan_en`` and the group clock selection
      - every mode
      - defines the mode, and bypasses the reset synchronisers in test modes
-   * - case analysis on the tiles' strap pins in the flat run, and disabled side-to-side arcs of the tile views in the
-       cluster run
+   * - disabled side-to-side arcs of the tile views in the cluster run
      - cluster, every mode
-     - the tied straps force valid, ready and data of those arcs to zero, so the arcs are false by construction. The
-       flat run fails on any combinational loop that timing reports, rather than accepting a loop broken at random
+     - the tied straps hold valid, ready and data of those arcs at zero in each tile's strap gates, so the arcs are
+       false by construction. The flat run needs no exception for them and fails on any combinational loop that timing
+       reports, rather than accepting a loop broken at random
+   * - multicycle path on ``edge_west`` and ``edge_east``, two cycles for setup and one for hold
+     - tile, every mode
+     - the cluster ties both straps, so they never switch. An assertion in the tile checks in every testbench run that
+       they hold one value after reset
    * - maximum delay of one ``clk`` period, data path only, on every path between ``clk`` and ``ring_clk``
      - cluster, func
      - the request and reply fields are held steady by the four-phase handshake, and must settle before the
@@ -816,7 +829,9 @@ twelve runs:
    * - ``routes``, seed 1
      - two random plans of lanes, forks and joins across the array, topologies 3 and 4, with the ingress valid and
        egress ready rates drawn at random in four phases and one phase of egress stopped, token for token against the
-       model, then a flush and the array idle
+       model, then a flush and the array idle. A directed plan with random stalls on both ends then takes arcs that the
+       random plans never take: results sent east and west on track 1, a forward into another PE's B, and a fork
+       whose second branch returns through r1c0
    * - ``routes``, seed 2, two rounds
      - the same for topologies 1 and 2 and then, from a fresh reset, 4 and 0, so all five topologies are covered
    * - ``ring``
@@ -836,8 +851,8 @@ twelve runs:
        first ring cycle after it ends
    * - ``flush``
      - an odd token count at egress written out by a flush, an accumulation cut short and restarted, a fork with one
-       branch blocked, emptied by a flush and followed by a clean run, and a mesh of forks, joins and an accumulation
-       under back-pressure
+       branch blocked, emptied by a flush and followed by a clean run, a mesh of forks, joins and an accumulation
+       under back-pressure, and accumulations of 256 and 17 firings with sparse ingress
    * - ``reconfigure``
      - the FIR with egress stopped until back-pressure reaches the ingress FIFO and then random stalls, followed by a
        random plan written into the configuration that the FIR left
@@ -850,8 +865,9 @@ twelve runs:
    * - ``shift_power``
      - 2,000 cycles of all five groups shifting at 100 MHz, staggered by 2 ns, with fresh random data on every
        ``scan_in`` bit at every shift, ``scan_en`` raised and lowered by the protocol, then functional operation from
-       reset with no control output unknown. ``scan_out`` is not judged, since the RTL has no chains. It prints the
-       bounds of the shift, which give the window of the second power and IR run
+       reset with no control output unknown. ``scan_out`` is not judged, since the RTL has no chains, but
+       ``ring_out`` must move, and only right after a rising edge of ``scan_clk_0``, because the ring side shifts in
+       group 0. It prints the bounds of the shift, which give the window of the second power and IR run
    * - ``streams``
      - full and empty FIFOs and their levels, back-pressure from a blocked egress to its ingress FIFO, a disabled
        ingress, and a disabled egress that keeps the array busy until a flush
@@ -859,6 +875,17 @@ twelve runs:
 Both levels' sign-off configurations take the FIR's steady state for power and IR. The second run replaces the
 workload, the mode and the window (``make shift-ir``, for the tile and the cluster), against the same limits.
 
+An assertion in every tile checks through all runs that its straps hold one value after reset.
+
 The project's own scripts add the scan shift simulation through every chain on the final netlist with all five groups
-staggered, the four-state simulation in which no control output is unknown after reset, and the flat timing of the
-cluster. The sign-off checks cover the rest.
+staggered, the four-state simulation in which no control output is unknown after reset, the flat timing of the
+cluster, and the hold difference between the tile alone and its copies timed flat. The sign-off checks cover the rest.
+
+Five mutants of the last runs cannot be seen at the cluster's ports, so no test kills them. A core reset or a clear
+held at 0 in a PE's second pipeline stage (tile 9, cluster 21) changes nothing visible, because reset lasts at least two
+edges and clear four, so stage 2 takes stage 1's cleared valid anyway; only ``idle`` falls one cycle later, and node 0
+reads it well after that. A PE that forwards into its own A (tile 103) never fires, and no token can wait when the
+route is written, since writes apply only to an idle array. Bit 4 of the firing count stuck at 0 on the branch of
+operations other than accumulate (cluster 110) is always 0 there, because the count is cleared at every run start and
+grows only under accumulate. A west strap gate's data input inverted in a column 1 tile (cluster 7) is masked by the
+strap tied low.

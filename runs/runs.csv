@@ -9,3 +9,10 @@ cluster-02,cluster,d302890,routed,-47.8,-174.5,-3.8,,0,,1904.3,,cluster_01_first
 cluster-03,cluster,9c5b455,routed,96.9,0.0,5.2,6,0,0,1974.9,14232,cluster_02_closure.rst
 cluster-04,cluster,9c5b455,signoff,96.9,0.0,5.2,6,0,,1974.9,14232,cluster_03_bumps.rst
 cluster-05,cluster,d9cc114,signoff,96.9,0.0,5.2,6,0,0,1974.9,14232,cluster_03_bumps.rst
+tile-05,tile,uncommitted,routed,-11.9,-82.8,,,0,,2803.3,19982,tile_04_strap_gates.rst
+tile-06,tile,uncommitted,signoff,0.7,,10.8,,0,,,,tile_04_strap_gates.rst
+tile-07,tile,uncommitted,routed,-17.5,-401.2,,,0,,2760.9,19523,tile_04_strap_gates.rst
+tile-08,tile,uncommitted,routed,-3.2,,10.6,5,0,,,,tile_04_strap_gates.rst
+tile-09,tile,d0b56c4,signoff,2.6,0.0,10.7,5,0,0,2780.1,19694,tile_04_strap_gates.rst
+flat-02,cluster,46e53c4,flat,20.9,0.0,8.1,,,,,,flat_02_strap_gates.rst
+cluster-06,cluster,46e53c4,signoff,131.5,0.0,6.9,3,0,0,1945.9,13806,cluster_04_strap_gates.rst
