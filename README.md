@@ -8,46 +8,57 @@ The tile is hardened once and placed eight times, all R0.
 
 ![Routed cluster: eight tiles, stream bands west and east, ring and test band south](runs/cluster_layout.png)
 
+## Release
+
+Both levels give SIGNOFF PASS in whole runs at commit 46e53c4 (tile-09 and cluster-06), every own check passes on
+their final netlists, and the flat timing across the hierarchy passes, so the design meets its targets. The release
+run of 1.0 (`make signoff SIGNOFF_FLAGS=--release` from a fresh clone with an empty build folder, then `make views`)
+has not landed yet; until it does, this is not a release.
+
 ## Targets and results
 
 | Target | Measured | From | State |
 |---|---|---|---|
-| Setup and hold in func, shift and capture at SS and FF, 5% OCV: tile | setup +2.9 ps, hold +10.6 ps | tile sign-off (tile-04) | met |
-| The same at the cluster, with the tile's views | setup +96.9 ps, hold +5.2 ps | cluster sign-off (cluster-05) | met |
-| Flat timing of both netlists, every mode, SS and FF, the binding check | setup -216 ps, hold -20 ps, 82 loop arcs | flat timing run 01 | open |
+| Setup and hold in func, shift and capture at SS and FF, 5% OCV: tile | setup +2.6 ps, hold +10.7 ps | tile sign-off (tile-09) | met |
+| The same at the cluster, with the tile's views | setup +131.5 ps, hold +6.9 ps | cluster sign-off (cluster-06) | met |
+| Flat timing of both netlists, every mode, SS and FF, the binding check | setup +20.9 ps, hold +8.1 ps, no loop | flat timing run 02 | met |
 | One FIR output per cycle (40 taps) | 1,000 cycles per 1,000 outputs | bench, `+test=workload` | met |
-| IR drop on the FIR workload: tile 0.6%, cluster 1.8%, so 3% at 1.25 times the power | tile 0.070% at 6.77 mW; cluster 1.45% VDD, 1.16% VSS at 58.6 mW | tile-04, cluster run 03 | met |
-| IR drop with every chain shifting at 100 MHz | tile 0.012% at 1.59 mW; cluster 1.65% (tiles counted at their FIR power) | `make shift-ir` | met |
-| SLVT at most 28% of cells | tile 14.3%, cluster 3.1% | own script, cluster run 02 | met |
-| Hold buffers under 8% of cell area | tile 0.52%, cluster 5.73% | own script, cluster run 02 | met |
+| IR drop on the FIR workload: tile 0.6%, cluster 1.8%, so 3% at 1.25 times the power | tile 0.069% VDD, 0.070% VSS at 6.75 mW; cluster 1.36% VDD, 1.17% VSS at 58.2 mW; 1.25 times the sums 1.79% and 1.55% | tile-09, cluster-06 | met |
+| IR drop with every chain shifting at 100 MHz, 3% | tile 0.012% at 1.59 mW (tile-04 layout); cluster not yet measured with the tiles at their shift power | `make shift-ir` | open |
+| SLVT at most 28% of cells | tile 13.0%, cluster 2.9% | own script, final netlists | met |
+| Hold buffers under 8% of cell area | tile 0.27%, cluster 5.55% | own script, final layouts | met |
 | Chains within 10% of each other | 1,242 to 1,308 flops, 5.3% | own chain check | met |
 | Shift simulation with all five groups staggered, final netlists | 18 chains, 1,326 bits compared | own shift check | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS at the tile and at the cluster | tile-04, cluster-05 | met |
+| Sign-off (`signoff run`) | SIGNOFF PASS at the tile and at the cluster | tile-09, cluster-06 | met |
 
-The figures come from commit d9cc114 and the runs named, whose records are in runs/. Both levels give SIGNOFF PASS,
-but the design is not signed off: the project's flat timing across the hierarchy, the binding check, fails, and
-signoff/pending lists it.
+The figures come from commit 46e53c4: the sign-off runs tile-09 and cluster-06, flat timing run 02 and `make checks`
+on their final netlists. Their records are in runs/.
 
 ## Sizes and RTL freeze
 
-The RTL is frozen at commit d9cc114; a later change needs its reason from a report, a review or a failing test.
-`PE_COUNT` is 5, the largest accepted, because four PEs would have placed about 150,000 cells in all.
+The RTL was frozen at commit d9cc114. The one change since, the strap gates in the switch box with the tile's
+assertion on the straps, has its reason in flat timing run 01 and the second review's last row, and
+`make prove-switch-box` proves the new tile equal to the frozen one with the straps free and at each of their four
+settings. `PE_COUNT` is 5, the largest accepted, because four PEs would have placed about 150,000 cells in all.
 
 | Level | Estimate | Synthesized | Placed | Die | Utilization |
 |---|---|---|---|---|---|
-| Tile | 23,000 | 17,791 | 19,624 | 70.74 um square, core 68.58 um | 56.2% at the floorplan, 59.8% routed |
-| Cluster's own logic | 11,000 | 9,207 | 14,232 | 346.36 x 164.16 um | 22% of the bands |
-| Whole cluster | about 195,000 | 151,535 | 171,224 | | |
+| Tile | 23,000 | 17,758 | 19,694 | 70.74 um square, core 68.58 um | 56.0% at the floorplan, 59.1% routed |
+| Cluster's own logic | 11,000 | 9,284 | 13,806 | 346.36 x 164.16 um | |
+| Whole cluster | about 195,000 | 151,348 | 171,358 | | |
 
 ## Closed and open
 
-Closed: the specification, interface and review table; the RTL at full size; the self-checking testbench (twelve runs,
-about 18 s in Verilator, mutants 96.7% and 95% at the tile and 93.3% and 95% at the cluster, 100% of lines and branches
-at both levels); the tile and the cluster from RTL to GDS, each with SIGNOFF PASS; the project's own checks, each seen to fail on its bad input; CI (`make ci`, about 19 minutes).
+Closed: the specification, interface and review table, with every review row covered; the RTL at full size, with the
+strap gates that let the tied straps cut every loop through neighbouring tiles in the gate netlist; the self-checking
+testbench (twelve runs, about 30 s in Verilator, mutants 96.7% and 95% at the tile, 100% of lines and branches at both
+levels); the tile and the cluster from RTL to GDS, each with SIGNOFF PASS; the flat timing of both netlists in every
+mode at SS and FF with no loop; the project's own checks, each seen to fail on its bad input.
 
-Open: the flat timing, where synthesis merges the feed-through straps into compound gates with live signals, so that
-the timer keeps the loops and false paths through neighbouring tiles (flat timing run 01 has the cause and the attempt
-at a fix); `make signoff` from a clean checkout and `make views`, not yet run as a whole.
+Open: the release run of 1.0 and its `make views`; the cluster's IR drop on the shift workload with each tile at its
+own shift power; the Liberty view check (`make check-views`), in which 95 of the tile's 614 figures at SS differ from a
+timing run of the layout by 10 to 15 ps, all of them earliest outputs that the view gives later than the layout. Five
+mutants cannot be seen at the cluster's ports (the specification's verification plan gives each reason).
 
 ## Building
 
@@ -57,9 +68,12 @@ platform, and the sign-off command `signoff`, which judges every level and is th
 | Command | Does |
 |---|---|
 | `make ci` | the test command: lock, bench with coverage and mutants at both levels, each own check on its bad case, both levels through placement with early sign-off, equivalence of the placed tile with the RTL, the floorplan and scan check |
-| `make signoff` | every level to GDS, then `signoff run` at the tile and the cluster, then the own checks |
-| `make views` | the hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make signoff` | every level to GDS, then `signoff run` at the tile and the cluster, the own checks, the shift-workload IR runs and the drop maps; `SIGNOFF_FLAGS=--release` makes it the release run |
+| `make views` | the hand-off views of both levels in build/handoff: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make check-views` | the LEF against the routed DEF and the Liberty views against a timing run of the layout |
 | `make shift-ir` | power and IR drop on the shift workload at both levels |
+| `make flat-boundary` | the worst flat paths across the tile boundaries, by class |
+| `make prove-switch-box` | the switch box against the frozen one under every strap setting |
 | `make test-checks` | each own check on its failing case |
 
 The build folder is `build/`. A stage is redone when the content of its inputs changes.
@@ -71,9 +85,9 @@ The build folder is `build/`. A stage is redone when the content of its inputs c
 | rtl/ | the RTL, one module per file |
 | tb/ | the reference model and the cluster testbench |
 | constraints/ | SDC by level and mode |
-| flow/ | floorplan, pins, power grid, scan, clock tree and repair scripts for the tile and the cluster |
+| flow/ | floorplan, pins, power grid, scan, clock tree, repair and route ECO scripts for the tile and the cluster |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 | scripts/, tests/ | the project's own checks and their cases |
 | signoff/ | sign-off configurations, the locked limits and the pending list |
 | doc/ | specification, interface, integration notes, scan chains, review table |
-| runs/ | the table of runs, run records, layout pictures and report excerpts |
+| runs/ | the table of runs, run records, layout pictures, drop maps and report excerpts |
