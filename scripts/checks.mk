@@ -335,14 +335,16 @@ check-views-liberty: check-views-liberty-tile check-views-liberty-cluster
 
 .PHONY: check-views-liberty-tile check-views-liberty-cluster
 
+# A call stays on one line: a recipe keeps its backslash-newlines, which would end up inside the arguments.
+VIEW_TILE_CLOCKS = clk 1176
+VIEW_CLUSTER_CLOCKS = clk 1176 ring_clk 10000
+VIEW_TILE_MODEL = $(DOC_TILE_VIEWS)/cgra_tile
+
 check-views-liberty-tile:
-	$(call view_timing,tile,cgra_tile,$(DOC_TILE_NETLIST),$(DOC_TILE_PARASITICS),$(DOC_TILE_VIEWS),\
-		clk 1176,$(VIEW_TILE_PORTS),,)
+	$(call view_timing,tile,cgra_tile,$(DOC_TILE_NETLIST),$(DOC_TILE_PARASITICS),$(DOC_TILE_VIEWS),$(VIEW_TILE_CLOCKS),$(VIEW_TILE_PORTS),,)
 
 check-views-liberty-cluster:
-	$(call view_timing,cluster,cgra_cluster,$(DOC_CLUSTER_NETLIST),$(DOC_CLUSTER_PARASITICS),\
-		$(DOC_CLUSTER_VIEWS),clk 1176 ring_clk 10000,$(VIEW_CLUSTER_PORTS),$(VIEW_CLUSTER_HELD_LOW),\
-		$(DOC_TILE_VIEWS)/cgra_tile)
+	$(call view_timing,cluster,cgra_cluster,$(DOC_CLUSTER_NETLIST),$(DOC_CLUSTER_PARASITICS),$(DOC_CLUSTER_VIEWS),$(VIEW_CLUSTER_CLOCKS),$(VIEW_CLUSTER_PORTS),$(VIEW_CLUSTER_HELD_LOW),$(VIEW_TILE_MODEL))
 
 # every check on its bad case
 # Each must exit non-zero and name the planted fault.
