@@ -260,3 +260,14 @@ The documents that go with them are written from the same layouts:
 shapes within 1 nm, size against the die, obstructions over the routed layers) and the Liberty views against a timing
 run of the routed netlist with its parasitics at SS and FF, port by port and for the clock insertion delay, within
 10 ps or 5%.
+
+The LEF abstracts of both levels pass: 323 tile pins and 203 cluster pins match the routed DEFs in layer and shape,
+the sizes equal the die areas, and the obstructions cover every routed layer. The Liberty views do not pass, and
+signoff/pending lists the miss. Their clock-to-output arcs carry no OCV derate, while the layout run takes the
+specification's 5%. At SS the cluster view's latest stream outputs come about 5% earlier than the layout's
+(``m0_axis_tdata[20]``: 874.1 ps against 921.9 ps) and its earliest about 5% later, and the tile view's earliest outputs
+are 10 to 15 ps later. A block that times the cluster from its view must therefore apply its own early and late
+derate to the view's arcs, as the cluster's sign-off does to the tile's. The clock insertion agrees at the latest
+register within 20 ps (455.7 ps in the layout, 435.4 ps in the view at SS), but the layout's earliest register sees
+the clock after 95.7 ps where the view states 371.2 ps; the cause was not found. These figures come from
+``make check-views`` on the layouts of tile-09 and cluster-06.
