@@ -95,6 +95,7 @@ $(CHECKS_BUILD)/cells/cells.f: scripts/cell_models.py
 	$(CHECK_PYTHON) scripts/cell_models.py $(CHECKS_BUILD)/cells
 
 check-shift: $(CHECKS_BUILD)/cells/cells.f $(CHECK_SHIFT_TILE_NETLIST) $(CHECK_SHIFT_CLUSTER_NETLIST)
+	mkdir -p $(CHECK_SHIFT)
 	rm -f $(CHECK_SHIFT)/chains.csv
 	$(CHECK_PYTHON) scripts/chains.py --package rtl/cgra_pkg.sv --tile-chains $(CHECK_TILE_CHAINS) \
 		--cluster-chains $(CHECK_CLUSTER_CHAINS) --tile-netlist $(CHECK_SHIFT_TILE_NETLIST) \
