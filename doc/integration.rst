@@ -268,6 +268,6 @@ specification's 5%. At SS the cluster view's latest stream outputs come about 5%
 (``m0_axis_tdata[20]``: 874.1 ps against 921.9 ps) and its earliest about 5% later, and the tile view's earliest outputs
 are 10 to 15 ps later. A block that times the cluster from its view must therefore apply its own early and late
 derate to the view's arcs, as the cluster's sign-off does to the tile's. The clock insertion agrees at the latest
-register within 20 ps (455.7 ps in the layout, 435.4 ps in the view at SS), but the layout's earliest register sees
+register within 21 ps (455.7 ps in the layout, 435.4 ps in the view at SS), but the layout's earliest register sees
 the clock after 95.7 ps where the view states 371.2 ps; the cause was not found. These figures come from
 ``make check-views`` on the layouts of tile-09 and cluster-06.
