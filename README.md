@@ -10,10 +10,13 @@ The tile is hardened once and placed eight times, all R0.
 
 ## Release
 
-Both levels give SIGNOFF PASS in whole runs at commit 46e53c4 (tile-09 and cluster-06), every own check passes on
-their final netlists, and the flat timing across the hierarchy passes, so the design meets its targets. The release
-run of 1.0 (`make signoff SIGNOFF_FLAGS=--release` from a fresh clone with an empty build folder, then `make views`)
-has not landed yet; until it does, this is not a release.
+This is release 1.0, at commit 46e53c4. Its release run, `make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release` in a
+fresh clone with an empty build folder, rebuilt both levels to GDS, byte for byte as before, and gave SIGNOFF PASS with
+the release bars at the tile (28 checks) and at the cluster (30 checks). Every own check passed in it but the shift
+simulation, which stopped for a missing folder before it ran and passed in the same clone once the folder existed;
+runs/release_1_0.rst has the steps. The design meets every target of the specification, but it is not signed off
+under the specification's rule until one whole `make signoff` passes every level and every own check, which needs a
+rerun at commit 5c15e4b or later. The Liberty views also differ from the layout by the OCV derate (signoff/pending).
 
 ## Targets and results
 
@@ -24,15 +27,16 @@ has not landed yet; until it does, this is not a release.
 | Flat timing of both netlists, every mode, SS and FF, the binding check | setup +20.9 ps, hold +8.1 ps, no loop | flat timing run 02 | met |
 | One FIR output per cycle (40 taps) | 1,000 cycles per 1,000 outputs | bench, `+test=workload` | met |
 | IR drop on the FIR workload: tile 0.6%, cluster 1.8%, so 3% at 1.25 times the power | tile 0.069% VDD, 0.070% VSS at 6.75 mW; cluster 1.36% VDD, 1.17% VSS at 58.2 mW; 1.25 times the sums 1.79% and 1.55% | tile-09, cluster-06 | met |
-| IR drop with every chain shifting at 100 MHz, 3% | tile 0.012% at 1.59 mW (tile-04 layout); cluster not yet measured with the tiles at their shift power | `make shift-ir` | open |
+| IR drop with every chain shifting at 100 MHz, 3% | tile 0.014% at 1.57 mW; cluster 0.357% VDD, 0.293% VSS at 13.97 mW with the tiles at their shift power; sums 0.37% and 0.31% | `make shift-ir` | met |
 | SLVT at most 28% of cells | tile 13.0%, cluster 2.9% | own script, final netlists | met |
 | Hold buffers under 8% of cell area | tile 0.27%, cluster 5.55% | own script, final layouts | met |
-| Chains within 10% of each other | 1,242 to 1,308 flops, 5.3% | own chain check | met |
+| Chains within 10% of each other | 1,242 to 1,308 flops, spread 5.0% | own chain check | met |
 | Shift simulation with all five groups staggered, final netlists | 18 chains, 1,326 bits compared | own shift check | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS at the tile and at the cluster | tile-09, cluster-06 | met |
+| Sign-off (`signoff run`) | SIGNOFF PASS with the release bars at the tile (28 checks) and the cluster (30 checks) | release run of 1.0 | met |
 
 The figures come from commit 46e53c4: the sign-off runs tile-09 and cluster-06, flat timing run 02 and `make checks`
-on their final netlists. Their records are in runs/.
+on their final netlists, and the release run of 1.0, which rebuilt the same layouts and gave the same figures. Their
+records are in runs/; later commits change documents, records and the shift check's folder only.
 
 ## Sizes and RTL freeze
 
@@ -51,14 +55,24 @@ settings. `PE_COUNT` is 5, the largest accepted, because four PEs would have pla
 
 Closed: the specification, interface and review table, with every review row covered; the RTL at full size, with the
 strap gates that let the tied straps cut every loop through neighbouring tiles in the gate netlist; the self-checking
-testbench (twelve runs, about 30 s in Verilator, mutants 96.7% and 95% at the tile, 100% of lines and branches at both
-levels); the tile and the cluster from RTL to GDS, each with SIGNOFF PASS; the flat timing of both netlists in every
-mode at SS and FF with no loop; the project's own checks, each seen to fail on its bad input.
+testbench (twelve runs, about 30 s in Verilator, mutants 96.7% and 95% at the tile and 93.3% and 95% at the cluster,
+100% of lines and branches at both levels); the tile and the cluster from RTL to GDS, each with SIGNOFF PASS; the flat
+timing of both netlists in every mode at SS and FF with no loop; IR drop on both workloads at both levels, with drop
+maps; the hand-off views (`make views`), the chain and shift-group description and the integration notes; the project's
+own checks, each seen to fail on its bad input; CI (`make ci`, 14 of 14 steps in 17 minutes in a fresh clone with an
+empty HOME at commit 46e53c4).
 
-Open: the release run of 1.0 and its `make views`; the cluster's IR drop on the shift workload with each tile at its
-own shift power; the Liberty view check (`make check-views`), in which 95 of the tile's 614 figures at SS differ from a
-timing run of the layout by 10 to 15 ps, all of them earliest outputs that the view gives later than the layout. Five
-mutants cannot be seen at the cluster's ports (the specification's verification plan gives each reason).
+Open:
+
+- The Liberty view check (`make check-views`, listed in signoff/pending): the views' clock-to-output arcs differ from
+  the layout timed with the 5% OCV derate by about that derate (up to 47.8 ps on the cluster's stream outputs at SS,
+  10 to 15 ps on 95 of the tile's earliest outputs), so a block that reads them must apply its own derate. The LEF
+  check passes at both levels.
+- The release run's own checks failed once, on the shift simulation, which found no folder for its netlist in the
+  fresh clone; the folder is now made by the check (commit 5c15e4b), and the check passed in the release clone once
+  the folder existed (runs/release_1_0.rst). A whole `make signoff` at a commit with that fix has not been run, so by
+  the specification's rule the sign-off is not yet complete.
+- Five mutants cannot be seen at the cluster's ports; the specification's verification plan gives each reason.
 
 ## Building
 
