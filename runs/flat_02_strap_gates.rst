@@ -10,7 +10,8 @@ the same figures: both left every net inside the tile copies at its pin load whe
 instance path. The same chain hop read 99.3 ps of hold in the tile alone and 44.9 ps flat, with its clock arriving
 60 ps earlier and its wires without capacitance. laypnr annotated the copies as the tile alone (99.25 ps), so the
 check now runs there, and it fails when more than a few hundred drivers are left without parasitics (the tile alone
-has 44, full-adder carry and tie outputs, so the eight copies and the top have 376).
+has 44, full-adder carry and tie outputs, so the eight copies and the top have 376). That guard has not been run
+against a timer that drops the parasitics, so it is not yet seen to fail; its threshold rests on these counts.
 
 Loops and the straps
 --------------------
