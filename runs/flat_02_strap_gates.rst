@@ -10,8 +10,14 @@ the same figures: both left every net inside the tile copies at its pin load whe
 instance path. The same chain hop read 99.3 ps of hold in the tile alone and 44.9 ps flat, with its clock arriving
 60 ps earlier and its wires without capacitance. laypnr annotated the copies as the tile alone (99.25 ps), so the
 check now runs there, and it fails when more than a few hundred drivers are left without parasitics (the tile alone
-has 44, full-adder carry and tie outputs, so the eight copies and the top have 376). That guard has not been run
-against a timer that drops the parasitics, so it is not yet seen to fail; its threshold rests on these counts.
+has 44, full-adder carry and tie outputs, so the eight copies and the top have 376). `make try-flat-parasitics-guard`
+runs the check on the same final netlists with a tile SPEF that annotates one net, which stands in for a timer that
+drops the copies' parasitics. The guard then stops the check before any timing is read:
+
+.. code-block:: text
+
+   flat_timing: 162028 drivers without parasitics
+   flat_timing: FAIL 162028 drivers without parasitics
 
 Loops and the straps
 --------------------

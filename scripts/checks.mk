@@ -40,7 +40,7 @@ check_log = grep -v -e '^\[INFO' -e '^\[WARNING STA-0349' $(1)
 
 .PHONY: checks check-floorplan check-floorplan-tile check-floorplan-cluster check-chains check-shift check-vt-share \
 	check-hold-buffers check-clock-figures check-flat-timing check-hold-difference check-reset-x check-reset-x-netlist \
-	try-clock-figures try-flat-timing flat-boundary test-checks scan-description integration-description check-views check-views-lef \
+	try-clock-figures try-flat-timing try-flat-parasitics-guard flat-boundary test-checks scan-description integration-description check-views check-views-lef \
 	check-views-liberty
 
 checks: check-floorplan check-chains check-shift check-vt-share check-hold-buffers check-clock-figures \
@@ -195,6 +195,16 @@ flat-boundary:
 			$(CHECKS_BUILD)/flat_timing/boundary/$$mode.log; \
 	done; \
 	exit $$status
+
+# the flat check's parasitics guard on the final netlists, with a tile SPEF that annotates one net
+try-flat-parasitics-guard:
+	mkdir -p $(CHECK_CASES)
+	$(call expect_failure,flat_timing parasitics guard,$(CHECK_CASES)/flat_parasitics_guard.log,drivers without parasitics,\
+		FLAT_MODE=func FLAT_SDC=constraints/cluster_func.sdc FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
+		FLAT_CLUSTER_NETLIST=$(CHECK_CLUSTER_NETLIST) FLAT_TILE_SPEF=tests/cases/flat_timing/tile_one_net.spef \
+		FLAT_CLUSTER_SPEF=$(CHECK_CLUSTER_SPEF) FLAT_PLATFORM=$(CHECK_PLATFORM) FLAT_PACKAGE=rtl/cgra_pkg.sv \
+		$(CHECK_FLAT_TIMER) scripts/flat_timing.tcl)
+	grep '^flat_timing' $(CHECK_CASES)/flat_parasitics_guard.log
 
 # the same on the synthesized netlists, without parasitics and with ideal clocks
 try-flat-timing:

@@ -73,7 +73,6 @@ Open:
   the folder existed (runs/release_1_0.rst). A whole `make signoff` at a commit with that fix has not been run, so by
   the specification's rule the sign-off is not yet complete.
 - Five mutants cannot be seen at the cluster's ports; the specification's verification plan gives each reason.
-- The flat check's guard against lost parasitics has not yet been seen to fail on a bad input (flat timing run 02).
 
 ## Building
 
