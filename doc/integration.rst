@@ -262,12 +262,15 @@ run of the routed netlist with its parasitics at SS and FF, port by port and for
 10 ps or 5%.
 
 The LEF abstracts of both levels pass: 323 tile pins and 203 cluster pins match the routed DEFs in layer and shape,
-the sizes equal the die areas, and the obstructions cover every routed layer. The Liberty views do not pass, and
-signoff/pending lists the miss. Their clock-to-output arcs carry no OCV derate, while the layout run takes the
-specification's 5%. At SS the cluster view's latest stream outputs come about 5% earlier than the layout's
-(``m0_axis_tdata[20]``: 874.1 ps against 921.9 ps) and its earliest about 5% later, and the tile view's earliest outputs
-are 10 to 15 ps later. A block that times the cluster from its view must therefore apply its own early and late
-derate to the view's arcs, as the cluster's sign-off does to the tile's. The clock insertion agrees at the latest
-register within 21 ps (455.7 ps in the layout, 435.4 ps in the view at SS), but the layout's earliest register sees
-the clock after 95.7 ps where the view states 371.2 ps; the cause was not found. These figures come from
+the sizes equal the die areas, and the obstructions cover every routed layer.
+
+The Liberty views carry no OCV derate on their delay arcs (clock-to-output, feed-through and clock tree paths), while
+their setup and hold constraints already hold the specification's 5% derate. A block that times the cluster from its
+view must therefore apply its early and late derate to cell and net delays and none to timing checks, as the cluster's
+sign-off does to the tile's view. Timed that way, the views agree with the routed layouts on 1,848 of 1,852 figures.
+The other four, all at SS, exceed the tolerance by at most 0.9 ps and all err on the safe side: three earliest
+feed-through outputs of the tile come 10.6 to 11.5 ps earlier in the view (``n_out_data[3]``: 194.0 ps against 205.3
+ps), and the view asks 10.1 ps more setup at ``s0_axis_tvalid`` (-6.5 ps against -16.6 ps). signoff/pending lists
+them. The clock insertion agrees within 5.5 ps at both corners (``clk`` at SS: 367.1 to 435.4 ps in the layout, 371.2
+to 435.4 ps in the view), counting the tiles' own trees behind their clock pins. These figures come from
 ``make check-views`` on the layouts of tile-09 and cluster-06.

@@ -334,7 +334,7 @@ define view_timing
 			{ grep 'view_timing' $(VIEW_BUILD)/$(1)_$${corner}_$$source.log; status=1; continue 2; }; \
 		done; \
 		$(CHECK_PYTHON) scripts/view_against_layout.py compare --liberty $(5)/$(2)_$$corner.lib \
-			--layout $(VIEW_BUILD)/$(1)_$${corner}_layout.tsv --view $(VIEW_BUILD)/$(1)_$${corner}_view.tsv \
+			$(if $(9),--block-liberty $(9)_$$corner.lib) --layout $(VIEW_BUILD)/$(1)_$${corner}_layout.tsv --view $(VIEW_BUILD)/$(1)_$${corner}_view.tsv \
 			--corner $$corner --tolerance-ps $(VIEW_TOLERANCE_PS) --tolerance-percent $(VIEW_TOLERANCE_PERCENT) \
 			|| status=1; \
 	done; \

@@ -9,8 +9,10 @@ BUS = re.compile(r"\bbus\s*\(\s*\"?(\w+)\"?\s*\)\s*\{\s*bus_type\s*:\s*\"?(\w+)\
 SCALAR = re.compile(r"\bpin\s*\(\s*\"?([A-Za-z_]\w*)\"?\s*\)\s*\{\s*direction\s*:\s*(\w+)")
 CELL = re.compile(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)")
 PIN_GROUP = re.compile(r"\bpin\s*\(\s*\"?([^\")]+)\"?\s*\)")
-TREE_PATH = re.compile(r"timing_type\s*:\s*(min|max)_clock_tree_path\s*;.*?cell_rise\s*\([^)]*\)\s*\{\s*"
-                       r"values\s*\(\s*\"([-\d.eE]+)", re.DOTALL)
+TREE_PATH = re.compile(r"timing_type\s*:\s*(min|max)_clock_tree_path\s*;.*?cell_rise\s*\(\s*(\w*)\s*\)\s*\{\s*"
+                       r"values\s*\(\s*\"([-\d.eE,\s]+)\"", re.DOTALL)
+TEMPLATE = re.compile(r"lu_table_template\s*\(\s*(\w+)\s*\)\s*\{[^}]*?index_1\s*\(\s*\"([-\d.eE,\s]+)\"")
+COLUMNS = ["port", "direction", "late", "early", "slew_late", "slew_early", "cell", "clock"]
 
 
 class ViewError(Exception):
@@ -32,13 +34,30 @@ def read_ports(path):
     ports.extend((name, direction, None) for name, direction in SCALAR.findall(text))
     if not ports:
         raise ViewError(f"{path} has no pins")
+    templates = {name: [float(value) for value in values.split(",")] for name, values in TEMPLATE.findall(text)}
     tree = {}
     for match in TREE_PATH.finditer(text):
         pins = PIN_GROUP.findall(text, 0, match.start())
         if not pins:
             raise ViewError(f"{path}: a clock tree path outside any pin")
-        tree[(pins[-1], match.group(1))] = float(match.group(2))
+        values = [float(value) for value in match.group(3).split(",")]
+        slews = templates.get(match.group(2), [0.0]) if len(values) > 1 else [0.0]
+        if len(slews) != len(values):
+            raise ViewError(f"{path}: clock tree path of {pins[-1]} has {len(values)} values for {len(slews)} slews")
+        tree[(pins[-1], match.group(1))] = (slews, values)
     return cells[0], ports, tree
+
+
+# a table of one index at a given slew, linear between its points and held at its ends
+def look_up(table, slew):
+    slews, values = table
+    if slew <= slews[0]:
+        return values[0]
+    for index in range(1, len(slews)):
+        if slew <= slews[index]:
+            share = (slew - slews[index - 1]) / (slews[index] - slews[index - 1])
+            return values[index - 1] + share * (values[index] - values[index - 1])
+    return values[-1]
 
 
 # a top module around the view's cell, with every pin on a port of the same name
@@ -64,7 +83,7 @@ def wrapper(arguments):
 def read_figures(path):
     with open(path, newline="") as handle:
         rows = list(csv.DictReader(handle, delimiter="\t"))
-    if not rows or set(rows[0]) != {"port", "direction", "late", "early"}:
+    if not rows or list(rows[0]) != COLUMNS:
         raise ViewError(f"{path} is not a table of port figures")
     return {row["port"]: row for row in rows}
 
@@ -95,7 +114,8 @@ def compare(arguments):
             print(f"pass {label}: layout {measured:.1f} ps, view {modelled:.1f} ps")
 
     clocks = sorted(name for name, row in layout.items() if row["direction"] == "insertion")
-    names = sorted(set(layout) - set(clocks) | set(view))
+    block_pins = [row for row in layout.values() if row["direction"] == "block_clock"]
+    names = sorted(set(layout) - set(clocks) - {row["port"] for row in block_pins} | set(view))
     for name in names:
         if name not in layout or name not in view:
             failures += 1
@@ -110,13 +130,34 @@ def compare(arguments):
     if not clocks:
         failures += 1
         print("FAIL clock insertion: the layout run gave none")
+    # A hardened block's registers are clocked at its clock pin plus its own insertion, read from its view at the
+    # pin's slew.
+    blocks = {}
+    for path in arguments.block_liberty:
+        cell, _, block_tree = read_ports(path)
+        blocks[cell] = block_tree
     for clock in clocks:
         if (clock, "min") not in tree or (clock, "max") not in tree:
             failures += 1
             print(f"FAIL {clock} insertion: {arguments.liberty} has no min and max clock tree path on {clock}")
             continue
-        judge(f"{clock} insertion, latest", layout[clock]["late"], str(tree[(clock, "max")]))
-        judge(f"{clock} insertion, earliest", layout[clock]["early"], str(tree[(clock, "min")]))
+        latest = float(layout[clock]["late"])
+        earliest = float(layout[clock]["early"]) if layout[clock]["early"] else latest
+        for row in block_pins:
+            if row["clock"] != clock:
+                continue
+            pin = row["port"].rsplit("/", 1)[-1]
+            if row["cell"] not in blocks or (pin, "min") not in blocks[row["cell"]] \
+                    or (pin, "max") not in blocks[row["cell"]]:
+                failures += 1
+                print(f"FAIL {row['port']}: no view of {row['cell']} with a clock tree path on {pin}")
+                continue
+            latest = max(latest, float(row["late"]) + look_up(blocks[row["cell"]][(pin, "max")],
+                                                               float(row["slew_late"])))
+            earliest = min(earliest, float(row["early"]) + look_up(blocks[row["cell"]][(pin, "min")],
+                                                                   float(row["slew_early"])))
+        judge(f"{clock} insertion, latest", str(latest), str(look_up(tree[(clock, "max")], 0.0)))
+        judge(f"{clock} insertion, earliest", str(earliest), str(look_up(tree[(clock, "min")], 0.0)))
 
     print(f"view_against_layout: {arguments.corner} {compared} figures compared, {failures} differ by more than "
           f"{arguments.tolerance_ps:g} ps or {arguments.tolerance_percent:g}%")
@@ -134,6 +175,8 @@ def main():
     make_wrapper.add_argument("--output", required=True)
     judge = commands.add_parser("compare", help="compare the port figures of both sessions")
     judge.add_argument("--liberty", required=True, help="the view, for its clock insertion")
+    judge.add_argument("--block-liberty", action="append", default=[],
+                       help="the view of a hardened block inside the level, at the same corner")
     judge.add_argument("--layout", required=True, help="figures from the routed netlist")
     judge.add_argument("--view", required=True, help="figures from the view")
     judge.add_argument("--corner", required=True)
