@@ -16,7 +16,7 @@ the release bars at the tile (28 checks) and at the cluster (30 checks). Every o
 simulation, which stopped for a missing folder before it ran and passed in the same clone once the folder existed;
 runs/release_1_0.rst has the steps. The design meets every target of the specification, but it is not signed off
 under the specification's rule until one whole `make signoff` passes every level and every own check, which needs a
-rerun at commit 5c15e4b or later. The Liberty views also differ from the layout by the OCV derate (signoff/pending).
+rerun at commit 5c15e4b or later. Four figures of the Liberty views differ from the layout (signoff/pending).
 
 ## Targets and results
 
@@ -64,10 +64,10 @@ empty HOME at commit 46e53c4).
 
 Open:
 
-- The Liberty view check (`make check-views`, listed in signoff/pending): the views' clock-to-output arcs differ from
-  the layout timed with the 5% OCV derate by about that derate (up to 47.8 ps on the cluster's stream outputs at SS,
-  10 to 15 ps on 95 of the tile's earliest outputs), so a block that reads them must apply its own derate. The LEF
-  check passes at both levels.
+- The Liberty view check (`make check-views`, listed in signoff/pending as `view_liberty`): timed as a reading block
+  times them, with the 5% derate on delays, the views agree with the routed layouts on 1,848 of 1,852 figures; four at
+  SS exceed the 10 ps or 5% tolerance by at most 0.9 ps, all on the safe side (runs/views_01_liberty_check.rst). The
+  LEF check passes at both levels. The check is not part of `make signoff`.
 - The release run's own checks failed once, on the shift simulation, which found no folder for its netlist in the
   fresh clone; the folder is now made by the check (commit 5c15e4b), and the check passed in the release clone once
   the folder existed (runs/release_1_0.rst). A whole `make signoff` at a commit with that fix has not been run, so by
