@@ -1,7 +1,7 @@
 # strap gates
-# Every feed-through arc passes one of these kit AND gates, whose strap input the cluster ties. Repair may resize,
-# clone or buffer them but never merges one with other logic, so they stay free for sizing and are only counted here;
-# the flat timing check proves that the tied straps still cut every loop.
+# Every feed-through arc passes one of these kit AND gates, whose strap input the cluster ties. They stay free for
+# repair to size and buffer, so this count and the flat timing check, which fails on any loop that the tied straps do
+# not cut, are what catch a gate that repair has removed or merged with other logic.
 set strap_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match *_strap.u_cell [$inst getName]] && [string match AND2* [[$inst getMaster] getName]]} {
