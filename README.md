@@ -10,13 +10,12 @@ The tile is hardened once and placed eight times, all R0.
 
 ## Release
 
-This is release 1.0, at commit 46e53c4. Its release run, `make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release` in a
-fresh clone with an empty build folder, rebuilt both levels to GDS, byte for byte as before, and gave SIGNOFF PASS with
-the release bars at the tile (28 checks) and at the cluster (30 checks). Every own check passed in it but the shift
-simulation, which stopped for a missing folder before it ran and passed in the same clone once the folder existed;
-runs/release_1_0.rst has the steps. The design meets every target of the specification, but it is not signed off
-under the specification's rule until one whole `make signoff` passes every level and every own check, which needs a
-rerun at commit 5c15e4b or later. Four figures of the Liberty views differ from the layout (signoff/pending).
+This is release 1.1, at commit 2b0e043, and the design is signed off. Its release run,
+`make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release` in a fresh clone with an empty build folder, rebuilt both levels
+to GDS, byte for byte as before, gave SIGNOFF PASS with the release bars at the tile (28 checks) and at the cluster (30
+checks), and passed every own check, the shift-workload IR runs and the drop maps (runs/release_1_1.rst). The hand-off
+views' own check still finds four Liberty figures beyond its tolerance (signoff/pending); it is not part of the
+sign-off.
 
 ## Targets and results
 
@@ -32,11 +31,12 @@ rerun at commit 5c15e4b or later. Four figures of the Liberty views differ from 
 | Hold buffers under 8% of cell area | tile 0.27%, cluster 5.55% | own script, final layouts | met |
 | Chains within 10% of each other | 1,242 to 1,308 flops, spread 5.0% | own chain check | met |
 | Shift simulation with all five groups staggered, final netlists | 18 chains, 1,326 bits compared | own shift check | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS with the release bars at the tile (28 checks) and the cluster (30 checks) | release run of 1.0 | met |
+| Sign-off (`signoff run`) | SIGNOFF PASS with the release bars at the tile (28 checks) and the cluster (30 checks) | release run of 1.1 | met |
 
-The figures come from commit 46e53c4: the sign-off runs tile-09 and cluster-06, flat timing run 02 and `make checks`
-on their final netlists, and the release run of 1.0, which rebuilt the same layouts and gave the same figures. Their
-records are in runs/; later commits change documents, records and the shift check's folder only.
+The figures come from the sign-off runs tile-09 and cluster-06, flat timing run 02 and `make checks` on their final
+netlists, and the release run of 1.1 at commit 2b0e043, which rebuilt the same layouts and gave the same figures. Their
+records are in runs/. Later commits change the Liberty view check, documents and records, and one comment in a flow
+script.
 
 ## Sizes and RTL freeze
 
@@ -59,8 +59,8 @@ testbench (twelve runs, about 30 s in Verilator, mutants 96.7% and 95% at the ti
 100% of lines and branches at both levels); the tile and the cluster from RTL to GDS, each with SIGNOFF PASS; the flat
 timing of both netlists in every mode at SS and FF with no loop; IR drop on both workloads at both levels, with drop
 maps; the hand-off views (`make views`), the chain and shift-group description and the integration notes; the project's
-own checks, each seen to fail on its bad input; CI (`make ci`, 14 of 14 steps in 17 minutes in a fresh clone with an
-empty HOME at commit 46e53c4).
+own checks, each seen to fail on its bad input; `make signoff` from a fresh clone with every step passing (release
+1.1); CI (`make ci`, 14 of 14 steps in 17 minutes in a fresh clone with an empty HOME at commit 46e53c4).
 
 Open:
 
@@ -68,10 +68,6 @@ Open:
   times them, with the 5% derate on delays, the views agree with the routed layouts on 1,848 of 1,852 figures; four at
   SS exceed the 10 ps or 5% tolerance by at most 0.9 ps, all on the safe side (runs/views_01_liberty_check.rst). The
   LEF check passes at both levels. The check is not part of `make signoff`.
-- The release run's own checks failed once, on the shift simulation, which found no folder for its netlist in the
-  fresh clone; the folder is now made by the check (commit 5c15e4b), and the check passed in the release clone once
-  the folder existed (runs/release_1_0.rst). A whole `make signoff` at a commit with that fix has not been run, so by
-  the specification's rule the sign-off is not yet complete.
 - Five mutants cannot be seen at the cluster's ports; the specification's verification plan gives each reason.
 
 ## Building
