@@ -11,8 +11,10 @@ insertion (95.7 ps in the layout against 371.2 ps in the view at SS). Two faults
 
 - The check derated only the layout session, on the belief that the views hold the derate. They hold it only in their
   setup and hold constraints. Their delay arcs (clock-to-output, feed-through and clock tree paths) are written
-  without it, and a block that reads a view derates them, as the cluster's sign-off does with the tile's view. Both
-  sessions now take the 5% derate on cell and net delays and none on timing checks.
+  without it, and a block that reads a view derates them, as the cluster's sign-off does with the tile's view. A tile
+  view written by hand at SS from the same constraints less the derate had the same delay arcs and clock tree paths,
+  value for value, and differed only in its setup and hold constraints. Both sessions now take the 5% derate on cell
+  and net delays and none on timing checks.
 - The insertion took ``all_registers -clock clk``, which also lists the ring side's registers that ``clk`` reaches only
   through the ring clock mux held to ``ring_clk`` in this mode, and read their arrivals of ``ring_clk`` (the 95.7 ps).
   It also left out the tiles' own trees. A register now counts for a clock only when that clock arrives at it under
@@ -66,5 +68,6 @@ The four figures that still differ are all at SS and all on the safe side for a 
 
 At ``n_out_data[3]`` the view's falling arc from ``w_in_data[3]`` is 13 ps shorter than the layout's falling path
 (204.2 against 217.1 ps before the derate), while the rising arc agrees (218.2 against 216.1 ps). The view writer
-emits two arcs between these pins, and the cause inside it was not traced. The check therefore still fails and stays
+emits two arcs between these pins, and the cause inside it was not traced. A view written from the sign-off
+parasitics in place of the flow's was tried by hand and did not help (five tile figures off at SS). The check therefore still fails and stays
 in signoff/pending as ``view_liberty``. It is not part of ``make signoff``.
