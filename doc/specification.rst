@@ -716,8 +716,8 @@ The flat run passes in every mode with no combinational loop, because every feed
 whose strap the cluster ties, so the disallowed arcs are constant from each tile's input pins to its output pins. Its
 worst setup path lies inside a tile, and the worst paths across the tile boundaries are compared with the views-based
 run in flat timing run 02. Hold inside a tile reads at most 0.9 ps worse flat than in the tile alone, which the tile's
-10 ps hold margin covers. The release run of 1.1, at commit 2b0e043, rebuilt the same layouts from a fresh clone and
-gave these figures again.
+10 ps hold margin covers. The release runs of 1.1, at commits 2b0e043 and 4c86f44, rebuilt the same layouts from
+fresh clones and gave these figures again.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~

@@ -71,3 +71,47 @@ four-state check after reset on the RTL and the final netlists.
 
 Not part of ``make signoff`` and not run in this clone: ``make check-views``, whose Liberty half still differs on four
 figures (views run 01, signoff/pending), ``make flat-boundary``, ``make try-flat-parasitics-guard`` and CI.
+
+Second run, at commit 4c86f44
+-----------------------------
+
+Later commits changed the Liberty view check, documents and one comment in the tile's strap gate script, which the
+flow reads after the clock tree. The release run was repeated once more in another fresh clone at commit 4c86f44, in
+103 minutes 7 seconds, and passed every step again (8 passed, 0 failed) with the same layouts (SHA-256
+``c261615b3b64`` and ``cbe4b6961eff``), the same sign-off lines, the same own-check figures and drop maps equal byte
+for byte to those in runs/drop_maps. runs/reports holds its sign-off lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``tile-final``
+     - pass
+     - 216 s
+   * - ``tile-views``
+     - pass
+     - 45 s
+   * - ``cluster-final``
+     - pass
+     - 174 s
+   * - ``tile-signoff``
+     - pass, SIGNOFF PASS with the release bars (28 checks)
+     - 1,392 s
+   * - ``cluster-signoff``
+     - pass, SIGNOFF PASS with the release bars (30 checks)
+     - 2,403 s
+   * - ``checks``
+     - pass, every own check
+     - 918 s
+   * - ``shift-ir``
+     - pass
+     - 1,030 s
+   * - ``drop-maps``
+     - pass
+     - 7 s
+
+In the same clone ``make views`` then wrote the hand-off views in 13 seconds, and ``make check-views`` ran in 3
+minutes: the LEF half passed at both levels (11 items each), and the Liberty half gave the four figures of views run 01
+and no others.

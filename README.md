@@ -10,10 +10,11 @@ The tile is hardened once and placed eight times, all R0.
 
 ## Release
 
-This is release 1.1, at commit 2b0e043, and the design is signed off. Its release run,
+This is release 1.1, at commit 4c86f44, and the design is signed off. Its release run,
 `make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release` in a fresh clone with an empty build folder, rebuilt both levels
 to GDS, byte for byte as before, gave SIGNOFF PASS with the release bars at the tile (28 checks) and at the cluster (30
-checks), and passed every own check, the shift-workload IR runs and the drop maps (runs/release_1_1.rst). The hand-off
+checks), and passed every own check, the shift-workload IR runs and the drop maps in 103 minutes. The same run at
+commit 2b0e043 gave the same result (runs/release_1_1.rst). The hand-off
 views' own check still finds four Liberty figures beyond its tolerance (signoff/pending); it is not part of the
 sign-off.
 
@@ -34,9 +35,8 @@ sign-off.
 | Sign-off (`signoff run`) | SIGNOFF PASS with the release bars at the tile (28 checks) and the cluster (30 checks) | release run of 1.1 | met |
 
 The figures come from the sign-off runs tile-09 and cluster-06, flat timing run 02 and `make checks` on their final
-netlists, and the release run of 1.1 at commit 2b0e043, which rebuilt the same layouts and gave the same figures. Their
-records are in runs/. Later commits change the Liberty view check, documents and records, and one comment in a flow
-script.
+netlists, and the release runs of 1.1 at commits 2b0e043 and 4c86f44, which rebuilt the same layouts and gave the
+same figures. Their records are in runs/. Later commits change documents and records only.
 
 ## Sizes and RTL freeze
 
