@@ -60,7 +60,7 @@ testbench (twelve runs, about 30 s in Verilator, mutants 96.7% and 95% at the ti
 timing of both netlists in every mode at SS and FF with no loop; IR drop on both workloads at both levels, with drop
 maps; the hand-off views (`make views`), the chain and shift-group description and the integration notes; the project's
 own checks, each seen to fail on its bad input; `make signoff` from a fresh clone with every step passing (release
-1.1); CI (`make ci`, 14 of 14 steps in 17 minutes in a fresh clone with an empty HOME at commit 46e53c4).
+1.1); CI (`make ci`, 14 of 14 steps in 15 minutes in a fresh clone with an empty HOME at commit ee54eca).
 
 Open:
 
