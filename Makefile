@@ -29,6 +29,7 @@ FORCE:
 include flow/cluster/cluster.mk
 include scripts/checks.mk
 include flow/shift_ir.mk
+include eco/eco1.mk
 
 # tile
 TILE_RTL = $(shell python3 -c 'import json; print(*json.load(open("designs/tile.json"))["files"])')
@@ -222,7 +223,7 @@ endef
 SIGNOFF_RUNS = build/signoff-runs
 CI_BUILD = build/ci
 CI_MINUTES = 170
-CI_TILE_STEPS = ci-lock ci-tile-bench ci-tile-mutants test-checks
+CI_TILE_STEPS = ci-lock ci-tile-bench ci-tile-mutants test-checks ci-eco1-bench
 CI_CLUSTER_STEPS = ci-cluster-bench ci-cluster-mutants
 CI_FLOW_STEPS = tile-synth tile-place ci-tile-early tile-equivalence check-floorplan-tile cluster-place \
 	ci-cluster-early check-floorplan-cluster
@@ -269,7 +270,8 @@ ci-cluster-early: $(CLUSTER_BUILD)/3_place.def $(CI_CLUSTER_VIEWS)
 # sign-off of every level from a clean checkout
 # The cluster is built after the tile's views exist, and the two sign-off runs go one at a time.
 SIGNOFF_BUILD = build/signoff-steps
-SIGNOFF_STEPS = tile-final tile-views cluster-final tile-signoff cluster-signoff checks shift-ir drop-maps
+SIGNOFF_STEPS = tile-final tile-views cluster-final eco1-sources eco1-synth eco1-final tile-signoff cluster-signoff \
+	eco1-signoff checks eco1-checks shift-ir eco1-shift-ir drop-maps
 
 .PHONY: signoff
 
@@ -299,24 +301,22 @@ tile-handoff: $(TILE_BUILD)/6_final.def tile-views
 	for mode in $(MODES); do cp constraints/tile_$$mode.sdc $(HANDOFF)/tile/cgra_tile_$$mode.sdc; done
 
 # the cluster's timing views and abstract, one corner a session, from the functional constraints
-CLUSTER_VIEWS = $(CLUSTER_BUILD)/cgra_cluster.lef \
-	$(foreach corner,SS TT FF,$(CLUSTER_BUILD)/cgra_cluster_$(corner).lib)
-CLUSTER_VIEW_INPUTS = $(CLUSTER_BUILD)/6_final.def flow/cluster/views.tcl constraints/cluster_func.sdc $(TILE_VIEWS)
+# The hand-off cluster is the released one after ECO 1, so its views are written from the ECO's database.
+CLUSTER_VIEWS = $(ECO1_BUILD)/cgra_cluster.lef \
+	$(foreach corner,SS TT FF,$(ECO1_BUILD)/cgra_cluster_$(corner).lib)
+CLUSTER_VIEW_INPUTS = $(ECO1_BUILD)/6_final.def flow/cluster/views.tcl constraints/cluster_func.sdc $(TILE_VIEWS)
 
-$(CLUSTER_VIEWS) &: $(call content_stamp,$(CLUSTER_BUILD)/views,$(CLUSTER_VIEW_INPUTS),$(LAYOUT_STAMP))
-	sed '/set_driving_cell/d' constraints/cluster_func.sdc > $(CLUSTER_BUILD)/views.sdc
+$(CLUSTER_VIEWS) &: $(call content_stamp,$(ECO1_BUILD)/views,$(CLUSTER_VIEW_INPUTS),$(LAYOUT_STAMP))
+	sed '/set_driving_cell/d' constraints/cluster_func.sdc > $(ECO1_BUILD)/views.sdc
 	for corner in SS TT FF; do \
-		VIEW_CORNER=$$corner STAGE_DB=$(CLUSTER_RESULTS)/6_final.odb STAGE_SPEF=$(CLUSTER_RESULTS)/6_final.spef \
-		VIEW_SDC=$(CLUSTER_BUILD)/views.sdc TILE_VIEW_LIB=$(TILE_BUILD)/cgra_tile_$$corner.lib \
-		VIEW_LIB=$(CLUSTER_BUILD)/cgra_cluster_$$corner.lib VIEW_LEF=$(CLUSTER_BUILD)/cgra_cluster.lef \
-		$(call layout_script,flow/cluster/views.tcl,$(CLUSTER_BUILD)/views_$$corner.log) || exit 1; \
+		VIEW_CORNER=$$corner STAGE_DB=$(ECO1_RESULTS)/6_final.odb STAGE_SPEF=$(ECO1_RESULTS)/6_final.spef \
+		VIEW_SDC=$(ECO1_BUILD)/views.sdc TILE_VIEW_LIB=$(TILE_BUILD)/cgra_tile_$$corner.lib \
+		VIEW_LIB=$(ECO1_BUILD)/cgra_cluster_$$corner.lib VIEW_LEF=$(ECO1_BUILD)/cgra_cluster.lef \
+		$(call layout_script,flow/cluster/views.tcl,$(ECO1_BUILD)/views_$$corner.log) || exit 1; \
 	done
 
-cluster-handoff: $(CLUSTER_VIEWS) $(CLUSTER_BUILD)/6_final.def
+cluster-handoff: $(CLUSTER_VIEWS) $(ECO1_BUILD)/6_final.def
 	rm -rf $(HANDOFF)/cluster
 	mkdir -p $(HANDOFF)/cluster
-	cp $(CLUSTER_BUILD)/6_final.gds $(HANDOFF)/cluster/cgra_cluster.gds
+	cp $(ECO1_BUILD)/6_final.gds $(HANDOFF)/cluster/cgra_cluster.gds
 	cp $(CLUSTER_VIEWS) $(HANDOFF)/cluster/
-	cp $(CLUSTER_RESULTS)/6_final.v $(HANDOFF)/cluster/cgra_cluster.v
-	cp $(CLUSTER_RESULTS)/6_final.spef $(HANDOFF)/cluster/cgra_cluster.spef
-	for mode in $(MODES); do cp constraints/cluster_$$mode.sdc $(HANDOFF)/cluster/cgra_cluster_$$mode.sdc; done

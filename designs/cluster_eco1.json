@@ -1,0 +1,126 @@
+{
+  "top": "cgra_cluster",
+  "files": [
+    "build/eco1/src/rtl/cgra_pkg.sv",
+    "build/eco1/src/rtl/elastic_buffer.sv",
+    "build/eco1/src/rtl/pe_datapath.sv",
+    "build/eco1/src/rtl/cgra_pe.sv",
+    "build/eco1/src/rtl/clock_gate.sv",
+    "build/eco1/src/rtl/strap_gate.sv",
+    "build/eco1/src/rtl/cgra_switch_box.sv",
+    "build/eco1/src/rtl/cgra_tile_config.sv",
+    "build/eco1/src/rtl/cgra_ring_node.sv",
+    "build/eco1/src/rtl/cgra_tile.sv",
+    "build/eco1/src/rtl/clock_mux.sv",
+    "build/eco1/src/rtl/synchronizer.sv",
+    "build/eco1/src/rtl/reset_synchronizer.sv",
+    "build/eco1/src/rtl/stream_fifo.sv",
+    "build/eco1/src/rtl/stream_splitter.sv",
+    "build/eco1/src/rtl/stream_packer.sv",
+    "build/eco1/src/rtl/stream_ingress.sv",
+    "build/eco1/src/rtl/stream_egress.sv",
+    "build/eco1/src/rtl/ring_side.sv",
+    "build/eco1/src/rtl/ring_core.sv",
+    "build/eco1/src/rtl/ring_controller.sv",
+    "build/eco1/src/rtl/capture_controller.sv",
+    "build/eco1/src/rtl/test_controller.sv",
+    "build/eco1/src/rtl/cgra_cluster.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk_0",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk_1",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk_2",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk_3",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk_4",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "cgra_cluster_tb",
+    "files": [
+      "build/eco1/src/tb/cgra_model_pkg.sv",
+      "build/eco1/src/tb/cgra_cluster_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=routes +seed=1",
+      "+test=routes +seed=2 +rounds=2",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=flush",
+      "+test=reconfigure",
+      "+test=latency",
+      "+test=scan_protocol",
+      "+test=shift_power",
+      "+test=streams"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/eco1/src/tb/cgra_model_pkg.sv",
+  "macros": [
+    {
+      "name": "cgra_tile"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/cluster/config.mk",
+    "sdc": [
+      "constraints/cluster_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_fir_cycles_per_thousand_outputs",
+    "claimed": 1000
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
