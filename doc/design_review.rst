@@ -130,3 +130,15 @@ and the scan shift simulation. Every row is closed.
      - the flat timing check, with no loop in any mode and all 624 strap gates present (flat timing run 02), the
        proof of the switch box against the frozen one with the straps free and at all four settings
        (``make prove-switch-box``), and ``+test=ring``, which routes over disallowed arcs that pass nothing
+   * - After a stop, a splitter that keeps a high half or a packer that keeps a low half reads like tokens that are
+       still draining, because both leave only the array idle low, yet the first needs a flush before the next run
+       start and the second only time. Status bit 2 was driven by ``clear``, which no read can return as 1: the core
+       side serves one request at a time and takes a read's data in its decide state, on the edge at which a run
+       start or flush raises ``clear``. The interface lists bit 2 as unused.
+     - minor
+     - ECO 1 (release 1.2): bit 2 is half word held, the OR of the splitters' and packers' registered busy state that
+       the array idle already reads. The change is a functional ECO on the released routed cluster.
+     - ``+test=flush``, which stops with a low half held at packer 0 and with a word held at each splitter, reads the
+       status before and after the flush and starts a run after it, and ``+test=core_reset``, which reads the status
+       in the first request slot served after the reset ends; the equivalence of the ECO's netlist with the patched
+       RTL synthesized afresh (ECO run 01)

@@ -450,7 +450,8 @@ Node 0 registers
      - 0
    * - 0x01
      - status (read only)
-     - 0: run; 1: array idle; 3: ingress 0 empty; 4: ingress 1 empty; 5: egress 0 empty; 6: egress 1 empty
+     - 0: run; 1: array idle; 2: half word held; 3: ingress 0 empty; 4: ingress 1 empty; 5: egress 0 empty; 6: egress
+       1 empty
      -
    * - 0x02
      - stream
@@ -502,6 +503,17 @@ The reply to a run start or a flush is sent once the clear has ended. A write to
 register is applied only while run is clear and the array is idle, and is refused otherwise. Reads are served at any time. The array is idle when every tile's ``idle``, every splitter and
 every packer has been idle for the last two cycles and no clear is in progress. Each of these idle signals is
 registered once, so a token in flight from one unit to another is always counted in one of them.
+
+Status bit 2 (half word held) is set while either splitter holds the high half of a word or either packer holds a low
+half. It tells the two cases apart in which the array reads busy after a stop: a unit that keeps a half word needs a
+flush before the next run start, while tokens still draining need only time. The bit is read from the same
+registered idle signals as the array idle, without its two-cycle history. The core side takes a read's data at the
+end of its decide cycle, from the idle signals as they stand in that cycle, and each idle signal follows its unit one
+edge late. So if a splitter takes a word (or a packer takes a low half) at edge e, a read whose data is taken at edge
+e or e + 1 returns the bit as it was before, and one taken at edge e + 2 or later returns it set. If the high half
+leaves the splitter (or the packer writes its word out) at edge f, reads taken up to edge f + 1 still return the bit
+set, and from edge f + 2 it is clear unless another unit holds a half word. Bit 2 is clear after a core reset. After a
+flush it is clear once every packer has written its low half out, which waits for space in a full egress FIFO.
 
 Clear, run start and flush
 --------------------------
