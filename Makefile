@@ -30,6 +30,7 @@ include flow/cluster/cluster.mk
 include scripts/checks.mk
 include flow/shift_ir.mk
 include eco/eco1.mk
+include scripts/handoff.mk
 
 # tile
 TILE_RTL = $(shell python3 -c 'import json; print(*json.load(open("designs/tile.json"))["files"])')
@@ -283,11 +284,13 @@ signoff:
 
 # hand-off views of both levels
 HANDOFF = build/handoff
-MODES = func shift capture
 
 .PHONY: views tile-handoff cluster-handoff
 
+# The stand-alone constraints, the sign-off netlists and each corner's parasitics are written into the folders
+# after the views.
 views: tile-handoff cluster-handoff
+	$(MAKE) --no-print-directory handoff-sdc
 
 TILE_VIEWS = $(TILE_BUILD)/cgra_tile.lef $(foreach corner,SS TT FF,$(TILE_BUILD)/cgra_tile_$(corner).lib)
 
@@ -296,9 +299,6 @@ tile-handoff: $(TILE_BUILD)/6_final.def tile-views
 	mkdir -p $(HANDOFF)/tile
 	cp $(TILE_BUILD)/6_final.gds $(HANDOFF)/tile/cgra_tile.gds
 	cp $(TILE_VIEWS) $(HANDOFF)/tile/
-	cp $(TILE_BUILD)/6_final.v $(HANDOFF)/tile/cgra_tile.v
-	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/tile/cgra_tile.spef
-	for mode in $(MODES); do cp constraints/tile_$$mode.sdc $(HANDOFF)/tile/cgra_tile_$$mode.sdc; done
 
 # the cluster's timing views and abstract, one corner a session, from the functional constraints
 # The hand-off cluster is the released one after ECO 1, so its views are written from the ECO's database.

@@ -214,8 +214,10 @@ Views handed over
 -----------------
 
 ``make views`` writes the hand-off views of both levels from their final layouts into ``build/handoff/cluster`` and
-``build/handoff/tile``. ``make tile-handoff`` and ``make cluster-handoff`` write one level each. The timing views are
-written one corner a session, from the functional constraints without their driving cells.
+``build/handoff/tile``. The cluster is the one of release 1.2, the released cluster after ECO 1, and the tile is the
+released one. ``make tile-handoff`` and ``make cluster-handoff`` write the layouts, abstracts and timing views of one
+level each, and ``make handoff-sdc`` the netlists, parasitics and constraints of both. The timing views are written one
+corner a session, from the functional constraints without their driving cells.
 
 .. list-table::
    :header-rows: 1
@@ -232,15 +234,23 @@ written one corner a session, from the functional constraints without their driv
    * - Liberty timing view in ``func`` at SS (0.63 V, 100 C), TT and FF
      - ``cgra_cluster_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - ``cgra_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``
-   * - final Verilog netlist
+   * - final Verilog netlist, as sign-off writes it from the routed layout
      - ``cgra_cluster.v``
      - ``cgra_tile.v``
-   * - parasitics of the final layout
-     - ``cgra_cluster.spef``
-     - ``cgra_tile.spef``
-   * - constraints of each mode
+   * - parasitics of the final layout, the sign-off extraction at SS and FF
+     - ``cgra_cluster_SS.spef``, ``_FF.spef``
+     - ``cgra_tile_SS.spef``, ``_FF.spef``
+   * - stand-alone constraints of each mode
      - ``cgra_cluster_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
      - ``cgra_tile_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
+
+The project's constraint files set their port delays against the register clock pin nearest the mean clock arrival,
+through a procedure that the sign-off tool provides. The hand-off constraints are therefore written from a timing
+session of each final netlist with its parasitics at SS and FF after the clock tree, with every clock, port delay
+(with its reference pin), exception, case analysis, derate and load resolved. They source no file and read no
+environment variable. ``make check-handoff-sdc`` reads each into a fresh timing session with only the hand-off folder
+and the kit's Liberty, and passes when every worst setup and hold slack per corner, the worst slack at the outputs,
+the endpoint count and the unconstrained endpoints (none) equal those of the session that wrote it within 0.1 ps.
 
 The documents that go with them are written from the same layouts:
 

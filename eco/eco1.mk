@@ -92,3 +92,5 @@ DOC_CLUSTER_DEF = $(ECO1_BUILD)/6_final.def
 DOC_CLUSTER_NETLIST = $(ECO1_RESULTS)/6_final.v
 DOC_CLUSTER_VIEWS = $(ECO1_BUILD)
 DOC_CLUSTER_PARASITICS = $(ECO1_SIGNOFF)/parasitics
+HANDOFF_CLUSTER_NETLIST = $(ECO1_SIGNOFF)/layout/final.v
+HANDOFF_CLUSTER_PARASITICS = $(ECO1_SIGNOFF)/parasitics
