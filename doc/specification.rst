@@ -890,3 +890,49 @@ route is written, since writes apply only to an idle array. Bit 4 of the firing 
 operations other than accumulate (cluster 110) is always 0 there, because the count is cleared at every run start and
 grows only under accumulate. A west strap gate's data input inverted in a column 1 tile (cluster 7) is masked by the
 strap tied low.
+
+The bench of ECO 1 (below) adds to two of these runs. ``flush`` also stops with a low half held at each packer and
+with a word kept at each splitter behind a cut route, reads the status before and after the flush, checks that a run
+start is refused before it, and starts a run after it. ``core_reset`` also sends six status reads back to back from
+before the end of the reset and checks the first one served against the model. The held splitter keeps its whole word
+in these steps, because the model cannot predict a stall between a word's two halves, so a splitter that keeps only
+its high half is not tested; the RTL sets bit 2 from the same holding flag in both cases. The first status read after
+the reset is served within one ring frame of the earliest slot, not in the first cycle exactly. With the released
+RTL the patched bench fails ``flush`` at each of the four held states, and the mutant draw of the ECO's run holds no
+mutant of the new bit 2 logic, so that check says nothing of it.
+
+Changes after release
+---------------------
+
+A change to a released design is made as an engineering change order (ECO). The release's RTL, model, bench,
+constraints and flow scripts stay as they are, so that ``make`` still rebuilds the released databases. The RTL and
+bench changes of an ECO are a patch in ``eco/``, which ``make`` applies to a copy of the sources, and the ECO itself
+is a script on the released routed database. Each ECO has a sign-off configuration of its own with the same locked
+limits, a ``[frozen]`` table whose start is the released database, and targets for the cells added and moved and the
+nets rerouted, set from the planned change before its run. Its equivalence check compares its netlist with the
+patched RTL synthesized afresh.
+
+ECO 1 (release 1.2) makes status bit 2 of node 0 report a held half word (Interface specification, Node 0
+registers). In the released netlist the old source of bit 2, the ``clear`` register, enters the read data of
+``reply_data[2]`` at one gate input, and that gate reaches no other register. The script finds that input and the
+gate at which the array idle reads the four splitter and packer idle flops by tracing the netlist from the registers
+by name, and checks both conditions. It adds an OR of the four busy signals (the idle flops' inverted outputs) and an
+inverter, moves the gate input to the inverter's output, and places the two gates beside the array idle's gate, in the
+nearest run of fill cells over which no other net has an M2 wire, so that routing them moves no wire of the release.
+Only the changed nets are routed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - ECO 1
+   * - cells added
+     - 2
+     - 2 (``OR4x1``, ``INVx1``)
+   * - cells moved or removed
+     - 0
+     - 0
+   * - nets rerouted
+     - 7 (the four idle taps, the old ``clear`` net, the two new nets)
+     - 7

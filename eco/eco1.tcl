@@ -372,9 +372,16 @@ foreach inst $added {
 check_placement -verbose
 
 # timing through the new gates, from placement
+# The change needs no repair while both checks have slack here, and the script stops otherwise.
 estimate_parasitics -placement
 report_checks -through [$held_gate getName]/Y -format full_clock_expanded -digits 1
 report_checks -through [$held_gate getName]/Y -path_delay min -digits 1
+foreach delay {max min} {
+  set path [lindex [find_timing_paths -through [get_pins [$held_gate getName]/Y] -path_delay $delay] 0]
+  if {$path eq "" || [get_property $path slack] < 0} {
+    error "eco1: the $delay path through [$held_gate getName] has no slack and needs a repair"
+  }
+}
 
 # routing of the changed nets
 foreach net $changed_nets {

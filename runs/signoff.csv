@@ -21,6 +21,28 @@ cluster,setup_slack_ns,0.131488
 cluster,synth_cells,9284
 cluster,timed_endpoints,20325
 cluster,wire_length_um,90128.2
+cluster_eco1,bench_fir_cycles_per_thousand_outputs,1000
+cluster_eco1,bench_fir_steady_end_ns,34686
+cluster_eco1,bench_fir_steady_start_ns,28383
+cluster_eco1,bench_ingress_to_egress_cycles,14
+cluster_eco1,bench_ring_busy_replies_of_eight,4
+cluster_eco1,bench_ring_requests_checked,328
+cluster_eco1,bench_shift_end_ns,20103
+cluster_eco1,bench_shift_start_ns,93
+cluster_eco1,cell_area_um2,1946.08
+cluster_eco1,core_area_um2,56857.8
+cluster_eco1,die_area_um2,56857.8
+cluster_eco1,excepted_endpoints,6346
+cluster_eco1,exceptions,27
+cluster_eco1,hold_slack_ns,0.006767
+cluster_eco1,max_delays_ns,11.176
+cluster_eco1,multicycles,3
+cluster_eco1,period_ns,1.176
+cluster_eco1,power_mw,58.2301
+cluster_eco1,setup_slack_ns,0.13143
+cluster_eco1,synth_cells,9273
+cluster_eco1,timed_endpoints,20325
+cluster_eco1,wire_length_um,90221.8
 tile,bench_fir_cycles_per_thousand_outputs,1000
 tile,bench_fir_steady_end_ns,34686
 tile,bench_fir_steady_start_ns,28383
