@@ -16,3 +16,4 @@ tile-08,tile,uncommitted,routed,-3.2,,10.6,5,0,,,,tile_04_strap_gates.rst
 tile-09,tile,d0b56c4,signoff,2.6,0.0,10.7,5,0,0,2780.1,19694,tile_04_strap_gates.rst
 flat-02,cluster,46e53c4,flat,20.9,0.0,8.1,,,,,,flat_02_strap_gates.rst
 cluster-06,cluster,46e53c4,signoff,131.5,0.0,6.9,3,0,0,1945.9,13806,cluster_04_strap_gates.rst
+eco1-01,cluster,c340306,signoff,131.4,0.0,6.8,,0,0,1946.1,13808,eco_01_half_word_held.rst
