@@ -251,6 +251,10 @@ session of each final netlist with its parasitics at SS and FF after the clock t
 environment variable. ``make check-handoff-sdc`` reads each into a fresh timing session with only the hand-off folder
 and the kit's Liberty, and passes when every worst setup and hold slack per corner, the worst slack at the outputs,
 the endpoint count and the unconstrained endpoints (none) equal those of the session that wrote it within 0.1 ps.
+Sign-off times one corner a session, so it places the reference pin for each corner, while a hand-off SDC has one
+for both. Its worst slacks therefore differ from sign-off's by up to 0.7 ps: the cluster's hold in ``shift`` at FF
+reads 7.46 ps from the hand-off and 6.77 ps at sign-off, and the other differences are 0.3 ps or less. The SoC's
+timer should keep its own margin for this.
 
 The documents that go with them are written from the same layouts:
 
@@ -283,4 +287,7 @@ feed-through outputs of the tile come 10.6 to 11.5 ps earlier in the view (``n_o
 ps), and the view asks 10.1 ps more setup at ``s0_axis_tvalid`` (-6.5 ps against -16.6 ps). signoff/pending lists
 them. The clock insertion agrees within 5.5 ps at both corners (``clk`` at SS: 367.1 to 435.4 ps in the layout, 371.2
 to 435.4 ps in the view), counting the tiles' own trees behind their clock pins. These figures come from
-``make check-views`` on the layouts of tile-09 and cluster-06.
+``make check-views`` on the layouts of tile-09 and cluster-06. On the views of release 1.2, written from the cluster
+after ECO 1, the same check finds the three tile figures again and none at the cluster, because the setup at
+``s0_axis_tvalid`` now differs by 9.99 ps (-6.57 ps in the view against -16.56 ps in the layout), just inside the
+tolerance.

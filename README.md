@@ -10,33 +10,35 @@ The tile is hardened once and placed eight times, all R0.
 
 ## Release
 
-This is release 1.1, at commit 4c86f44, and the design is signed off. Its release run,
-`make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release` in a fresh clone with an empty build folder, rebuilt both levels
-to GDS, byte for byte as before, gave SIGNOFF PASS with the release bars at the tile (28 checks) and at the cluster (30
-checks), and passed every own check, the shift-workload IR runs and the drop maps in 103 minutes. The same run at
-commit 2b0e043 gave the same result (runs/release_1_1.rst). The hand-off
-views' own check still finds four Liberty figures beyond its tolerance (signoff/pending); it is not part of the
-sign-off.
+Release 1.2 is the tile and cluster of release 1.1 with ECO 1 on the cluster: status bit 2 of node 0 now reports a
+half word held by a splitter or a packer (interface specification, Node 0 registers). The ECO is a patch of the RTL,
+model and bench in eco/, which make applies to a copy of the sources, and a script on the released routed cluster
+that adds two gates and reroutes seven nets, with no cell of the release moved (runs/eco_01_half_word_held.rst). The
+released RTL and scripts are unchanged, so make still rebuilds release 1.1's layouts byte for byte. Its own sign-off
+configuration, signoff/cluster_eco1.toml, gave SIGNOFF PASS (30 checks) at commit c340306, and every own check
+passed on its netlist. The release run of 1.2 from a fresh clone has not been recorded yet, so release 1.2 is not yet
+signed off as a whole. Release 1.1, at commit 4c86f44, is signed off (runs/release_1_1.rst).
 
 ## Targets and results
 
 | Target | Measured | From | State |
 |---|---|---|---|
 | Setup and hold in func, shift and capture at SS and FF, 5% OCV: tile | setup +2.6 ps, hold +10.7 ps | tile sign-off (tile-09) | met |
-| The same at the cluster, with the tile's views | setup +131.5 ps, hold +6.9 ps | cluster sign-off (cluster-06) | met |
-| Flat timing of both netlists, every mode, SS and FF, the binding check | setup +20.9 ps, hold +8.1 ps, no loop | flat timing run 02 | met |
+| The same at the cluster, with the tile's views | setup +131.4 ps, hold +6.8 ps after ECO 1 (release 1.1: +131.5 ps, +6.9 ps) | ECO 1's sign-off (eco1-01) | met |
+| Flat timing of both netlists, every mode, SS and FF, the binding check | setup +20.9 ps, hold +8.0 ps, no loop, after ECO 1 | `make eco1-checks` on eco1-01 | met |
 | One FIR output per cycle (40 taps) | 1,000 cycles per 1,000 outputs | bench, `+test=workload` | met |
-| IR drop on the FIR workload: tile 0.6%, cluster 1.8%, so 3% at 1.25 times the power | tile 0.069% VDD, 0.070% VSS at 6.75 mW; cluster 1.36% VDD, 1.17% VSS at 58.2 mW; 1.25 times the sums 1.79% and 1.55% | tile-09, cluster-06 | met |
-| IR drop with every chain shifting at 100 MHz, 3% | tile 0.014% at 1.57 mW; cluster 0.357% VDD, 0.293% VSS at 13.97 mW with the tiles at their shift power; sums 0.37% and 0.31% | `make shift-ir` | met |
-| SLVT at most 28% of cells | tile 13.0%, cluster 2.9% | own script, final netlists | met |
-| Hold buffers under 8% of cell area | tile 0.27%, cluster 5.55% | own script, final layouts | met |
+| IR drop on the FIR workload: tile 0.6%, cluster 1.8%, so 3% at 1.25 times the power | tile 0.069% VDD, 0.070% VSS at 6.75 mW; cluster 1.36% VDD, 1.17% VSS at 58.2 mW, the same after ECO 1; 1.25 times the sums 1.79% and 1.55% | tile-09, eco1-01 | met |
+| IR drop with every chain shifting at 100 MHz, 3% | tile 0.014% at 1.57 mW; cluster 0.357% VDD, 0.293% VSS at 13.97 mW with the tiles at their shift power, the same after ECO 1; sums 0.37% and 0.31% | `make shift-ir`, `make eco1-shift-ir` | met |
+| SLVT at most 28% of cells | tile 13.0%, cluster 2.9% (after ECO 1 as well) | own script, final netlists | met |
+| Hold buffers under 8% of cell area | tile 0.27%, cluster 5.55% (after ECO 1 as well) | own script, final layouts | met |
 | Chains within 10% of each other | 1,242 to 1,308 flops, spread 5.0% | own chain check | met |
-| Shift simulation with all five groups staggered, final netlists | 18 chains, 1,326 bits compared | own shift check | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS with the release bars at the tile (28 checks) and the cluster (30 checks) | release run of 1.1 | met |
+| Shift simulation with all five groups staggered, final netlists | 18 chains, 1,326 bits compared, after ECO 1 as well | own shift check | met |
+| Sign-off (`signoff run`) | release 1.1: SIGNOFF PASS with the release bars at the tile (28 checks) and the cluster (30 checks); ECO 1: SIGNOFF PASS (30 checks), without the release bars so far | release run of 1.1, eco1-01 | met for 1.1; 1.2's release run not yet recorded |
 
 The figures come from the sign-off runs tile-09 and cluster-06, flat timing run 02 and `make checks` on their final
 netlists, and the release runs of 1.1 at commits 2b0e043 and 4c86f44, which rebuilt the same layouts and gave the
-same figures. Their records are in runs/. Later commits change documents and records only.
+same figures; those after ECO 1 come from its sign-off run eco1-01 at commit c340306 and `make eco1-checks` and
+`make eco1-shift-ir` on it. Their records are in runs/.
 
 ## Sizes and RTL freeze
 
@@ -47,9 +49,16 @@ settings. `PE_COUNT` is 5, the largest accepted, because four PEs would have pla
 
 | Level | Estimate | Synthesized | Placed | Die | Utilization |
 |---|---|---|---|---|---|
-| Tile | 23,000 | 17,758 | 19,694 | 70.74 um square, core 68.58 um | 56.0% at the floorplan, 59.1% routed |
+| Tile | 23,000 | 17,758 | 19,694 | 70.74 um square, core 68.58 um | 56.0% at the floorplan, 59.6% routed |
 | Cluster's own logic | 11,000 | 9,284 | 13,806 | 346.36 x 164.16 um | |
+| Cluster's own logic after ECO 1 | | 9,273 (patched RTL, for the equivalence check) | 13,808 | the same | |
 | Whole cluster | about 195,000 | 151,348 | 171,358 | | |
+| Whole cluster after ECO 1 | | 151,337 | 171,360 | | |
+
+The tile's routed utilization counts every placed cell but fill and decap cells, its 764 tap cells (22.3 um2)
+included, over the core: 2,802.4 of 4,703.2 um2 in tile-09. Sign-off reports it as its utilisation and the
+clock-figures script as ``tile_utilization_pct``. The 59.1% that this table gave before counted the logic cells alone
+(sign-off's cell area, 2,780.1 um2).
 
 ## Closed and open
 
@@ -62,13 +71,29 @@ maps; the hand-off views (`make views`), the chain and shift-group description a
 own checks, each seen to fail on its bad input; `make signoff` from a fresh clone with every step passing (release
 1.1); CI (`make ci`, 14 of 14 steps in 15 minutes in a fresh clone with an empty HOME at commit ee54eca).
 
+ECO 1 (status bit 2): the patch, the script on the released routed cluster, its sign-off configuration with the
+`[frozen]` table and its targets, SIGNOFF PASS at commit c340306 with 2 cells added, none moved and 7 nets rerouted,
+every own check on its netlist, the shift-workload IR run, and the hand-off views and documents written from it. Each
+hand-off SDC now stands alone: it is written from a timed session of the final netlist and its parasitics, and
+`make check-handoff-sdc` reads each into a fresh session with only the hand-off folder and gets the same worst slacks
+(all six pass; the bad case fails on an output left unconstrained).
+
 Open:
 
+- The release run of 1.2, `make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release` from a fresh clone with the ECO's
+  sign-off among its steps, has not been recorded. Until it is, release 1.2 is not signed off as a whole.
 - The Liberty view check (`make check-views`, listed in signoff/pending as `view_liberty`): timed as a reading block
-  times them, with the 5% derate on delays, the views agree with the routed layouts on 1,848 of 1,852 figures; four at
-  SS exceed the 10 ps or 5% tolerance by at most 0.9 ps, all on the safe side (runs/views_01_liberty_check.rst). The
-  LEF check passes at both levels. The check is not part of `make signoff`.
-- Five mutants cannot be seen at the cluster's ports; the specification's verification plan gives each reason.
+  times them, with the 5% derate on delays, the views agree with the routed layouts but for three earliest
+  feed-through outputs of the tile at SS, which exceed the 10 ps or 5% tolerance by at most 0.9 ps on the safe side
+  (runs/views_01_liberty_check.rst). The LEF check passes at both levels. The check is not part of `make signoff`.
+- Five mutants cannot be seen at the cluster's ports; the specification's verification plan gives each reason. The
+  mutant draw of ECO 1's run holds no mutant of the new bit 2 logic, and its bench keeps a whole word at a splitter,
+  never its high half alone.
+- The hand-off SDC carries one reference pin for its port delays at both corners, while sign-off times one corner a
+  session and picks that pin per corner. Against sign-off's own worst slacks the hand-off sessions differ by up to
+  0.29 ps in the tile's setup, 0.20 ps in its hold at FF and 0.14 and 0.70 ps in the cluster's hold in `shift` (at FF
+  7.46 ps against 6.77 ps, on the optimistic side). The check compares the input ports only through the worst
+  slacks, and its bad case names the tile's reference pin, so a new tile layout must write it again.
 
 ## Building
 
@@ -77,9 +102,12 @@ platform, and the sign-off command `signoff`, which judges every level and is th
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: lock, bench with coverage and mutants at both levels, each own check on its bad case, both levels through placement with early sign-off, equivalence of the placed tile with the RTL, the floorplan and scan check |
-| `make signoff` | every level to GDS, then `signoff run` at the tile and the cluster, the own checks, the shift-workload IR runs and the drop maps; `SIGNOFF_FLAGS=--release` makes it the release run |
-| `make views` | the hand-off views of both levels in build/handoff: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make ci` | the test command: lock, bench with coverage and mutants at both levels, lock, design and bench of ECO 1 on its patched copy, each own check on its bad case, both levels through placement with early sign-off, equivalence of the placed tile with the RTL, the floorplan and scan check |
+| `make signoff` | every level to GDS and ECO 1, then `signoff run` at the tile, the released cluster and the cluster after ECO 1, the own checks of both clusters, the shift-workload IR runs and the drop maps; `SIGNOFF_FLAGS=--release` makes it the release run |
+| `make views` | the hand-off views of both levels in build/handoff: GDS, LEF, Liberty per corner, the sign-off netlist, SPEF per corner, stand-alone SDC per mode; the cluster is the one after ECO 1 |
+| `make check-handoff-sdc` | each hand-off SDC read into a fresh timing session with only the hand-off folder, against the session that wrote it |
+| `make eco1-final` | ECO 1: the patch on a copy of the sources and the script on the released routed cluster, to GDS |
+| `make eco1-checks`, `make eco1-shift-ir` | the own checks and the shift-workload IR run on the cluster after ECO 1 |
 | `make check-views` | the LEF against the routed DEF and the Liberty views against a timing run of the layout |
 | `make shift-ir` | power and IR drop on the shift workload at both levels |
 | `make flat-boundary` | the worst flat paths across the tile boundaries, by class |
@@ -96,6 +124,7 @@ The build folder is `build/`. A stage is redone when the content of its inputs c
 | tb/ | the reference model and the cluster testbench |
 | constraints/ | SDC by level and mode |
 | flow/ | floorplan, pins, power grid, scan, clock tree, repair and route ECO scripts for the tile and the cluster |
+| eco/ | ECO 1: the patch of the RTL, model and bench, the script on the released routed cluster and its make targets |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 | scripts/, tests/ | the project's own checks and their cases |
 | signoff/ | sign-off configurations, the locked limits and the pending list |
