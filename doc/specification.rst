@@ -711,6 +711,14 @@ parasitics, in every mode at the slow and fast corners. The flat run is the bind
      - +20.9 ps
      - +8.1 ps
      - flat timing run 02
+   * - cluster after ECO 1, with the tiles' views
+     - +131.4 ps
+     - +6.8 ps
+     - ECO run 01
+   * - cluster after ECO 1 flat, both netlists
+     - +20.9 ps
+     - +8.0 ps
+     - ECO run 01 (``make eco1-checks``)
 
 The flat run passes in every mode with no combinational loop, because every feed-through arc passes a kit AND gate
 whose strap the cluster ties, so the disallowed arcs are constant from each tile's input pins to its output pins. Its

@@ -8,5 +8,5 @@ record. ``signoff.csv`` is written by the sign-off command's ``--record`` and ho
 compared with. ``reports/`` holds the lines of the release run's sign-off reports, and the two pictures show the routed
 tile and cluster.
 
-``drop_maps/`` holds the static drop of each rail, level and workload as ``make drop-maps`` draws it from the sign-off
+``drop_maps/`` holds the static drop of each rail, level and workload, the cluster after ECO 1 as well, as ``make drop-maps`` draws it from the sign-off
 IR runs of the release (``scripts/drop_map.py``), each with its side file giving the colour scale and the worst point.
