@@ -138,7 +138,7 @@ and the scan shift simulation. Every row is closed.
      - minor
      - ECO 1 (release 1.2): bit 2 is half word held, the OR of the splitters' and packers' registered busy state that
        the array idle already reads. The change is a functional ECO on the released routed cluster.
-     - ``+test=flush``, which stops with a low half held at packer 0 and with a word held at each splitter, reads the
-       status before and after the flush and starts a run after it, and ``+test=core_reset``, which reads the status
+     - ``+test=flush``, which stops with a low half held at each packer and with a word held at each splitter, reads
+       the status before and after the flush and starts a run after it, and ``+test=core_reset``, which reads the status
        in the first request slot served after the reset ends; the equivalence of the ECO's netlist with the patched
        RTL synthesized afresh (ECO run 01)
