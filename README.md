@@ -10,14 +10,17 @@ The tile is hardened once and placed eight times, all R0.
 
 ## Release
 
-Release 1.2 is the tile and cluster of release 1.1 with ECO 1 on the cluster: status bit 2 of node 0 now reports a
-half word held by a splitter or a packer (interface specification, Node 0 registers). The ECO is a patch of the RTL,
-model and bench in eco/, which make applies to a copy of the sources, and a script on the released routed cluster
-that adds two gates and reroutes seven nets, with no cell of the release moved (runs/eco_01_half_word_held.rst). The
-released RTL and scripts are unchanged, so make still rebuilds release 1.1's layouts byte for byte. Its own sign-off
-configuration, signoff/cluster_eco1.toml, gave SIGNOFF PASS (30 checks) at commit c340306, and every own check
-passed on its netlist. The release run of 1.2 from a fresh clone has not been recorded yet, so release 1.2 is not yet
-signed off as a whole. Release 1.1, at commit 4c86f44, is signed off (runs/release_1_1.rst).
+This is release 1.2, at commit e0b7a94, and the design is signed off. Release 1.2 is the tile and cluster of release
+1.1 with ECO 1 on the cluster: status bit 2 of node 0 now reports a half word held by a splitter or a packer
+(interface specification, Node 0 registers). The ECO is a patch of the RTL, model and bench in eco/, which make
+applies to a copy of the sources, and a script on the released routed cluster that adds two gates and reroutes seven
+nets, with no cell of the release moved (runs/eco_01_half_word_held.rst). The released RTL and scripts are unchanged.
+The release run, `make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release` in a fresh clone with an empty build folder,
+rebuilt release 1.1's layouts byte for byte, applied the ECO to the same layout as its own run, gave SIGNOFF PASS with
+the release bars at the tile (28 checks), the released cluster (30) and the cluster after the ECO (31, its frozen
+table and targets included), and passed every own check on both clusters, the shift-workload IR runs and the drop
+maps, 14 steps in 139 minutes (runs/release_1_2.rst). `make views` then wrote the hand-off views, the cluster's from
+the ECO's database. Release 1.1, at commit 4c86f44, is the cluster without the ECO (runs/release_1_1.rst).
 
 ## Targets and results
 
@@ -33,12 +36,13 @@ signed off as a whole. Release 1.1, at commit 4c86f44, is signed off (runs/relea
 | Hold buffers under 8% of cell area | tile 0.27%, cluster 5.55% (after ECO 1 as well) | own script, final layouts | met |
 | Chains within 10% of each other | 1,242 to 1,308 flops, spread 5.0% | own chain check | met |
 | Shift simulation with all five groups staggered, final netlists | 18 chains, 1,326 bits compared, after ECO 1 as well | own shift check | met |
-| Sign-off (`signoff run`) | release 1.1: SIGNOFF PASS with the release bars at the tile (28 checks) and the cluster (30 checks); ECO 1: SIGNOFF PASS (30 checks), without the release bars so far | release run of 1.1, eco1-01 | met for 1.1; 1.2's release run not yet recorded |
+| Sign-off (`signoff run`) | SIGNOFF PASS with the release bars at the tile (28 checks), the released cluster (30) and the cluster after ECO 1 (31) | release run of 1.2 | met |
 
 The figures come from the sign-off runs tile-09 and cluster-06, flat timing run 02 and `make checks` on their final
 netlists, and the release runs of 1.1 at commits 2b0e043 and 4c86f44, which rebuilt the same layouts and gave the
 same figures; those after ECO 1 come from its sign-off run eco1-01 at commit c340306 and `make eco1-checks` and
-`make eco1-shift-ir` on it. Their records are in runs/.
+`make eco1-shift-ir` on it, and the release run of 1.2 at commit e0b7a94 gave them all again. Their records are in
+runs/. Later commits change documents and records only.
 
 ## Sizes and RTL freeze
 
@@ -72,16 +76,15 @@ own checks, each seen to fail on its bad input; `make signoff` from a fresh clon
 1.1); CI (`make ci`, 14 of 14 steps in 15 minutes in a fresh clone with an empty HOME at commit ee54eca).
 
 ECO 1 (status bit 2): the patch, the script on the released routed cluster, its sign-off configuration with the
-`[frozen]` table and its targets, SIGNOFF PASS at commit c340306 with 2 cells added, none moved and 7 nets rerouted,
-every own check on its netlist, the shift-workload IR run, and the hand-off views and documents written from it. Each
+`[frozen]` table and its targets, SIGNOFF PASS with 2 cells added, none moved and 7 nets rerouted, every own check on
+its netlist, the shift-workload IR run, the hand-off views and documents written from it, and release 1.2's run of
+`make signoff` from a fresh clone with every step passing. Each
 hand-off SDC now stands alone: it is written from a timed session of the final netlist and its parasitics, and
 `make check-handoff-sdc` reads each into a fresh session with only the hand-off folder and gets the same worst slacks
 (all six pass; the bad case fails on an output left unconstrained).
 
 Open:
 
-- The release run of 1.2, `make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release` from a fresh clone with the ECO's
-  sign-off among its steps, has not been recorded. Until it is, release 1.2 is not signed off as a whole.
 - The Liberty view check (`make check-views`, listed in signoff/pending as `view_liberty`): timed as a reading block
   times them, with the 5% derate on delays, the views agree with the routed layouts but for three earliest
   feed-through outputs of the tile at SS, which exceed the 10 ps or 5% tolerance by at most 0.9 ps on the safe side
