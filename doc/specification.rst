@@ -725,7 +725,8 @@ whose strap the cluster ties, so the disallowed arcs are constant from each tile
 worst setup path lies inside a tile, and the worst paths across the tile boundaries are compared with the views-based
 run in flat timing run 02. Hold inside a tile reads at most 0.9 ps worse flat than in the tile alone, which the tile's
 10 ps hold margin covers. The release runs of 1.1, at commits 2b0e043 and 4c86f44, rebuilt the same layouts from
-fresh clones and gave these figures again.
+fresh clones and gave these figures again, and the release run of 1.2 at commit e0b7a94 gave them all, the rows after
+ECO 1 included.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
