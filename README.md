@@ -73,7 +73,8 @@ testbench (twelve runs, about 30 s in Verilator, mutants 96.7% and 95% at the ti
 timing of both netlists in every mode at SS and FF with no loop; IR drop on both workloads at both levels, with drop
 maps; the hand-off views (`make views`), the chain and shift-group description and the integration notes; the project's
 own checks, each seen to fail on its bad input; `make signoff` from a fresh clone with every step passing (release
-1.1); CI (`make ci`, 14 of 14 steps in 15 minutes in a fresh clone with an empty HOME at commit ee54eca).
+1.1 and 1.2); CI (`make ci`, 15 of 15 steps in 15 minutes 23 seconds in a fresh clone with an empty HOME at commit
+1296815, the bench of ECO 1 on its patched copy among them).
 
 ECO 1 (status bit 2): the patch, the script on the released routed cluster, its sign-off configuration with the
 `[frozen]` table and its targets, SIGNOFF PASS with 2 cells added, none moved and 7 nets rerouted, every own check on
