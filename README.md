@@ -79,10 +79,10 @@ own checks, each seen to fail on its bad input; `make signoff` from a fresh clon
 ECO 1 (status bit 2): the patch, the script on the released routed cluster, its sign-off configuration with the
 `[frozen]` table and its targets, SIGNOFF PASS with 2 cells added, none moved and 7 nets rerouted, every own check on
 its netlist, the shift-workload IR run, the hand-off views and documents written from it, and release 1.2's run of
-`make signoff` from a fresh clone with every step passing. Each
-hand-off SDC now stands alone: it is written from a timed session of the final netlist and its parasitics, and
-`make check-handoff-sdc` reads each into a fresh session with only the hand-off folder and gets the same worst slacks
-(all six pass; the bad case fails on an output left unconstrained).
+`make signoff` from a fresh clone with every step passing. Each hand-off SDC now stands alone: it is written from a
+timed session of the final netlist and its parasitics, and `make check-handoff-sdc` reads each into a fresh session
+with only the hand-off folder and gets the same worst slacks (all six pass; the bad case fails on an output left
+unconstrained).
 
 Open:
 
