@@ -8,16 +8,28 @@ define synthesize
 	grep -E "FLOW-040|PROOF-001" $(3)/synth.log
 endef
 
+# the low-power tile: gatesyn with inferred clock gates, by its own script
+define synthesize_low_power
+	mkdir -p $(3)
+	gatesyn --run-record $(3)/synth.run.json tools/synth_low_power.tcl $(1) $(2) $(3) $(SYNTH_THREADS) $(4) \
+		> $(3)/synth.log 2>&1
+	grep -E "FLOW-040|PROOF-001|SEQ-011" $(3)/synth.log
+endef
+
 # place and route: the ORFS flow run by laypnr
-# $(1) flow configuration, $(2) flow work folder, $(3) results folder, $(4) targets and settings
+# $(1) flow configuration, $(2) flow work folder, $(3) results folder, $(4) targets and settings, $(5) cells barred
+# in place of LAYOUT_DONT_USE
 # The synthesized netlist is copied into the results folder beforehand, so -o keeps the flow from remaking it.
 LAYOUT_EXE = $(shell command -v laypnr)
 LAYOUT_THREADS = 4
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 LAYOUT_STAMP = $(shell $(LAYOUT_EXE) -version) $(LAYOUT_DONT_USE)
+# The low-power tile may size its clock gates.
+LAYOUT_DONT_USE_LOW_POWER = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
+LAYOUT_STAMP_LOW_POWER = $(shell $(LAYOUT_EXE) -version) $(LAYOUT_DONT_USE_LOW_POWER)
 define layout_flow
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) WORK_HOME=$(2) \
-		OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+		OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS) DONT_USE_CELLS='$(or $(5),$(LAYOUT_DONT_USE))' \
 		-o $(3)/1_2_yosys.v -o $(3)/1_2_yosys.sdc $(4)
 endef
 
