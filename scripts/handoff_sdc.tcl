@@ -19,8 +19,11 @@ proc readable {file} {
 
 set level [setting HANDOFF_LEVEL]
 set mode [setting HANDOFF_MODE]
+set corner [setting HANDOFF_CORNER]
 set platform [setting HANDOFF_PLATFORM]
 set netlist [readable [setting HANDOFF_NETLIST]]
+set spef [readable [setting HANDOFF_SPEF]]
+set lefs [setting HANDOFF_LEFS]
 set constraints [readable [setting HANDOFF_CONSTRAINTS]]
 set output [setting HANDOFF_OUTPUT]
 set figures [setting HANDOFF_FIGURES]
@@ -28,36 +31,38 @@ if {$level ni {tile cluster}} {
   fail "HANDOFF_LEVEL is $level, not tile or cluster"
 }
 
-# kit cells at both sign-off corners
-# The warnings are the kit's own, about arcs and timing groups that differ between its corners.
-suppress_msg 1111 1212
-define_corners ss ff
-foreach corner {ss ff} {
-  set process [string toupper $corner]
-  foreach flavour {RVT LVT SLVT} {
-    foreach file [list asap7sc7p5t_AO_${flavour}_${process}_nldm_211120.lib.gz \
-                    asap7sc7p5t_OA_${flavour}_${process}_nldm_211120.lib.gz \
-                    asap7sc7p5t_SIMPLE_${flavour}_${process}_nldm_211120.lib.gz \
-                    asap7sc7p5t_INVBUF_${flavour}_${process}_nldm_220122.lib.gz \
-                    asap7sc7p5t_SEQ_${flavour}_${process}_nldm_220123.lib] {
-      read_liberty -corner $corner [readable $platform/lib/NLDM/$file]
-    }
+# abstracts of the kit and, at the cluster, of the tile
+# The constraints leave hardened blocks out of the mean clock arrival and know them by their abstracts, as sign-off
+# does from its database. Without them each tile's clock pin counts as a register, and a port delay can take another
+# reference pin than sign-off's.
+foreach lef $lefs {
+  read_lef [readable $lef]
+}
+
+# kit cells of one corner
+# Sign-off times one corner a session, and the constraints place each port delay's reference pin by the clock
+# arrivals of every corner loaded, so each corner gets its own session and its own file. The warnings suppressed are
+# the kit's own, about timing groups on output pins.
+suppress_msg 1212
+foreach flavour {RVT LVT SLVT} {
+  foreach file [list asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz \
+                  asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz \
+                  asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz \
+                  asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz \
+                  asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib] {
+    read_liberty [readable $platform/lib/NLDM/$file]
   }
 }
 
-# tile views at the cluster
+# tile view at the cluster
 if {$level eq "cluster"} {
-  foreach corner {ss ff} {
-    read_liberty -corner $corner [readable [setting HANDOFF_TILE_LIBERTY_[string toupper $corner]]]
-  }
+  read_liberty [readable [setting HANDOFF_TILE_LIBERTY]]
 }
 
 # final netlist and its extraction
 read_verilog $netlist
 link_design cgra_$level
-foreach corner {ss ff} {
-  read_spef -corner $corner [readable [setting HANDOFF_SPEF_[string toupper $corner]]]
-}
+read_spef $spef
 
 # constraints of the mode after the clock tree
 # The tile's layout flow can leave scan_en free; the hand-off takes the mode as sign-off times it.
@@ -106,22 +111,32 @@ foreach word {source ::env env(} {
   }
 }
 
-# worst slack by corner
+# worst slacks
 # Output delays count from the clock pin nearest the mean arrival, so the output figures tell a moved reference pin
-# or a changed output delay, which the worst slack alone can hide. Paths from the inputs are left out because a
-# search from named startpoints retimes the whole cluster and takes longer than the session.
-proc worst_ps {corner path_delay args} {
+# or a changed output delay, which the worst slack alone can hide. Each port's own worst slack does the same for its
+# input or output delay. It is read at the port after the full update, because a search from named startpoints
+# retimes the whole cluster.
+proc worst_ps {path_delay args} {
   set worst ""
-  foreach path_end [find_timing_paths -scenes $corner -path_delay $path_delay -group_path_count 1 {*}$args] {
+  foreach path_end [find_timing_paths -path_delay $path_delay -group_path_count 1 {*}$args] {
     set slack [expr {[$path_end slack] * 1e12}]
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
     }
   }
   if {$worst eq ""} {
-    fail "$corner: no $path_delay path [join $args]"
+    fail "no $path_delay path [join $args]"
   }
   return [format %.3f $worst]
+}
+
+# A port that no constrained path reaches has no figure.
+proc port_ps {port property} {
+  set value [get_property $port $property]
+  if {![string is double -strict $value] || abs($value) > 1e20} {
+    return none
+  }
+  return [format %.3f [expr {[sta::time_ui_sta $value] * 1e12}]]
 }
 
 with_output_to_variable unconstrained_report {
@@ -142,18 +157,19 @@ if {!$endpoints} {
 }
 
 set rows {}
-foreach corner {ss ff} {
-  set name [string toupper $corner]
-  foreach {check path_delay} {setup max hold min} {
-    lappend rows [list $name ${check}_ps [worst_ps $corner $path_delay]]
-    lappend rows [list $name output_${check}_ps [worst_ps $corner $path_delay -to [all_outputs]]]
-  }
+foreach {check path_delay} {setup max hold min} {
+  lappend rows [list ${check}_ps - [worst_ps $path_delay]]
+  lappend rows [list output_${check}_ps - [worst_ps $path_delay -to [all_outputs]]]
 }
-lappend rows [list all unconstrained_endpoints $unconstrained] [list all endpoints $endpoints]
+lappend rows [list unconstrained_endpoints - $unconstrained] [list endpoints - $endpoints]
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  lappend rows [list port_setup_ps $name [port_ps $port slack_max]] [list port_hold_ps $name [port_ps $port slack_min]]
+}
 set stream [open $figures w]
-puts $stream "level\tmode\tcorner\tfigure\tvalue"
+puts $stream "level\tmode\tcorner\tfigure\tport\tvalue"
 foreach row $rows {
-  puts $stream [join [list $level $mode {*}$row] "\t"]
+  puts $stream [join [list $level $mode $corner {*}$row] "\t"]
 }
 close $stream
-puts "handoff_sdc: $level $mode written to $output, figures in $figures"
+puts "handoff_sdc: $level $mode $corner written to $output, figures in $figures"

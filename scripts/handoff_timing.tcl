@@ -19,13 +19,14 @@ proc readable {file} {
 
 set level [setting HANDOFF_LEVEL]
 set mode [setting HANDOFF_MODE]
+set corner [setting HANDOFF_CORNER]
 set platform [setting HANDOFF_PLATFORM]
 set folder [setting HANDOFF_FOLDER]
 set figures [setting HANDOFF_FIGURES]
 if {$level ni {tile cluster}} {
   fail "HANDOFF_LEVEL is $level, not tile or cluster"
 }
-set sdc [readable [expr {[info exists ::env(HANDOFF_SDC)] ? $::env(HANDOFF_SDC) : "$folder/cgra_${level}_$mode.sdc"}]]
+set sdc [readable [expr {[info exists ::env(HANDOFF_SDC)] ? $::env(HANDOFF_SDC) : "$folder/cgra_${level}_${mode}_$corner.sdc"}]]
 
 # The hand-off constraints must stand alone, so a file that reads another or the environment is refused.
 set stream [open $sdc]
@@ -37,37 +38,28 @@ foreach word {source ::env env(} {
   }
 }
 
-# kit cells at both sign-off corners
-# The warnings are the kit's own, about arcs and timing groups that differ between its corners.
-suppress_msg 1111 1212
-define_corners ss ff
-foreach corner {ss ff} {
-  set process [string toupper $corner]
-  foreach flavour {RVT LVT SLVT} {
-    foreach file [list asap7sc7p5t_AO_${flavour}_${process}_nldm_211120.lib.gz \
-                    asap7sc7p5t_OA_${flavour}_${process}_nldm_211120.lib.gz \
-                    asap7sc7p5t_SIMPLE_${flavour}_${process}_nldm_211120.lib.gz \
-                    asap7sc7p5t_INVBUF_${flavour}_${process}_nldm_220122.lib.gz \
-                    asap7sc7p5t_SEQ_${flavour}_${process}_nldm_220123.lib] {
-      read_liberty -corner $corner [readable $platform/lib/NLDM/$file]
-    }
+# kit cells of the corner that the file was written for
+# The warnings suppressed are the kit's own, about timing groups on output pins.
+suppress_msg 1212
+foreach flavour {RVT LVT SLVT} {
+  foreach file [list asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz \
+                  asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz \
+                  asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz \
+                  asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz \
+                  asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib] {
+    read_liberty [readable $platform/lib/NLDM/$file]
   }
 }
 
-# the tile's hand-off views at the cluster
+# the tile's hand-off view at the cluster
 if {$level eq "cluster"} {
-  set tile_folder [setting HANDOFF_TILE_FOLDER]
-  foreach corner {ss ff} {
-    read_liberty -corner $corner [readable $tile_folder/cgra_tile_[string toupper $corner].lib]
-  }
+  read_liberty [readable [setting HANDOFF_TILE_FOLDER]/cgra_tile_$corner.lib]
 }
 
 # hand-off netlist and parasitics
 read_verilog [readable $folder/cgra_$level.v]
 link_design cgra_$level
-foreach corner {ss ff} {
-  read_spef -corner $corner [readable $folder/cgra_${level}_[string toupper $corner].spef]
-}
+read_spef [readable $folder/cgra_${level}_$corner.spef]
 
 # hand-off constraints alone
 # Every object that the file names must exist, so any message while it is read fails the check.
@@ -84,22 +76,32 @@ if {[llength $message_lines]} {
   fail "$sdc: [llength $message_lines] messages while reading"
 }
 
-# worst slack by corner
+# worst slacks
 # Output delays count from the clock pin nearest the mean arrival, so the output figures tell a moved reference pin
-# or a changed output delay, which the worst slack alone can hide. Paths from the inputs are left out because a
-# search from named startpoints retimes the whole cluster and takes longer than the session.
-proc worst_ps {corner path_delay args} {
+# or a changed output delay, which the worst slack alone can hide. Each port's own worst slack does the same for its
+# input or output delay. It is read at the port after the full update, because a search from named startpoints
+# retimes the whole cluster.
+proc worst_ps {path_delay args} {
   set worst ""
-  foreach path_end [find_timing_paths -scenes $corner -path_delay $path_delay -group_path_count 1 {*}$args] {
+  foreach path_end [find_timing_paths -path_delay $path_delay -group_path_count 1 {*}$args] {
     set slack [expr {[$path_end slack] * 1e12}]
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
     }
   }
   if {$worst eq ""} {
-    fail "$corner: no $path_delay path [join $args]"
+    fail "no $path_delay path [join $args]"
   }
   return [format %.3f $worst]
+}
+
+# A port that no constrained path reaches has no figure.
+proc port_ps {port property} {
+  set value [get_property $port $property]
+  if {![string is double -strict $value] || abs($value) > 1e20} {
+    return none
+  }
+  return [format %.3f [expr {[sta::time_ui_sta $value] * 1e12}]]
 }
 
 with_output_to_variable unconstrained_report {
@@ -120,18 +122,19 @@ if {!$endpoints} {
 }
 
 set rows {}
-foreach corner {ss ff} {
-  set name [string toupper $corner]
-  foreach {check path_delay} {setup max hold min} {
-    lappend rows [list $name ${check}_ps [worst_ps $corner $path_delay]]
-    lappend rows [list $name output_${check}_ps [worst_ps $corner $path_delay -to [all_outputs]]]
-  }
+foreach {check path_delay} {setup max hold min} {
+  lappend rows [list ${check}_ps - [worst_ps $path_delay]]
+  lappend rows [list output_${check}_ps - [worst_ps $path_delay -to [all_outputs]]]
 }
-lappend rows [list all unconstrained_endpoints $unconstrained] [list all endpoints $endpoints]
+lappend rows [list unconstrained_endpoints - $unconstrained] [list endpoints - $endpoints]
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  lappend rows [list port_setup_ps $name [port_ps $port slack_max]] [list port_hold_ps $name [port_ps $port slack_min]]
+}
 set stream [open $figures w]
-puts $stream "level\tmode\tcorner\tfigure\tvalue"
+puts $stream "level\tmode\tcorner\tfigure\tport\tvalue"
 foreach row $rows {
-  puts $stream [join [list $level $mode {*}$row] "\t"]
+  puts $stream [join [list $level $mode $corner {*}$row] "\t"]
 }
 close $stream
-puts "handoff_timing: $level $mode figures of $sdc in $figures"
+puts "handoff_timing: $level $mode $corner figures of $sdc in $figures"
