@@ -27,6 +27,8 @@ LAYOUT_STAMP = $(shell $(LAYOUT_EXE) -version) $(LAYOUT_DONT_USE)
 # The low-power tile may size its clock gates.
 LAYOUT_DONT_USE_LOW_POWER = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 LAYOUT_STAMP_LOW_POWER = $(shell $(LAYOUT_EXE) -version) $(LAYOUT_DONT_USE_LOW_POWER)
+# timer setting for the low-power tile's views
+LAYOUT_VIEW_HOOK = tools/view_timer.tcl
 define layout_flow
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) WORK_HOME=$(2) \
 		OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS) DONT_USE_CELLS='$(or $(5),$(LAYOUT_DONT_USE))' \
