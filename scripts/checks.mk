@@ -427,4 +427,7 @@ test-checks: $(CHECKS_BUILD)/cells/cells.f
 	$(call expect_failure,drop_map,$(CHECK_CASES)/drop_map.log,VDD.voltage.csv line 5: 4 fields,\
 		$(CHECK_PYTHON) scripts/drop_map.py tests/cases/drop_map --net VDD --name bad \
 		--output-dir $(CHECK_CASES)/drop_map)
+	$(call expect_failure,insertion,$(CHECK_CASES)/insertion.log,insertion: FAIL ss mean insertion moved,\
+		$(CHECK_PYTHON) scripts/insertion_compare.py --tolerance-ps 10 \
+		--corner ss tests/cases/insertion/released_tile.txt tests/cases/insertion/late_tile.txt)
 	@echo "test-checks: every check fails on its bad case"

@@ -33,16 +33,23 @@ if {!$parasitics && ![info exists ::env(CLOCK_ESTIMATE)]} {
   fail "no parasitics given; set CLOCK_ESTIMATE to estimate them from placement"
 }
 
-# design at the slow corner
+# design at one corner, the slow one unless CLOCK_CORNER names another
+set corner ss
+if {[info exists ::env(CLOCK_CORNER)] && $::env(CLOCK_CORNER) ne ""} {
+  set corner [string tolower $::env(CLOCK_CORNER)]
+}
+if {$corner ni {ss tt ff}} {
+  fail "CLOCK_CORNER is $corner, not ss, tt or ff"
+}
 source [file join [file dirname [info script]] asap7_libraries.tcl]
-if {[catch {read_asap7_libraries $platform ss} message]} {
+if {[catch {read_asap7_libraries $platform $corner} message]} {
   fail "cannot read the kit's views: $message"
 }
 foreach lef $macro_lefs {
   read_lef $lef
 }
 foreach library $macro_libraries {
-  read_liberty -corner ss $library
+  read_liberty -corner $corner $library
 }
 if {[catch {read_def $def_file} message]} {
   fail "cannot read $def_file: $message"
@@ -82,7 +89,7 @@ foreach inst [$block getInsts] {
 puts [format "FIGURE %s_utilization_pct %.1f" $level [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
 
 # latency at every register clock pin
-# Latency is the clock's rising arrival at the pin at the slow corner, from the clock's source.
+# Latency is the clock's rising arrival at the pin at the chosen corner, from the clock's source.
 set measured 0
 foreach clock [all_clocks] {
   set name [get_name $clock]
