@@ -224,13 +224,13 @@ endef
 SIGNOFF_RUNS = build/signoff-runs
 CI_BUILD = build/ci
 CI_MINUTES = 170
-CI_TILE_STEPS = ci-lock ci-tile-bench ci-tile-mutants test-checks ci-eco1-bench
+CI_TILE_STEPS = ci-lock ci-tile-low-power ci-tile-bench ci-tile-mutants test-checks ci-eco1-bench
 CI_CLUSTER_STEPS = ci-cluster-bench ci-cluster-mutants
-CI_FLOW_STEPS = tile-synth tile-place ci-tile-early tile-equivalence check-floorplan-tile cluster-place \
-	ci-cluster-early check-floorplan-cluster
+CI_FLOW_STEPS = tile-synth tile-place ci-tile-early tile-equivalence check-floorplan-tile tile-low-power-place \
+	tile-low-power-early cluster-place ci-cluster-early check-floorplan-cluster
 CI_STEPS = $(CI_TILE_STEPS) $(CI_CLUSTER_STEPS) $(CI_FLOW_STEPS)
 
-.PHONY: ci ci-lock ci-tile-bench ci-cluster-bench ci-tile-mutants ci-cluster-mutants ci-tile-early ci-cluster-early
+.PHONY: ci ci-lock ci-tile-low-power ci-tile-bench ci-cluster-bench ci-tile-mutants ci-cluster-mutants ci-tile-early ci-cluster-early
 
 ci:
 	rm -rf $(CI_BUILD)
@@ -244,6 +244,10 @@ ci:
 
 ci-lock:
 	signoff lock
+
+# The low-power tile's configuration, read with its design and the lock; its bench is the tile's.
+ci-tile-low-power:
+	signoff run signoff/tile_low_power.toml -j $(SIGNOFF_CORES) --only lock,design --out $(SIGNOFF_RUNS)/tile-low-power-design
 
 ci-tile-bench:
 	signoff run signoff/tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out $(SIGNOFF_RUNS)/tile-bench
@@ -269,18 +273,37 @@ ci-cluster-early: $(CLUSTER_BUILD)/3_place.def $(CI_CLUSTER_VIEWS)
 		-D tile_views=$(CLUSTER_TILE_VIEWS) --out $(SIGNOFF_RUNS)/cluster-early
 
 # sign-off of every level from a clean checkout
-# The cluster is built after the tile's views exist, and the two sign-off runs go one at a time.
+# Every layout is rebuilt, release 1.2's three are compared with the DEFs that it signed off, and release 1.3 is
+# signed off: the low-power tile and the cluster after ECO 1 with it, with the project's own checks on that cluster.
+# The cluster is built after the tile's views exist, and the sign-off runs go one at a time.
 SIGNOFF_BUILD = build/signoff-steps
-SIGNOFF_STEPS = tile-final tile-views cluster-final eco1-sources eco1-synth eco1-final tile-signoff cluster-signoff \
-	eco1-signoff checks eco1-checks shift-ir eco1-shift-ir drop-maps
+SIGNOFF_STEPS = tile-final tile-views cluster-final eco1-sources eco1-synth eco1-final release-1.2-layouts \
+	tile-low-power-final tile-low-power-views tile-low-power-insertion cluster-low-power-final tile-low-power-signoff \
+	cluster-low-power-signoff tile-low-power-gate-enables check-floorplan-tile-low-power low-power-checks \
+	low-power-shift-ir low-power-drop-maps
 
-.PHONY: signoff
+.PHONY: signoff signoff-release-1.2 release-1.2-layouts
 
 signoff:
 	rm -rf $(SIGNOFF_BUILD)
 	mkdir -p $(SIGNOFF_BUILD)
 	@$(MAKE) --no-print-directory step-lane STEP_BUILD=$(SIGNOFF_BUILD) STEPS="$(SIGNOFF_STEPS)"
 	$(call count_steps,$(SIGNOFF_BUILD),$(SIGNOFF_STEPS))
+
+# release 1.2's layouts, byte for byte
+release-1.2-layouts: $(TILE_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.def $(ECO1_BUILD)/6_final.def
+	sha256sum -c runs/release_1_2_layouts.sha256
+
+# release 1.2's sign-off runs and checks, on the layouts that make signoff has built
+SIGNOFF_RELEASE_1_2_BUILD = build/signoff-steps-1.2
+SIGNOFF_RELEASE_1_2_STEPS = release-1.2-layouts tile-signoff cluster-signoff eco1-signoff checks eco1-checks shift-ir \
+	eco1-shift-ir drop-maps
+
+signoff-release-1.2:
+	rm -rf $(SIGNOFF_RELEASE_1_2_BUILD)
+	mkdir -p $(SIGNOFF_RELEASE_1_2_BUILD)
+	@$(MAKE) --no-print-directory step-lane STEP_BUILD=$(SIGNOFF_RELEASE_1_2_BUILD) STEPS="$(SIGNOFF_RELEASE_1_2_STEPS)"
+	$(call count_steps,$(SIGNOFF_RELEASE_1_2_BUILD),$(SIGNOFF_RELEASE_1_2_STEPS))
 
 # hand-off views of both levels
 HANDOFF = build/handoff
@@ -320,3 +343,5 @@ cluster-handoff: $(CLUSTER_VIEWS) $(ECO1_BUILD)/6_final.def
 	mkdir -p $(HANDOFF)/cluster
 	cp $(ECO1_BUILD)/6_final.gds $(HANDOFF)/cluster/cgra_cluster.gds
 	cp $(CLUSTER_VIEWS) $(HANDOFF)/cluster/
+
+include flow/tile_low_power/tile_low_power.mk
