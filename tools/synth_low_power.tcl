@@ -22,12 +22,12 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # clock gates
-# Registers whose enable is reached from the crossbar keep their multiplexers: the output buffers, whose pop comes
-# from the neighbour's ready, and the switch box's taken flags. Gating them would end the side-input paths at a
-# gate's enable pin, whose clock arrives earlier than a register's. Up to 64 bits share a gate, and layout builds
-# the tree behind it.
+# The switch box's taken flags and the output buffers' head entries keep their multiplexers: their enables come from
+# the neighbour's ready on the tile's worst paths, and they load nearly every cycle, so a gate would cost time and
+# save little. The output buffers' spare entries are gated, and the constraints carry the side-input bound to the
+# gates' enable pins. Up to 64 bits share a gate, and layout builds the tree behind it.
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4 -max_bits 64 -not_behind_gates \
-  -except {g_pe*.u_pe.u_result.* g_pe*.u_pe.u_forward.* u_switch_box.*}
+  -except {u_switch_box.* g_pe*.u_pe.u_result.head_data* g_pe*.u_pe.u_forward.head_data*}
 
 # design
 read_rtl -top $top {*}$sources
