@@ -30,6 +30,21 @@ include flow/cluster/cluster.mk
 include scripts/checks.mk
 include flow/shift_ir.mk
 include eco/eco1.mk
+
+# The hand-off documents, the view checks and the stand-alone constraints describe release 1.3: the low-power tile
+# and the cluster after ECO 1 with it, from their sign-off runs.
+DOC_TILE_DEF = build/tile_low_power/6_final.def
+DOC_TILE_NETLIST = build/tile_low_power/6_final.v
+DOC_TILE_CHAINS = build/tile_low_power/scan_chains.tsv
+DOC_TILE_VIEWS = build/tile_low_power
+DOC_TILE_PARASITICS = build/signoff/tile_low_power/parasitics
+DOC_CLUSTER_VIEWS = build/cluster_low_power
+DOC_CLUSTER_PARASITICS = build/signoff/cluster_low_power/parasitics
+HANDOFF_TILE_NETLIST = build/signoff/tile_low_power/layout/final.v
+HANDOFF_TILE_PARASITICS = build/signoff/tile_low_power/parasitics
+HANDOFF_TILE_VIEWS = build/tile_low_power
+HANDOFF_CLUSTER_NETLIST = build/signoff/cluster_low_power/layout/final.v
+HANDOFF_CLUSTER_PARASITICS = build/signoff/cluster_low_power/parasitics
 include scripts/handoff.mk
 
 # tile
@@ -306,6 +321,7 @@ signoff-release-1.2:
 	$(call count_steps,$(SIGNOFF_RELEASE_1_2_BUILD),$(SIGNOFF_RELEASE_1_2_STEPS))
 
 # hand-off views of both levels
+# Release 1.3 hands off the low-power tile and the cluster after ECO 1 with it.
 HANDOFF = build/handoff
 
 .PHONY: views tile-handoff cluster-handoff
@@ -316,32 +332,38 @@ views: tile-handoff cluster-handoff
 	$(MAKE) --no-print-directory handoff-sdc
 
 TILE_VIEWS = $(TILE_BUILD)/cgra_tile.lef $(foreach corner,SS TT FF,$(TILE_BUILD)/cgra_tile_$(corner).lib)
+HANDOFF_TILE_BUILD = build/tile_low_power
+HANDOFF_TILE_FILES = $(HANDOFF_TILE_BUILD)/cgra_tile.lef \
+	$(foreach corner,SS TT FF,$(HANDOFF_TILE_BUILD)/cgra_tile_$(corner).lib)
 
-tile-handoff: $(TILE_BUILD)/6_final.def tile-views
+tile-handoff: tile-low-power-final tile-low-power-views
 	rm -rf $(HANDOFF)/tile
 	mkdir -p $(HANDOFF)/tile
-	cp $(TILE_BUILD)/6_final.gds $(HANDOFF)/tile/cgra_tile.gds
-	cp $(TILE_VIEWS) $(HANDOFF)/tile/
+	cp $(HANDOFF_TILE_BUILD)/6_final.gds $(HANDOFF)/tile/cgra_tile.gds
+	cp $(HANDOFF_TILE_FILES) $(HANDOFF)/tile/
 
 # the cluster's timing views and abstract, one corner a session, from the functional constraints
-# The hand-off cluster is the released one after ECO 1, so its views are written from the ECO's database.
-CLUSTER_VIEWS = $(ECO1_BUILD)/cgra_cluster.lef \
-	$(foreach corner,SS TT FF,$(ECO1_BUILD)/cgra_cluster_$(corner).lib)
-CLUSTER_VIEW_INPUTS = $(ECO1_BUILD)/6_final.def flow/cluster/views.tcl constraints/cluster_func.sdc $(TILE_VIEWS)
+# The cluster's layout is ECO 1's, so its views are written from the ECO's database with the low-power tile's
+# views inside.
+HANDOFF_CLUSTER_BUILD = build/cluster_low_power
+CLUSTER_VIEWS = $(HANDOFF_CLUSTER_BUILD)/cgra_cluster.lef \
+	$(foreach corner,SS TT FF,$(HANDOFF_CLUSTER_BUILD)/cgra_cluster_$(corner).lib)
+CLUSTER_VIEW_INPUTS = $(ECO1_BUILD)/6_final.def flow/cluster/views.tcl constraints/cluster_func.sdc \
+	$(HANDOFF_TILE_FILES)
 
-$(CLUSTER_VIEWS) &: $(call content_stamp,$(ECO1_BUILD)/views,$(CLUSTER_VIEW_INPUTS),$(LAYOUT_STAMP))
-	sed '/set_driving_cell/d' constraints/cluster_func.sdc > $(ECO1_BUILD)/views.sdc
+$(CLUSTER_VIEWS) &: $(call content_stamp,$(HANDOFF_CLUSTER_BUILD)/views,$(CLUSTER_VIEW_INPUTS),$(LAYOUT_STAMP))
+	sed '/set_driving_cell/d' constraints/cluster_func.sdc > $(HANDOFF_CLUSTER_BUILD)/views.sdc
 	for corner in SS TT FF; do \
 		VIEW_CORNER=$$corner STAGE_DB=$(ECO1_RESULTS)/6_final.odb STAGE_SPEF=$(ECO1_RESULTS)/6_final.spef \
-		VIEW_SDC=$(ECO1_BUILD)/views.sdc TILE_VIEW_LIB=$(TILE_BUILD)/cgra_tile_$$corner.lib \
-		VIEW_LIB=$(ECO1_BUILD)/cgra_cluster_$$corner.lib VIEW_LEF=$(ECO1_BUILD)/cgra_cluster.lef \
-		$(call layout_script,flow/cluster/views.tcl,$(ECO1_BUILD)/views_$$corner.log) || exit 1; \
+		VIEW_SDC=$(HANDOFF_CLUSTER_BUILD)/views.sdc TILE_VIEW_LIB=$(HANDOFF_TILE_BUILD)/cgra_tile_$$corner.lib \
+		VIEW_LIB=$(HANDOFF_CLUSTER_BUILD)/cgra_cluster_$$corner.lib VIEW_LEF=$(HANDOFF_CLUSTER_BUILD)/cgra_cluster.lef \
+		$(call layout_script,flow/cluster/views.tcl,$(HANDOFF_CLUSTER_BUILD)/views_$$corner.log) || exit 1; \
 	done
 
-cluster-handoff: $(CLUSTER_VIEWS) $(ECO1_BUILD)/6_final.def
+cluster-handoff: $(CLUSTER_VIEWS) cluster-low-power-final
 	rm -rf $(HANDOFF)/cluster
 	mkdir -p $(HANDOFF)/cluster
-	cp $(ECO1_BUILD)/6_final.gds $(HANDOFF)/cluster/cgra_cluster.gds
+	cp $(HANDOFF_CLUSTER_BUILD)/6_final.gds $(HANDOFF)/cluster/cgra_cluster.gds
 	cp $(CLUSTER_VIEWS) $(HANDOFF)/cluster/
 
 include flow/tile_low_power/tile_low_power.mk

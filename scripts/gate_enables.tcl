@@ -53,9 +53,8 @@ if {![llength $gates]} {
 set enables [get_pins -of_objects $gates -filter "name == ENA"]
 puts "gate_enables: $mode: [llength $gates] clock gates"
 
-# The bound on the guarded ports ends at register data pins. No guarded port may reach a gate's enable, so that the
-# bound has nothing to miss there.
-set reached {}
+# A guarded port's bound ends at register data pins in the tile's constraints. Where a guarded port reaches a gate's
+# enable pin, its paths there must carry a bound of their own, which shows as a required time inside the period.
 set ports [get_ports -quiet $guarded]
 if {![llength $ports]} {
   fail "$mode: no port matches $guarded"
@@ -66,23 +65,33 @@ foreach port $ports {
   if {![llength [find_timing_paths -from $port -to $data_pins -path_delay max -unconstrained -group_path_count 1]]} {
     fail "$mode: [get_full_name $port] reaches no register data pin, so the search for gate enables proves nothing"
   }
-
-  set paths [find_timing_paths -from $port -to $enables -path_delay max -unconstrained -group_path_count 1]
-  if {[llength $paths]} {
-    dict lappend reached [get_full_name $port] [get_full_name [get_property [lindex $paths 0] endpoint]]
-  }
 }
-dict for {port pins} $reached {
-  puts "gate_enables: $mode: $port reaches [llength $pins] gate enables, such as [lindex $pins 0]"
-}
-set bound_at_enables 0
+set period [get_property [get_clocks clk] period]
+set reached 0
+set unbounded {}
+set bounded_worst inf
 foreach pin [get_pins $enables] {
-  if {[lsearch -exact $data_pins $pin] >= 0} {
-    incr bound_at_enables
+  if {![llength [find_timing_paths -from $ports -to $pin -path_delay max -unconstrained -group_path_count 1]]} {
+    continue
   }
+  incr reached
+  set path [lindex [find_timing_paths -from $ports -to $pin -path_delay max -group_path_count 1] 0]
+  if {$path eq ""} {
+    lappend unbounded [get_full_name $pin]
+    continue
+  }
+  set required [expr {[get_property [lindex [get_property $path points] end] arrival] + [get_property $path slack]}]
+  if {$required >= $period} {
+    lappend unbounded [get_full_name $pin]
+    continue
+  }
+  set bounded_worst [expr {min($bounded_worst, [get_property $path slack])}]
 }
 puts "gate_enables: $mode: [llength $ports] guarded ports each reach a register data pin"
-puts "gate_enables: $mode: $bound_at_enables of [llength $enables] enable pins are among all_registers -data_pins"
+puts "gate_enables: $mode: $reached of [llength $enables] enable pins are reached from a guarded port, [llength $unbounded] of them without a bound"
+if {$reached} {
+  puts [format "FIGURE gate_enable_bounded_slack_%s_ps %.1f" $mode $bounded_worst]
+}
 
 # worst setup at the enables
 set path [lindex [find_timing_paths -to $enables -path_delay max -group_path_count 1] 0]
@@ -93,8 +102,8 @@ set slack [expr {[get_property $path slack]}]
 puts [format "FIGURE gate_enable_setup_slack_%s_ps %.1f" $mode $slack]
 report_checks -to $enables -path_delay max -group_path_count 1 -fields {slew fanout}
 
-if {[dict size $reached]} {
-  fail "$mode: [dict size $reached] guarded ports reach gate enables"
+if {[llength $unbounded]} {
+  fail "$mode: [llength $unbounded] gate enables reached from a guarded port without a bound, such as [lindex $unbounded 0]"
 }
 if {$slack < 0} {
   fail "$mode: setup at a gate enable misses by [format %.1f [expr {-$slack}]] ps"

@@ -28,15 +28,15 @@ max = 6.07
 
 [[mode]]
 name = "func"
-sdc = ["constraints/tile_func.sdc"]
+sdc = ["constraints/tile_low_power_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/tile_shift.sdc"]
+sdc = ["constraints/tile_low_power_shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/tile_capture.sdc"]
+sdc = ["constraints/tile_low_power_capture.sdc"]
 
 # neighbour ports, from the specification's I/O budgets
 [[timing.port]]

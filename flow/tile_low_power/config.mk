@@ -3,6 +3,8 @@
 include flow/tile/config.mk
 
 export SYNTH_NETLIST_FILES = build/tile_low_power/synth.v
+export SDC_FILE = constraints/tile_low_power_func.sdc
+export TILE_SDC = constraints/tile_low_power_func.sdc
 
 # floorplan
 # The outline is the released tile's, which the cluster and the SoC are built around; it is not sized again from

@@ -6,6 +6,7 @@ TILE_LP_FLOW = $(TILE_LP_BUILD)/orfs
 TILE_LP_RESULTS = $(TILE_LP_FLOW)/results/asap7/tile/base
 TILE_LP_CONFIG = flow/tile_low_power/config.mk
 TILE_LP_SYNTH_SDC = constraints/tile_synth_gating.sdc
+TILE_LP_SDC = constraints/tile_func.sdc constraints/tile_gate_bound.sdc constraints/tile_low_power_func.sdc
 
 .PHONY: tile-low-power-synth tile-low-power-floorplan tile-low-power-place tile-low-power-cts tile-low-power-route \
 	tile-low-power-final tile-low-power-views tile-low-power-report tile-low-power-picture tile-low-power-signoff \
@@ -22,20 +23,19 @@ $(TILE_LP_BUILD)/synth.v: $(call content_stamp,$(TILE_LP_BUILD)/synth,$(TILE_LP_
 $(TILE_LP_RESULTS)/1_2_yosys.v: $(TILE_LP_BUILD)/synth.v
 	mkdir -p $(TILE_LP_RESULTS)
 	cp $(TILE_LP_BUILD)/synth.v $@
-	cp constraints/tile_func.sdc $(TILE_LP_RESULTS)/1_2_yosys.sdc
+	cp constraints/tile_low_power_func.sdc $(TILE_LP_RESULTS)/1_2_yosys.sdc
 
 # layout stages, each kept as a database and a DEF
-TILE_LP_FLOORPLAN_INPUTS = $(TILE_LP_RESULTS)/1_2_yosys.v $(TILE_CONFIG) $(TILE_LP_CONFIG) constraints/tile_func.sdc \
+TILE_LP_FLOORPLAN_INPUTS = $(TILE_LP_RESULTS)/1_2_yosys.v $(TILE_CONFIG) $(TILE_LP_CONFIG) $(TILE_LP_SDC) \
 	$(addprefix flow/tile/,pins.tcl pdn.tcl scan_swap.tcl write_def.tcl) flow/tile_low_power/scan_swap.tcl \
 	flow/scan/swap.tcl
 TILE_LP_PLACE_INPUTS = $(TILE_LP_BUILD)/2_floorplan.def $(TILE_CONFIG) $(TILE_LP_CONFIG) flow/tile/scan_chains.tcl \
 	flow/scan/stitch.tcl
 TILE_LP_CTS_INPUTS = $(TILE_LP_BUILD)/3_place.def $(TILE_CONFIG) $(TILE_LP_CONFIG) flow/tile/post_cts.tcl \
 	flow/tile_low_power/post_cts.tcl \
-	flow/tile/strap_gates.tcl constraints/tile_func.sdc
+	flow/tile/strap_gates.tcl $(TILE_LP_SDC)
 TILE_LP_ROUTE_INPUTS = $(TILE_LP_BUILD)/4_cts.def $(TILE_CONFIG) $(TILE_LP_CONFIG) flow/tile/route_eco.tcl \
-	flow/tile_low_power/route_eco.tcl flow/tile_low_power/threshold_recovery.tcl \
-	constraints/tile_func.sdc
+	flow/tile_low_power/route_eco.tcl flow/tile_low_power/threshold_recovery.tcl $(TILE_LP_SDC)
 TILE_LP_FINAL_INPUTS = $(TILE_LP_BUILD)/5_route.def $(TILE_CONFIG) $(TILE_LP_CONFIG)
 
 tile_low_power_flow = $(call layout_flow,$(TILE_LP_CONFIG),$(TILE_LP_FLOW),$(TILE_LP_RESULTS),$(1),$(LAYOUT_DONT_USE_LOW_POWER))
@@ -77,7 +77,7 @@ TILE_LP_REPORT_STAGE = 3_place
 
 tile-low-power-report: $(TILE_LP_BUILD)/$(TILE_LP_REPORT_STAGE).def
 	STAGE_DB=$(TILE_LP_RESULTS)/$(TILE_LP_REPORT_STAGE).odb STAGE_SPEF=$(TILE_LP_RESULTS)/$(TILE_LP_REPORT_STAGE).spef \
-		STAGE_SDC=constraints/tile_func.sdc REPORT=$(TILE_LP_BUILD)/$(TILE_LP_REPORT_STAGE)_timing.txt \
+		STAGE_SDC=constraints/tile_low_power_func.sdc REPORT=$(TILE_LP_BUILD)/$(TILE_LP_REPORT_STAGE)_timing.txt \
 		$(if $(filter 2_% 3_%,$(TILE_LP_REPORT_STAGE)),,CLOCK_TREE_BUILT=1) \
 		$(call layout_script,flow/tile/report.tcl,$(TILE_LP_BUILD)/$(TILE_LP_REPORT_STAGE)_report.log)
 	head -2 $(TILE_LP_BUILD)/$(TILE_LP_REPORT_STAGE)_timing.txt
@@ -90,13 +90,13 @@ tile-low-power-picture: $(TILE_LP_BUILD)/$(TILE_LP_REPORT_STAGE).def
 
 # timing views and abstract, one corner a session
 # They are written by the variant's own script, which times every input of a gate alone, as sign-off does.
-TILE_LP_VIEW_INPUTS = $(TILE_LP_BUILD)/6_final.def flow/tile_low_power/views.tcl $(LAYOUT_VIEW_HOOK) \
-	constraints/tile_func.sdc
+TILE_LP_VIEW_INPUTS = $(TILE_LP_BUILD)/6_final.def flow/tile_low_power/views.tcl $(LAYOUT_VIEW_HOOK) $(TILE_LP_SDC)
 
 tile-low-power-views: $(TILE_LP_BUILD)/views.sdc
 
 $(TILE_LP_BUILD)/views.sdc: $(call content_stamp,$(TILE_LP_BUILD)/views,$(TILE_LP_VIEW_INPUTS),$(LAYOUT_STAMP_LOW_POWER))
 	sed '/set_driving_cell/d' constraints/tile_func.sdc > $@
+	cat constraints/tile_gate_bound.sdc >> $@
 	for corner in SS TT FF; do \
 		TILE_SCAN_EN_FREE=1 VIEW_CORNER=$$corner STAGE_DB=$(TILE_LP_RESULTS)/6_final.odb \
 		STAGE_SPEF=$(TILE_LP_RESULTS)/6_final.spef VIEW_SDC=$@ \
@@ -175,11 +175,12 @@ tile-low-power-insertion: $(TILE_BUILD)/6_final.def $(TILE_LP_BUILD)/6_final.def
 		status=$$?; cat $(TILE_LP_INSERTION)/comparison.txt; exit $$status
 
 # enable paths at the clock gates, func and capture at SS
-# No side input may reach a gate's enable pin, since the side-input bound ends at register data pins, and setup at
-# every enable pin must hold.
+# A side input that reaches a gate's enable pin must meet the side-input bound there as at a register's data pin,
+# and setup at every enable pin must hold. The bad case reads the tile's own constraints, which leave the gates out
+# of the bound.
 TILE_LP_SIGNOFF = build/signoff/tile_low_power
 TILE_LP_GATES = $(CHECKS_BUILD)/gate_enables
-TILE_LP_GUARDED_PORTS = n_in_* e_in_* s_in_* w_in_* n_out_ready* e_out_ready* s_out_ready* w_out_ready*
+TILE_LP_GUARDED_PORTS = $(foreach side,n e s w,$(side)_in_data* $(side)_in_valid* $(side)_out_ready*)
 
 .PHONY: tile-low-power-gate-enables try-gate-enables-bad
 
@@ -188,20 +189,19 @@ tile-low-power-gate-enables:
 	status=0; \
 	for mode in func capture; do \
 		GATE_DEF=$(TILE_LP_BUILD)/6_final.def GATE_SPEF=$(TILE_LP_SIGNOFF)/parasitics/SS.spef \
-		GATE_SDC=constraints/tile_$$mode.sdc GATE_PLATFORM=$(CHECK_PLATFORM) GATE_MODE=$$mode \
+		GATE_SDC=constraints/tile_low_power_$$mode.sdc GATE_PLATFORM=$(CHECK_PLATFORM) GATE_MODE=$$mode \
 		GATE_GUARDED_PORTS="$(TILE_LP_GUARDED_PORTS)" \
 		$(CHECK_OPENROAD) scripts/gate_enables.tcl > $(TILE_LP_GATES)/$$mode.log 2>&1 || status=1; \
 		grep '^gate_enables\|^FIGURE\|^Startpoint\|^Endpoint' $(TILE_LP_GATES)/$$mode.log; \
 	done; \
 	exit $$status
 
-# the search's own guard on its bad case, a guarded port that reaches no register
 try-gate-enables-bad:
 	mkdir -p $(CHECK_CASES)
-	$(call expect_failure,gate_enables,$(CHECK_CASES)/gate_enables.log,idle reaches no register data pin,\
+	$(call expect_failure,gate_enables,$(CHECK_CASES)/gate_enables.log,reached from a guarded port without a bound,\
 		GATE_DEF=$(TILE_LP_BUILD)/6_final.def GATE_SPEF=$(TILE_LP_SIGNOFF)/parasitics/SS.spef \
-		GATE_SDC=constraints/tile_func.sdc GATE_PLATFORM=$(CHECK_PLATFORM) GATE_MODE=func GATE_GUARDED_PORTS=idle \
-		$(CHECK_OPENROAD) scripts/gate_enables.tcl)
+		GATE_SDC=constraints/tile_func.sdc GATE_PLATFORM=$(CHECK_PLATFORM) GATE_MODE=func \
+		GATE_GUARDED_PORTS="$(TILE_LP_GUARDED_PORTS)" $(CHECK_OPENROAD) scripts/gate_enables.tcl)
 	grep '^gate_enables' $(CHECK_CASES)/gate_enables.log
 
 # the project's own checks on the cluster after ECO 1 with the low-power tile

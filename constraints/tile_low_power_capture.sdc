@@ -1,0 +1,2 @@
+source constraints/tile_capture.sdc
+source constraints/tile_gate_bound.sdc

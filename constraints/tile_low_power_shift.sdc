@@ -1,0 +1,1 @@
+source constraints/tile_shift.sdc
