@@ -17,3 +17,7 @@ tile-09,tile,d0b56c4,signoff,2.6,0.0,10.7,5,0,0,2780.1,19694,tile_04_strap_gates
 flat-02,cluster,46e53c4,flat,20.9,0.0,8.1,,,,,,flat_02_strap_gates.rst
 cluster-06,cluster,46e53c4,signoff,131.5,0.0,6.9,3,0,0,1945.9,13806,cluster_04_strap_gates.rst
 eco1-01,cluster,c340306,signoff,131.4,0.0,6.8,,0,0,1946.1,13808,eco_01_half_word_held.rst
+tile-lp-01,tile,uncommitted,signoff,5.3,0.0,10.4,,0,0,2639.0,18199,tile_05_power_recovery.rst
+tile-lp-02,tile,uncommitted,signoff,5.3,0.0,9.9,,0,0,2643.2,18227,tile_05_power_recovery.rst
+tile-lp-03,tile,uncommitted,routed,3.1,,8.7,,0,,,,tile_05_power_recovery.rst
+tile-lp-04,tile,0892cce,signoff,4.6,0.0,7.6,,0,0,2655.5,18504,tile_05_power_recovery.rst

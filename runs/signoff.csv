@@ -65,3 +65,25 @@ tile,setup_slack_ns,0.002649
 tile,synth_cells,17758
 tile,timed_endpoints,18789
 tile,wire_length_um,117008
+tile_low_power,bench_fir_cycles_per_thousand_outputs,1000
+tile_low_power,bench_fir_steady_end_ns,34686
+tile_low_power,bench_fir_steady_start_ns,28383
+tile_low_power,bench_ingress_to_egress_cycles,14
+tile_low_power,bench_ring_busy_replies_of_eight,4
+tile_low_power,bench_ring_requests_checked,328
+tile_low_power,bench_shift_end_ns,20103
+tile_low_power,bench_shift_start_ns,93
+tile_low_power,cell_area_um2,2655.48
+tile_low_power,core_area_um2,4703.22
+tile_low_power,die_area_um2,5004.15
+tile_low_power,excepted_endpoints,7816
+tile_low_power,exceptions,15
+tile_low_power,hold_slack_ns,0.007567
+tile_low_power,max_delays_ns,1.495
+tile_low_power,multicycles,3
+tile_low_power,period_ns,1.176
+tile_low_power,power_mw,6.06167
+tile_low_power,setup_slack_ns,0.004565
+tile_low_power,synth_cells,16429
+tile_low_power,timed_endpoints,19073
+tile_low_power,wire_length_um,105062
