@@ -53,6 +53,48 @@ if {![llength $gates]} {
 set enables [get_pins -of_objects $gates -filter "name == ENA"]
 puts "gate_enables: $mode: [llength $gates] clock gates"
 
+# test enables: every gate's SE reaches the scan_en port through buffers and an even number of inverters, so that
+# the gate is open in shift and follows its enable in capture
+proc scan_enable_source {iterm} {
+  set inverted 0
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [list [$bterm getName] $inverted]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match BUF* $master] || [string match HB* $master]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+    } elseif {[string match INV* $master]} {
+      set inverted [expr {!$inverted}]
+      set net [[[$driver getInst] findITerm A] getNet]
+    } else {
+      return [list $master $inverted]
+    }
+  }
+  return {}
+}
+
+set off_scan_enable {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[scan_enable_source [$inst findITerm SE]] ne {scan_en 0}} {
+    lappend off_scan_enable [$inst getName]
+  }
+}
+puts "gate_enables: $mode: [expr {[llength $gates] - [llength $off_scan_enable]}] of [llength $gates] gates take scan_en as their test enable"
+
 # A guarded port's bound ends at register data pins in the tile's constraints. Where a guarded port reaches a gate's
 # enable pin, its paths there must carry a bound of their own, which shows as a required time inside the period.
 set ports [get_ports -quiet $guarded]
@@ -102,6 +144,9 @@ set slack [expr {[get_property $path slack]}]
 puts [format "FIGURE gate_enable_setup_slack_%s_ps %.1f" $mode $slack]
 report_checks -to $enables -path_delay max -group_path_count 1 -fields {slew fanout}
 
+if {[llength $off_scan_enable]} {
+  fail "$mode: [llength $off_scan_enable] gates do not take scan_en as their test enable, such as [lindex $off_scan_enable 0]"
+}
 if {[llength $unbounded]} {
   fail "$mode: [llength $unbounded] gate enables reached from a guarded port without a bound, such as [lindex $unbounded 0]"
 }

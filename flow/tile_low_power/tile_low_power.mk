@@ -176,8 +176,9 @@ tile-low-power-insertion: $(TILE_BUILD)/6_final.def $(TILE_LP_BUILD)/6_final.def
 
 # enable paths at the clock gates, func and capture at SS
 # A side input that reaches a gate's enable pin must meet the side-input bound there as at a register's data pin,
-# and setup at every enable pin must hold. The bad case reads the tile's own constraints, which leave the gates out
-# of the bound.
+# and setup at every enable pin must hold, and every gate must take scan_en as its test enable. The bad cases read
+# the tile's own constraints, which leave the gates out of the bound, and a copy of the layout with one gate's test
+# enable left open.
 TILE_LP_SIGNOFF = build/signoff/tile_low_power
 TILE_LP_GATES = $(CHECKS_BUILD)/gate_enables
 TILE_LP_GUARDED_PORTS = $(foreach side,n e s w,$(side)_in_data* $(side)_in_valid* $(side)_out_ready*)
@@ -203,6 +204,12 @@ try-gate-enables-bad:
 		GATE_SDC=constraints/tile_func.sdc GATE_PLATFORM=$(CHECK_PLATFORM) GATE_MODE=func \
 		GATE_GUARDED_PORTS="$(TILE_LP_GUARDED_PORTS)" $(CHECK_OPENROAD) scripts/gate_enables.tcl)
 	grep '^gate_enables' $(CHECK_CASES)/gate_enables.log
+	sed 's/ ( clockgate\$$_1 SE )//' $(TILE_LP_BUILD)/6_final.def > $(CHECK_CASES)/gate_open_test_enable.def
+	$(call expect_failure,gate_enables test enable,$(CHECK_CASES)/gate_test_enable.log,gates do not take scan_en,\
+		GATE_DEF=$(CHECK_CASES)/gate_open_test_enable.def GATE_SPEF=$(TILE_LP_SIGNOFF)/parasitics/SS.spef \
+		GATE_SDC=constraints/tile_low_power_func.sdc GATE_PLATFORM=$(CHECK_PLATFORM) GATE_MODE=func \
+		GATE_GUARDED_PORTS="$(TILE_LP_GUARDED_PORTS)" $(CHECK_OPENROAD) scripts/gate_enables.tcl)
+	grep '^gate_enables' $(CHECK_CASES)/gate_test_enable.log
 
 # the project's own checks on the cluster after ECO 1 with the low-power tile
 CLUSTER_LP_SIGNOFF = build/signoff/cluster_low_power
