@@ -214,10 +214,11 @@ Views handed over
 -----------------
 
 ``make views`` writes the hand-off views of both levels from their final layouts into ``build/handoff/cluster`` and
-``build/handoff/tile``. The cluster is the one of release 1.2, the released cluster after ECO 1, and the tile is the
-released one. ``make tile-handoff`` and ``make cluster-handoff`` write the layouts, abstracts and timing views of one
-level each, and ``make handoff-sdc`` the netlists, parasitics and constraints of both. The timing views are written one
-corner a session, from the functional constraints without their driving cells.
+``build/handoff/tile``. They are those of release 1.3: the low-power tile, and the cluster after ECO 1 with the
+low-power tile in its eight places. ``make tile-handoff`` and ``make cluster-handoff`` write the layouts, abstracts
+and timing views of one level each, and ``make handoff-sdc`` the netlists, parasitics and constraints of both. The
+timing views are written one corner a session, from the functional constraints without their driving cells, and the
+tile's with every input of a gate timed alone, as sign-off times it.
 
 .. list-table::
    :header-rows: 1
@@ -240,21 +241,20 @@ corner a session, from the functional constraints without their driving cells.
    * - parasitics of the final layout, the sign-off extraction at SS and FF
      - ``cgra_cluster_SS.spef``, ``_FF.spef``
      - ``cgra_tile_SS.spef``, ``_FF.spef``
-   * - stand-alone constraints of each mode
-     - ``cgra_cluster_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
-     - ``cgra_tile_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
+   * - stand-alone constraints of each mode at SS and FF
+     - ``cgra_cluster_func_SS.sdc``, ``_func_FF.sdc``, and so on for ``shift`` and ``capture``
+     - ``cgra_tile_func_SS.sdc``, ``_func_FF.sdc``, and so on for ``shift`` and ``capture``
 
 The project's constraint files set their port delays against the register clock pin nearest the mean clock arrival,
 through a procedure that the sign-off tool provides. The hand-off constraints are therefore written from a timing
-session of each final netlist with its parasitics at SS and FF after the clock tree, with every clock, port delay
-(with its reference pin), exception, case analysis, derate and load resolved. They source no file and read no
-environment variable. ``make check-handoff-sdc`` reads each into a fresh timing session with only the hand-off folder
-and the kit's Liberty, and passes when every worst setup and hold slack per corner, the worst slack at the outputs,
-the endpoint count and the unconstrained endpoints (none) equal those of the session that wrote it within 0.1 ps.
-Sign-off times one corner a session, so it places the reference pin for each corner, while a hand-off SDC has one
-for both. Its worst slacks therefore differ from sign-off's by up to 0.7 ps: the cluster's hold in ``shift`` at FF
-reads 7.46 ps from the hand-off and 6.77 ps at sign-off, and the other differences are 0.3 ps or less. The SoC's
-timer should keep its own margin for this.
+session of each final netlist with its parasitics after the clock tree, one corner a session as sign-off times them,
+so that each corner's file has the reference pin that sign-off picks at that corner. Every clock, port delay (with
+its reference pin), exception, case analysis, derate and load is resolved, and the files source no file and read no
+environment variable. ``make check-handoff-sdc`` reads each into a fresh timing session with only the hand-off
+folder and the kit's Liberty. It passes when the worst setup and hold slacks, the worst slacks at the outputs, the
+endpoint count, the unconstrained endpoints (none) and every port's own worst setup and hold slack equal those of
+the session that wrote the file within 0.1 ps, and when no worst slack reads more than 0.1 ps better than the
+level's sign-off run at the same mode and corner.
 
 The documents that go with them are written from the same layouts:
 

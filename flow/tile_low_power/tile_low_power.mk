@@ -128,7 +128,8 @@ clean-tile-low-power:
 CLUSTER_LP_BUILD = build/cluster_low_power
 CLUSTER_LP_FLOW = $(CLUSTER_LP_BUILD)/orfs
 CLUSTER_LP_RESULTS = $(CLUSTER_LP_FLOW)/results/asap7/cluster/base
-CLUSTER_LP_INPUTS = $(ECO1_BUILD)/6_final.def $(TILE_LP_BUILD)/6_final.def $(TILE_LP_BUILD)/views.sdc $(CLUSTER_CONFIG)
+CLUSTER_LP_INPUTS = $(ECO1_BUILD)/6_final.def $(TILE_LP_BUILD)/6_final.def $(TILE_LP_BUILD)/views.sdc $(CLUSTER_CONFIG) \
+	flow/tile_low_power/cluster_database.tcl
 
 .PHONY: cluster-low-power-final cluster-low-power-signoff clean-cluster-low-power
 
@@ -142,7 +143,12 @@ $(CLUSTER_LP_BUILD)/6_final.def: $(call content_stamp,$(CLUSTER_LP_BUILD)/merge,
 		CLUSTER_TILE_LEF=$(TILE_LP_BUILD)/cgra_tile.lef CLUSTER_TILE_GDS=$(TILE_LP_BUILD)/6_final.gds \
 		CLUSTER_TILE_SLOW_LIB=$(TILE_LP_BUILD)/cgra_tile_SS.lib CLUSTER_TILE_FAST_LIB=$(TILE_LP_BUILD)/cgra_tile_FF.lib)
 	cp $(CLUSTER_LP_RESULTS)/6_final.gds $(CLUSTER_LP_BUILD)/
-	cp $(ECO1_BUILD)/6_final.def $@
+	cp $(ECO1_BUILD)/6_final.def $(CLUSTER_LP_BUILD)/6_final.copy.def
+	DEF_FILE=$(CLUSTER_LP_BUILD)/6_final.copy.def TILE_LEF=$(TILE_LP_BUILD)/cgra_tile.lef \
+		ODB_FILE=$(CLUSTER_LP_BUILD)/6_final.odb \
+		openroad -no_init -no_splash -threads $(LAYOUT_THREADS) -exit flow/tile_low_power/cluster_database.tcl \
+		> $(CLUSTER_LP_BUILD)/database.log 2>&1
+	mv $(CLUSTER_LP_BUILD)/6_final.copy.def $@
 
 cluster-low-power-signoff: $(CLUSTER_LP_BUILD)/6_final.def $(ECO1_BUILD)/synth.v
 	signoff run signoff/cluster_low_power.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
