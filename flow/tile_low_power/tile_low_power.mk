@@ -285,3 +285,12 @@ drc-seeds:
 			--out $(DRC_RUNS)/cluster_low_power_$$seed > $(DRC_RUNS)/cluster_low_power_$$seed.log 2>&1 || status=1; \
 	done; \
 	exit $$status
+
+# the windows that the sign-off run and each seed drew, and their union
+.PHONY: drc-windows
+
+drc-windows:
+	$(CHECK_PYTHON) scripts/drc_windows.py --die 70.74 70.74 --windows 64 sign-off=$(TILE_LP_SIGNOFF)/drc \
+		$(foreach seed,$(DRC_SEEDS),seed-$(seed)=$(DRC_RUNS)/tile_low_power_$(seed)/drc)
+	$(CHECK_PYTHON) scripts/drc_windows.py --die 346.36 164.16 --windows 595 sign-off=$(CLUSTER_LP_SIGNOFF)/drc \
+		$(foreach seed,$(DRC_SEEDS),seed-$(seed)=$(DRC_RUNS)/cluster_low_power_$(seed)/drc)
