@@ -43,6 +43,28 @@ cluster_eco1,setup_slack_ns,0.13143
 cluster_eco1,synth_cells,9273
 cluster_eco1,timed_endpoints,20325
 cluster_eco1,wire_length_um,90221.8
+cluster_low_power,bench_fir_cycles_per_thousand_outputs,1000
+cluster_low_power,bench_fir_steady_end_ns,34686
+cluster_low_power,bench_fir_steady_start_ns,28383
+cluster_low_power,bench_ingress_to_egress_cycles,14
+cluster_low_power,bench_ring_busy_replies_of_eight,4
+cluster_low_power,bench_ring_requests_checked,328
+cluster_low_power,bench_shift_end_ns,20103
+cluster_low_power,bench_shift_start_ns,93
+cluster_low_power,cell_area_um2,1946.08
+cluster_low_power,core_area_um2,56857.8
+cluster_low_power,die_area_um2,56857.8
+cluster_low_power,excepted_endpoints,6346
+cluster_low_power,exceptions,27
+cluster_low_power,hold_slack_ns,0.006767
+cluster_low_power,max_delays_ns,11.176
+cluster_low_power,multicycles,3
+cluster_low_power,period_ns,1.176
+cluster_low_power,power_mw,52.718
+cluster_low_power,setup_slack_ns,0.132049
+cluster_low_power,synth_cells,9273
+cluster_low_power,timed_endpoints,20325
+cluster_low_power,wire_length_um,90221.8
 tile,bench_fir_cycles_per_thousand_outputs,1000
 tile,bench_fir_steady_end_ns,34686
 tile,bench_fir_steady_start_ns,28383
