@@ -142,3 +142,60 @@ and the scan shift simulation. Every row is closed.
        the status before and after the flush and starts a run after it, and ``+test=core_reset``, which reads the status
        in the first request slot served after the reset ends; the equivalence of the ECO's netlist with the patched
        RTL synthesized afresh (ECO run 01)
+
+Power recovery
+--------------
+
+The plan for the tile's power recovery in release 1.3 (a low-power tile, with the frozen RTL and the released
+outline, under the cluster after ECO 1) was reviewed against the requirements, the released records and the
+sign-off rules, and changed before any layout. Each row gives the failing case, the fix, and the run or check that
+shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 30 18
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - An inferred clock gate held open in both test modes: the tile sees ``scan_en`` low in capture as in func and has
+       no ``test_mode`` pin, so a gate open in capture is open in func too, and a register whose enable is low would
+       capture new data where launch-off-capture expects the functional next state.
+     - blocks a requirement
+     - Each inferred gate takes ``scan_en`` as its test enable, connected after the floorplan: open in shift,
+       following its functional enable in capture. No pin is added.
+     - the gate-enable check, which traces every gate's test enable to the ``scan_en`` port (77 of 77 gates on
+       tile-lp-04; the copy with one test enable left open fails), and the shift simulation with its capture step on
+       the final netlists, which finds every chain shifting through the gated flops and no unknown bit after the
+       capture (18 chains, 1,326 bits, 6,389 bits changed by the capture, cluster-lp-01); it does not compare each captured value with the functional next state
+   * - Gating the elastic buffers' spare and head registers moves the ends of the tile's worst path family (pop from the
+       crossbar's ready, +2.6 ps at SS) to the gates' enable pins, whose clock arrives earlier, and may take those ends
+       outside the side-input bound written to register data pins.
+     - serious
+     - The output buffers' head entries and the taken flags keep their multiplexers. The output buffers' spare entries
+       are gated, and the low-power tile's constraints put the side-input bound on every path from a side input to a
+       gate's enable pin, with the same 765 ps as at a register's data pin.
+     - the gate-enable check in func and capture at SS: 10 of 77 enable pins are reached from a side input, all
+       bounded, worst slack 13.0 ps at ``clockgate$_21``; with the tile's own constraints the check fails (tile-lp-04)
+   * - A kept outline with a smaller netlist: utilization falls below the floorplan check's band of 56% within 2 points
+       after about 75 um2 less cell area.
+     - serious
+     - The outline is kept for the cluster and the SoC. The floorplan check is unchanged, and its miss is listed.
+     - the floorplan check on the low-power tile: 52.7% at the floorplan, outside the band, listed in signoff/pending;
+       56.9% routed (tile-lp-04)
+   * - A missed power goal leaves the tile open, which leaves the cluster open and fails the release bars, while the
+       plan promised SIGNOFF PASS. A cluster goal of 52.8 mW is missed by a tile at exactly 6.07 mW.
+     - serious
+     - The cluster goal is 52.81 mW. A goal missed after three attempts leaves the variant not signed off and release
+       1.2 the release, said plainly.
+     - the sign-off runs: tile 6.062 mW against 6.07 mW (tile-lp-04, SIGNOFF PASS), cluster 52.718 mW against 52.81 mW
+       (cluster-lp-01, SIGNOFF PASS)
+   * - A clock tree built for power moves the tile's insertion delay away from the 179 ps to which the cluster's frozen
+       trees were balanced, and every path between the cluster's own flops and the tiles shifts with no cell left to
+       repair it.
+     - serious
+     - The low-power tile's mean insertion is held within 10 ps of tile-09's at SS and FF, by a buffer after its clock
+       port, before the cluster run; the cluster's tree is not changed.
+     - ``make tile-low-power-insertion``: mean insertion 207.9 to 199.2 ps at SS and 109.3 to 112.8 ps at FF
+       (tile-09 to tile-lp-04); flat timing of the boundary paths in func: at least 164.4 ps of setup at SS and 48.4 ps of hold at FF by class (``make flat-boundary``); flat timing inside tile r0c1 misses setup by 0.32 ps, listed open

@@ -945,3 +945,42 @@ Only the changed nets are routed again.
    * - nets rerouted
      - 7 (the four idle taps, the old ``clear`` net, the two new nets)
      - 7
+
+The low-power tile (release 1.3) is a second implementation of the frozen tile RTL in the released outline, pins and
+pin order, signed off under the cluster after ECO 1 without any change to the cluster's layout. Its build is a
+variant of the tile's, with its own synthesis script, flow settings, constraints and build folder, so the released
+tile rebuilds as before.
+
+- Synthesis turns the enables of the registers into clock gates (``ICGx1``, up to 64 bits a gate). The switch box's
+  taken flags and the output buffers' head entries keep their multiplexers, because their enables come from the
+  neighbour's ready on the tile's worst paths and they load nearly every cycle. The configuration registers stay
+  behind their own gates. Each inferred gate's test enable is ``scan_en``, connected after the floorplan, so every
+  chain shifts through the gated flops and in capture each gate follows its functional enable.
+- The output buffers' spare entries are gated, and their enables take the neighbour's ready. The low-power tile's
+  constraints therefore put the side-input bound (765 ps, the tile's share of a side input's budget) on the paths
+  from the side inputs to the gates' enable pins as well as to the register data pins. Synthesis, which reads that
+  bound as an exception on every enable, is given it as port delays instead: 791 ps on the side inputs leaves a
+  register the same 350 ps, and -26 ps on the side outputs keeps a feed-through's 376 ps.
+- Behind the gates the clock tree is shallower. One buffer after the clock port holds the mean insertion within 10 ps
+  of the released tile's at SS and FF, because the cluster's trees were balanced to it.
+- After the released route ECO, cells with setup slack to spare move one threshold up (SLVT to LVT, LVT to RVT), which
+  keeps their footprint and routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Low-power tile
+   * - power on the FIR workload, tile
+     - at most 6.07 mW (10% below the released tile's 6.7477 mW)
+     - 6.062 mW (tile-lp-04)
+   * - power on the FIR workload, cluster after ECO 1
+     - at most 52.81 mW (its own 4.25 mW and eight tiles at 6.07 mW)
+     - 52.718 mW (cluster-lp-01)
+   * - mean clock insertion against the released tile's, SS and FF
+     - within 10 ps
+     - -8.7 ps, +3.5 ps
+   * - the cluster's cells added, moved, nets rerouted
+     - 0, 0, 0
+     - 0, 0, 0 (``[frozen]`` on ECO run 01's layout)

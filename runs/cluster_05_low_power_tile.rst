@@ -1,0 +1,79 @@
+Cluster run lp-01: the cluster after ECO 1 with the low-power tile
+=================================================================
+
+The cluster's layout is ECO run 01's, unchanged: the DEF is copied, and only the GDS is merged again with the
+low-power tile's GDS (tile-lp-04) in place of the released tile's. The tile's LEF view is the released one byte for
+byte, and its mean clock insertion is within 10 ps of tile-09's at SS and FF (-8.7 ps and +3.5 ps), which was checked
+before this run because the cluster's trees were balanced to the released tile's insertion.
+``signoff/cluster_low_power.toml`` has the same locked limits, a ``[frozen]`` table on ECO run 01's DEF that keeps
+ports, pins, pin order, outline, clock tree and placement, goals of 0 cells added, 0 moved and 0 nets rerouted, and a
+power goal of 52.81 mW.
+
+The first whole run failed ``frozen`` with "frozen.start is the final layout itself": sign-off refuses a start that
+is byte for byte the final DEF, which an unchanged layout is, and the goals on cells and nets then had no figure.
+OpenROAD now writes a database from the copied DEF (``flow/tile_low_power/cluster_database.tcl``), which the
+configuration names beside the DEF. The second whole run, with ``--record``, compared the two and passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Cluster after ECO 1, release 1.2 (eco1-01)
+     - With the low-power tile (cluster-lp-01)
+   * - Power on the FIR workload (goal at most 52.81 mW)
+     - 58.230 mW
+     - 52.718 mW
+   * - of it in the eight tiles, and in the cluster's own logic
+     - 53.982 mW, 4.248 mW
+     - 48.493 mW, 4.225 mW
+   * - own logic: clock, sequential, combinational
+     - 1.077, 2.414, 0.757 mW
+     - 1.059, 2.414, 0.752 mW
+   * - setup, hold at sign-off (tile views)
+     - +131.4 ps, +6.8 ps
+     - +132.0 ps, +6.8 ps
+   * - IR drop on the FIR workload, VDD and VSS (limit 1.8%)
+     - 1.360%, 1.170%
+     - 1.244%, 1.111%
+   * - SLVT share, hold buffers (own checks)
+     - 2.9%, 5.55%
+     - 2.9%, 5.55%
+   * - cells placed at the cluster level, in all levels; cell area
+     - 13,808, 151,293; 1,946.1 um2
+     - 13,808, 140,661; 1,946.1 um2
+   * - clock latency, skew, port skew (sign-off)
+     - 451.8 ps, 37.4 ps, 11.6 ps
+     - 451.8 ps, 37.4 ps, 11.6 ps
+   * - cells added, moved, removed, resized; nets rerouted
+     -
+     - 0, 0, 0, 0; 0
+
+Lines of the sign-off report (runs/reports/cluster_low_power_signoff.txt)::
+
+    PASS  frozen       6 of 6 items passed, 86 s
+    PASS  slack        63 of 63 items passed
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS cluster_low_power: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The project's own checks on the two final netlists (``make low-power-checks``): chains 1,242 to 1,308 flops, the
+shift simulation passes on 18 chains and 1,326 bits with every group staggered, no unknown bit after its capture step
+and 6,389 bits changed by it; SLVT 8.8% in the tile and 2.9% at the cluster; hold buffers 0.80% and 5.55%; every
+control output known after reset; flat timing with no loop in any mode, shift and hold passing. Two fail:
+
+- Flat timing in ``func`` and ``capture`` at SS reads -0.32 ps of setup inside tile r0c1, from configuration
+  register ``u_config.g_pe[2].settings[51]`` to ``g_pe[2].u_pe.u_datapath.stage_3_result[0]``. The same path had +4.6
+  ps in the tile's own sign-off. The threshold step after routing keeps 3 ps on every path of the tile alone, and
+  flat, with the cluster's ties and its clock at the tile's pin, this path launches 70 ps after it captures, less
+  45 ps of common path. A trial layout with the threshold step's margin at 10 ps (2,616 cells moved instead of
+  3,165) read +10.1 ps flat in ``func`` at SS with the flow's extraction; its power was not measured to the end
+  before this record, so it is not a release.
+- The hold difference check finds hold up to 16.5 ps worse flat than in the tile alone, against the tile's hold
+  margin of 10 ps, at ``stage_2_total[46]`` of PE 2 in tiles r0c1 and r0c3, whose hold is 77.8 ps alone and 61.3 ps
+  flat. The worst flat hold is +8.0 ps in ``shift`` and +9.6 ps in ``func`` at FF, so no path fails, but the margin
+  no longer covers the difference as the check asks. The released tile's difference was 0.9 ps; the low-power tile's
+  gated branches differ between tiles once the cluster's ties hold some gate inputs constant, which is the likely
+  cause and was not traced further.
+
+Both are listed in signoff/pending. The cluster's sign-off is SIGNOFF PASS, but with these two own checks failing the
+cluster with the low-power tile is not signed off.

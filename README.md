@@ -10,39 +10,40 @@ The tile is hardened once and placed eight times, all R0.
 
 ## Release
 
-This is release 1.2, at commit e0b7a94, and the design is signed off. Release 1.2 is the tile and cluster of release
-1.1 with ECO 1 on the cluster: status bit 2 of node 0 now reports a half word held by a splitter or a packer
-(interface specification, Node 0 registers). The ECO is a patch of the RTL, model and bench in eco/, which make
-applies to a copy of the sources, and a script on the released routed cluster that adds two gates and reroutes seven
-nets, with no cell of the release moved (runs/eco_01_half_word_held.rst). The released RTL and scripts are unchanged.
-The release run, `make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release` in a fresh clone with an empty build folder,
-rebuilt release 1.1's layouts byte for byte, applied the ECO to the same layout as its own run, gave SIGNOFF PASS with
-the release bars at the tile (28 checks), the released cluster (30) and the cluster after the ECO (31, its frozen
-table and targets included), and passed every own check on both clusters, the shift-workload IR runs and the drop
-maps, 14 steps in 139 minutes (runs/release_1_2.rst). `make views` then wrote the hand-off views, the cluster's from
-the ECO's database. Release 1.1, at commit 4c86f44, is the cluster without the ECO (runs/release_1_1.rst).
+Release 1.3 replaces the tile with a low-power tile: the frozen tile RTL, synthesized with clock gates on its enable
+registers and laid out in the released tile's outline, pins and pin order, 10.2% below the released tile's power on
+the FIR workload. It is signed off under the cluster after ECO 1, whose layout is unchanged (ECO run 01's DEF, with a
+`[frozen]` table that finds no cell added or moved and no net rerouted); the cluster's GDS merges the new tile.
+Both runs give SIGNOFF PASS: the low-power tile (tile-lp-04, 28 checks, runs/tile_05_power_recovery.rst) and the
+cluster after ECO 1 with it (cluster-lp-01, 30 checks, runs/cluster_05_low_power_tile.rst), each from a whole run
+with `--record` in the working build at commits 0892cce and 1673c3a. The release run of 1.3, `make signoff
+SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release` in a fresh clone, at commit 1673c3a (pulled to 64112ff, records only, before its cluster step) ran 18 steps in 121 minutes: release 1.2's three DEFs came out byte for byte, the low-power tile's DEF equalled tile-lp-04's, SIGNOFF PASS with the release bars at the tile (29 checks) and the cluster (31), and two steps failed: the floorplan check (52.7% at the floorplan) and the own checks, where flat timing misses setup by 0.32 ps and the hold difference check reads 16.5 ps against 10 ps (runs/cluster_05_low_power_tile.rst). **Release 1.3 is therefore not signed off, and release 1.2 stays the signed-off release.**
+
+Release 1.2, at commit e0b7a94, is the released tile under the cluster after ECO 1 (runs/release_1_2.rst), and its
+three layouts still come out of `make` byte for byte; `make signoff-release-1.2` runs its sign-offs. Release 1.1, at
+commit 4c86f44, is the cluster without the ECO (runs/release_1_1.rst).
 
 ## Targets and results
 
-| Target | Measured | From | State |
-|---|---|---|---|
-| Setup and hold in func, shift and capture at SS and FF, 5% OCV: tile | setup +2.6 ps, hold +10.7 ps | tile sign-off (tile-09) | met |
-| The same at the cluster, with the tile's views | setup +131.4 ps, hold +6.8 ps after ECO 1 (release 1.1: +131.5 ps, +6.9 ps) | ECO 1's sign-off (eco1-01) | met |
-| Flat timing of both netlists, every mode, SS and FF, the binding check | setup +20.9 ps, hold +8.0 ps, no loop, after ECO 1 | `make eco1-checks` on eco1-01 | met |
-| One FIR output per cycle (40 taps) | 1,000 cycles per 1,000 outputs | bench, `+test=workload` | met |
-| IR drop on the FIR workload: tile 0.6%, cluster 1.8%, so 3% at 1.25 times the power | tile 0.069% VDD, 0.070% VSS at 6.75 mW; cluster 1.36% VDD, 1.17% VSS at 58.2 mW, the same after ECO 1; 1.25 times the sums 1.79% and 1.55% | tile-09, eco1-01 | met |
-| IR drop with every chain shifting at 100 MHz, 3% | tile 0.014% at 1.57 mW; cluster 0.357% VDD, 0.293% VSS at 13.97 mW with the tiles at their shift power, the same after ECO 1; sums 0.37% and 0.31% | `make shift-ir`, `make eco1-shift-ir` | met |
-| SLVT at most 28% of cells | tile 13.0%, cluster 2.9% (after ECO 1 as well) | own script, final netlists | met |
-| Hold buffers under 8% of cell area | tile 0.27%, cluster 5.55% (after ECO 1 as well) | own script, final layouts | met |
-| Chains within 10% of each other | 1,242 to 1,308 flops, spread 5.0% | own chain check | met |
-| Shift simulation with all five groups staggered, final netlists | 18 chains, 1,326 bits compared, after ECO 1 as well | own shift check | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS with the release bars at the tile (28 checks), the released cluster (30) and the cluster after ECO 1 (31) | release run of 1.2 | met |
+| Target | Measured, release 1.3 | Release 1.2 | From | State |
+|---|---|---|---|---|
+| Power on the FIR workload: tile at most 6.07 mW, cluster at most 52.81 mW (this release's goals) | tile 6.062 mW, cluster 52.72 mW | tile 6.748 mW, cluster 58.23 mW | sign-off power at TT, tile-lp-04 and cluster-lp-01 | met |
+| Setup and hold in func, shift and capture at SS and FF, 5% OCV: tile | setup +4.6 ps, hold +7.6 ps | +2.6 ps, +10.7 ps | tile sign-off | met |
+| The same at the cluster, with the tile's views | setup +132.0 ps, hold +6.8 ps | +131.4 ps, +6.8 ps | cluster sign-off | met |
+| Flat timing of both netlists, every mode, SS and FF, the binding check | setup -0.32 ps in func and capture at SS inside tile r0c1, hold +8.0 ps, no loop; hold difference 16.5 ps against 10 ps | setup +20.9 ps, hold +8.0 ps, no loop | `make low-power-checks` on cluster-lp-01 | not met |
+| One FIR output per cycle (40 taps) | 1,000 cycles per 1,000 outputs | the same | bench, `+test=workload` | met |
+| IR drop on the FIR workload: tile 0.6%, cluster 1.8%, so 3% at 1.25 times the power | tile 0.125% VDD, 0.121% VSS; cluster 1.244% VDD, 1.111% VSS; 1.25 times the sums 1.71% and 1.54% | tile 0.069%, 0.070%; cluster 1.36%, 1.17% | tile-lp-04, cluster-lp-01 | met |
+| IR drop with every chain shifting at 100 MHz, 3% | tile 0.016% at 1.49 mW; cluster 0.347% VDD, 0.286% VSS at 13.31 mW | tile 0.014% at 1.57 mW; cluster 0.357%, 0.293% | `make low-power-shift-ir` | met |
+| SLVT at most 28% of cells | tile 8.8%, cluster 2.9% | tile 13.0%, cluster 2.9% | own script, final netlists | met |
+| Hold buffers under 8% of cell area | tile 0.80%, cluster 5.55% | tile 0.27%, cluster 5.55% | own script, final layouts | met |
+| Chains within 10% of each other | 1,242 to 1,308 flops, spread 5.0% | 1,242 to 1,308 flops, spread 5.0% | own chain check | met |
+| Shift simulation with all five groups staggered, final netlists | 18 chains, 1,326 bits, capture step with no unknown bit | 18 chains, 1,326 bits | own shift check | met |
+| Tile's clock insertion within 10 ps of the released tile's, for the cluster's frozen trees (this release) | mean -8.7 ps at SS, +3.5 ps at FF | | `make tile-low-power-insertion` | met |
+| Sign-off (`signoff run`) | SIGNOFF PASS at the low-power tile (28 checks) and the cluster after ECO 1 with it (30) | SIGNOFF PASS at the tile (28), the released cluster (30) and the cluster after ECO 1 (31) | whole runs with `--record` | met |
 
-The figures come from the sign-off runs tile-09 and cluster-06, flat timing run 02 and `make checks` on their final
-netlists, and the release runs of 1.1 at commits 2b0e043 and 4c86f44, which rebuilt the same layouts and gave the
-same figures; those after ECO 1 come from its sign-off run eco1-01 at commit c340306 and `make eco1-checks` and
-`make eco1-shift-ir` on it, and the release run of 1.2 at commit e0b7a94 gave them all again. Their records are in
-runs/. Later commits change documents and records only.
+The figures of release 1.3 come from the sign-off runs tile-lp-04 and cluster-lp-01 (commits 0892cce and 1673c3a,
+whose later commits change documents, records and the project's own record scripts only) and the own checks on them.
+Those of release 1.2 come from its release run at commit e0b7a94.
 
 ## Sizes and RTL freeze
 
