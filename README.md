@@ -85,20 +85,21 @@ timed session of the final netlist and its parasitics, and `make check-handoff-s
 with only the hand-off folder and gets the same worst slacks (all six pass; the bad case fails on an output left
 unconstrained).
 
-Open:
+Open (signoff/pending lists each with its figures):
 
-- The Liberty view check (`make check-views`, listed in signoff/pending as `view_liberty`): timed as a reading block
-  times them, with the 5% derate on delays, the views agree with the routed layouts but for three earliest
-  feed-through outputs of the tile at SS, which exceed the 10 ps or 5% tolerance by at most 0.9 ps on the safe side
-  (runs/views_01_liberty_check.rst). The LEF check passes at both levels. The check is not part of `make signoff`.
-- Five mutants cannot be seen at the cluster's ports; the specification's verification plan gives each reason. The
-  mutant draw of ECO 1's run holds no mutant of the new bit 2 logic, and its bench keeps a whole word at a splitter,
-  never its high half alone.
-- The hand-off SDC carries one reference pin for its port delays at both corners, while sign-off times one corner a
-  session and picks that pin per corner. Against sign-off's own worst slacks the hand-off sessions differ by up to
-  0.29 ps in the tile's setup, 0.20 ps in its hold at FF and 0.14 and 0.70 ps in the cluster's hold in `shift` (at FF
-  7.46 ps against 6.77 ps, on the optimistic side). The check compares the input ports only through the worst
-  slacks, and its bad case names the tile's reference pin, so a new tile layout must write it again.
+- Release 1.3 is not signed off: flat timing misses setup by 0.32 ps in func and capture at SS inside tile r0c1, and
+  the hold difference check reads 16.5 ps against the tile's 10 ps margin (worst flat hold +8.0 ps). A trial with a
+  10 ps margin in the threshold step read +10.1 ps flat but drew 6.074 mW, over the goal
+  (runs/cluster_05_low_power_tile.rst). The low-power tile's utilization at the floorplan is 52.7%, outside the
+  floorplan check's band, because the outline is kept.
+- DRC beyond one draw: the tile's draws cover 60 of 64 windows; at the cluster 180 of 595 (sign-off draw and seed
+  11), seeds 12 and 13 not run.
+- `make views` and `make check-handoff-sdc` were not run on release 1.3's databases; the per-corner hand-off SDC was
+  checked on release 1.2's (all 24 figures equal to sign-off's within 0.001 ps). Release 1.2's tile views keep the
+  early feed-through arcs of the `view_liberty` item; the low-power tile's views pass the Liberty check.
+- ECO 1's bench, which is locked, never holds a splitter's high half alone, and reads the status after core reset up to
+  one ring frame after the earliest cycle; its mutant draw has no mutant of the new bit 2 logic.
+- Five mutants cannot be seen at the cluster's ports; the specification's verification plan gives each reason.
 
 ## Building
 
@@ -108,7 +109,7 @@ platform, and the sign-off command `signoff`, which judges every level and is th
 | Command | Does |
 |---|---|
 | `make ci` | the test command: lock, bench with coverage and mutants at both levels, lock, design and bench of ECO 1 on its patched copy, each own check on its bad case, both levels through placement with early sign-off, equivalence of the placed tile with the RTL, the floorplan and scan check |
-| `make signoff` | every level to GDS and ECO 1, then `signoff run` at the tile, the released cluster and the cluster after ECO 1, the own checks of both clusters, the shift-workload IR runs and the drop maps; `SIGNOFF_FLAGS=--release` makes it the release run |
+| `make signoff` | every layout, release 1.2's DEFs compared byte for byte, then release 1.3: the low-power tile and the cluster after ECO 1 with it, with `signoff run`, the insertion and gate-enable checks and the own checks; `SIGNOFF_FLAGS=--release` makes it the release run; `make signoff-release-1.2` runs release 1.2's sign-offs |
 | `make views` | the hand-off views of both levels in build/handoff: GDS, LEF, Liberty per corner, the sign-off netlist, SPEF per corner, stand-alone SDC per mode; the cluster is the one after ECO 1 |
 | `make check-handoff-sdc` | each hand-off SDC read into a fresh timing session with only the hand-off folder, against the session that wrote it |
 | `make eco1-final` | ECO 1: the patch on a copy of the sources and the script on the released routed cluster, to GDS |
