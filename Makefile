@@ -306,7 +306,11 @@ signoff:
 	$(call count_steps,$(SIGNOFF_BUILD),$(SIGNOFF_STEPS))
 
 # release 1.2's layouts, byte for byte
-release-1.2-layouts: $(TILE_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.def $(ECO1_BUILD)/6_final.def
+# Each level is made in a call of its own: the cluster takes the tile's views only if they exist when make starts.
+release-1.2-layouts:
+	$(MAKE) --no-print-directory tile-final tile-views
+	$(MAKE) --no-print-directory cluster-final
+	$(MAKE) --no-print-directory eco1-sources eco1-synth eco1-final
 	sha256sum -c runs/release_1_2_layouts.sha256
 
 # release 1.2's sign-off runs and checks, on the layouts that make signoff has built
