@@ -77,3 +77,33 @@ control output known after reset; flat timing with no loop in any mode, shift an
 
 Both are listed in signoff/pending. The cluster's sign-off is SIGNOFF PASS, but with these two own checks failing the
 cluster with the low-power tile is not signed off.
+
+Flat timing traced
+------------------
+
+Rerun on a new machine from a clean build (release 1.2's three DEFs byte for byte, tile-lp-04's DEF again, the
+tile's sign-off SIGNOFF PASS with 29 checks and the cluster's with 31), then the failing endpoint timed by hand in
+the router's timer with sign-off's tile netlist and parasitics and ECO run 01's flow parasitics, at SS in ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Slack at ``g_pe[2].u_pe.u_datapath.stage_3_result[0]`` (r0c1 when flat)
+   * - tile alone, the timer's default (inputs on one net timed together)
+     - +26.1 ps (sign-off: +26.6 ps)
+   * - flat, the timer's default
+     - -0.32 ps
+   * - tile alone, every input timed alone
+     - +31.7 ps
+   * - flat, every input timed alone
+     - +31.7 ps
+
+The clock paths are equal flat and alone (launch 245.5 ps later flat, capture 212.6 ps later with 32.9 ps more
+reconvergence credit). The whole difference lies in the data path: flat, the worst path turns through ``_22303_``
+(AO32x1 with one net on A2 and A3), whose A1 to Y delay reads 76.3 ps against 56.6 ps alone, with the same input
+slew (27.2 ps) and load (1.96 fF); the library arc gives 53.9 ps, 56.6 ps with the 5% derate. Only the timer's
+default setting for inputs on one net, in the hierarchical session, gives the longer figure. Which setting the flat
+check must take so that it stays at least as pessimistic as sign-off is not settled, so the check is unchanged and
+the row stays open in signoff/pending. The hold difference (16.5 ps at ``stage_2_total[46]``) was not timed again
+with the other setting.
