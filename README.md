@@ -90,7 +90,13 @@ Open (signoff/pending lists each with its figures):
 - Release 1.3 is not signed off: flat timing misses setup by 0.32 ps in func and capture at SS inside tile r0c1, and
   the hold difference check reads 16.5 ps against the tile's 10 ps margin (worst flat hold +8.0 ps). A trial with a
   10 ps margin in the threshold step read +10.1 ps flat but drew 6.074 mW, over the goal
-  (runs/cluster_05_low_power_tile.rst). The low-power tile's utilization at the floorplan is 52.7%, outside the
+  (runs/cluster_05_low_power_tile.rst). The setup miss was traced at commit 342bc86 to the router's timer, not to the
+  layout: the data path through one gate with a single net on two inputs reads 19.7 ps longer flat than alone with
+  the same slew and load under the timer's default setting, and the endpoint reads +31.7 ps flat and alone with
+  every input timed alone (sign-off: +26.6 ps alone). The flat check is unchanged until the setting that keeps it at
+  least as pessimistic as sign-off is settled. On a new machine at that commit, the clean build gave release 1.2's
+  three DEFs byte for byte and tile-lp-04's DEF, and sign-off passed again at the tile (29) and the cluster (31).
+  The low-power tile's utilization at the floorplan is 52.7%, outside the
   floorplan check's band, because the outline is kept.
 - DRC beyond one draw: the tile's draws cover 60 of 64 windows; at the cluster 180 of 595 (sign-off draw and seed
   11), seeds 12 and 13 not run.
