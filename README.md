@@ -94,7 +94,7 @@ Open (signoff/pending lists each with its figures):
   layout: the data path through one gate with a single net on two inputs reads 19.7 ps longer flat than alone with
   the same slew and load under the timer's default setting, and the endpoint reads +31.7 ps flat and alone with
   every input timed alone (sign-off: +26.6 ps alone). The flat check is unchanged until the setting that keeps it at
-  least as pessimistic as sign-off is settled. On a new machine at that commit, the clean build gave release 1.2's
+  least as pessimistic as sign-off is settled. On a new machine at commit 03ceb09 (the layout inputs are unchanged since), the clean build gave release 1.2's
   three DEFs byte for byte and tile-lp-04's DEF, and sign-off passed again at the tile (29) and the cluster (31).
   The low-power tile's utilization at the floorplan is 52.7%, outside the
   floorplan check's band, because the outline is kept.
