@@ -105,5 +105,9 @@ reconvergence credit). The whole difference lies in the data path: flat, the wor
 slew (27.2 ps) and load (1.96 fF); the library arc gives 53.9 ps, 56.6 ps with the 5% derate. Only the timer's
 default setting for inputs on one net, in the hierarchical session, gives the longer figure. Which setting the flat
 check must take so that it stays at least as pessimistic as sign-off is not settled, so the check is unchanged and
-the row stays open in signoff/pending. The hold difference (16.5 ps at ``stage_2_total[46]``) was not timed again
-with the other setting.
+the row stays open in signoff/pending.
+
+The hold difference's endpoint, ``g_pe[2].u_pe.u_datapath.stage_2_total[46]`` at FF in ``func``, timed the same way
+by hand: +77.8 ps alone with either setting (sign-off: +77.8 ps), +77.8 ps flat with every input timed alone, and
++61.3 ps flat only with the timer's default. The 16.5 ps difference is therefore the same effect of the setting in
+the hierarchical session. The checks themselves were not run again with the other setting, so both rows stay open.
