@@ -93,7 +93,7 @@ Open (signoff/pending lists each with its figures):
   (runs/cluster_05_low_power_tile.rst). The setup miss was traced at commit 342bc86 to the router's timer, not to the
   layout: the data path through one gate with a single net on two inputs reads 19.7 ps longer flat than alone with
   the same slew and load under the timer's default setting, and the endpoint reads +31.7 ps flat and alone with
-  every input timed alone (sign-off: +26.6 ps alone). The flat check is unchanged until the setting that keeps it at
+  every input timed alone (sign-off: +26.6 ps alone); the hold difference's endpoint likewise reads +77.8 ps flat and alone with inputs timed alone and +61.3 ps flat only under the default (commit 65b96de). The flat check is unchanged until the setting that keeps it at
   least as pessimistic as sign-off is settled. On a new machine at commit 03ceb09 (the layout inputs are unchanged since), the clean build gave release 1.2's
   three DEFs byte for byte and tile-lp-04's DEF, and sign-off passed again at the tile (29) and the cluster (31).
   The low-power tile's utilization at the floorplan is 52.7%, outside the
