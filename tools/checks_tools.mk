@@ -11,3 +11,6 @@ check_simulate_netlist = poppy sim -nospecify -f $(1) --top $(2) +incdir+$(3) --
 # under its instance path, so that a chain hop read 44.9 ps of hold flat against 99.3 ps alone. laypnr annotated the
 # copies as the tile alone (99.25 ps), so the flat check runs in it.
 CHECK_FLAT_TIMER = laypnr -no_init -no_splash -threads $(CHECK_THREADS) -exit
+
+# laypnr's setting for inputs of one gate that carry one signal: each timed alone, as for the low-power tile's views
+CHECK_INPUTS_ALONE_HOOK = tools/view_timer.tcl
