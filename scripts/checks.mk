@@ -145,7 +145,11 @@ try-clock-figures:
 		status=$$?; $(call check_log,$(CHECKS_BUILD)/clock_figures/tile_placed.log); exit $$status
 
 # flat timing of the cluster, every mode at both corners
+# CHECK_TIMER_INPUTS names a hook that sets how the timer reads inputs of one gate that carry one signal; empty, the
+# timer's default stands. Release 1.3's checks take every input alone (runs/cluster_05_low_power_tile.rst, flat timing
+# traced); release 1.2's were run with the default and stand as run.
 CHECK_MODES = func shift capture
+CHECK_TIMER_INPUTS =
 
 check-flat-timing:
 	mkdir -p $(CHECKS_BUILD)/flat_timing/final
@@ -154,6 +158,7 @@ check-flat-timing:
 		FLAT_MODE=$$mode FLAT_SDC=constraints/cluster_$$mode.sdc FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
 		FLAT_CLUSTER_NETLIST=$(CHECK_CLUSTER_NETLIST) FLAT_TILE_SPEF=$(CHECK_TILE_SPEF) \
 		FLAT_CLUSTER_SPEF=$(CHECK_CLUSTER_SPEF) FLAT_PLATFORM=$(CHECK_PLATFORM) FLAT_PACKAGE=rtl/cgra_pkg.sv \
+		FLAT_TIMER_HOOK=$(CHECK_TIMER_INPUTS) \
 		$(CHECK_FLAT_TIMER) scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing/final/$$mode.log 2>&1 || status=1; \
 		grep '^flat_timing\|^FIGURE\|^  u_' $(CHECKS_BUILD)/flat_timing/final/$$mode.log; \
 	done; \
@@ -170,11 +175,12 @@ check-hold-difference:
 	for mode in $(CHECK_MODES); do \
 		HOLD_LEVEL=tile HOLD_CORNER=ff HOLD_PLATFORM=$(CHECK_PLATFORM) HOLD_OUTPUT=$(CHECK_HOLD)/tile_$$mode.txt \
 		HOLD_TILE_NETLIST=$(CHECK_TILE_NETLIST) HOLD_TILE_SPEF=$(CHECK_TILE_SPEF) HOLD_SDC=constraints/tile_$$mode.sdc \
+		HOLD_TIMER_HOOK=$(CHECK_TIMER_INPUTS) \
 		$(CHECK_FLAT_TIMER) scripts/hold_endpoints.tcl > $(CHECK_HOLD)/tile_$$mode.log 2>&1 || status=1; \
 		HOLD_LEVEL=cluster HOLD_CORNER=ff HOLD_PLATFORM=$(CHECK_PLATFORM) HOLD_OUTPUT=$(CHECK_HOLD)/flat_$$mode.txt \
 		HOLD_TILE_NETLIST=$(CHECK_TILE_NETLIST) HOLD_TILE_SPEF=$(CHECK_TILE_SPEF) \
 		HOLD_CLUSTER_NETLIST=$(CHECK_CLUSTER_NETLIST) HOLD_CLUSTER_SPEF=$(CHECK_CLUSTER_SPEF) \
-		HOLD_SDC=constraints/cluster_$$mode.sdc \
+		HOLD_SDC=constraints/cluster_$$mode.sdc HOLD_TIMER_HOOK=$(CHECK_TIMER_INPUTS) \
 		$(CHECK_FLAT_TIMER) scripts/hold_endpoints.tcl > $(CHECK_HOLD)/flat_$$mode.log 2>&1 || status=1; \
 		echo "$$mode:"; \
 		$(CHECK_PYTHON) scripts/hold_difference.py $(CHECK_HOLD)/tile_$$mode.txt $(CHECK_HOLD)/flat_$$mode.txt \
@@ -190,6 +196,7 @@ flat-boundary:
 		FLAT_BOUNDARY=1 FLAT_MODE=$$mode FLAT_SDC=constraints/cluster_$$mode.sdc FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
 		FLAT_CLUSTER_NETLIST=$(CHECK_CLUSTER_NETLIST) FLAT_TILE_SPEF=$(CHECK_TILE_SPEF) \
 		FLAT_CLUSTER_SPEF=$(CHECK_CLUSTER_SPEF) FLAT_PLATFORM=$(CHECK_PLATFORM) FLAT_PACKAGE=rtl/cgra_pkg.sv \
+		FLAT_TIMER_HOOK=$(CHECK_TIMER_INPUTS) \
 		$(CHECK_FLAT_TIMER) scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing/boundary/$$mode.log 2>&1 || status=1; \
 		grep '^FIGURE flat_[a-z0-9_]*_\(setup\|hold\)_\|^flat_timing: .* \(setup\|hold\): ' \
 			$(CHECKS_BUILD)/flat_timing/boundary/$$mode.log; \

@@ -90,6 +90,12 @@ if {$parasitics} {
   }
 }
 
+# the timer's reading of inputs of one gate that carry one signal, where a hook from the tool folder sets it
+if {[info exists ::env(FLAT_TIMER_HOOK)] && $::env(FLAT_TIMER_HOOK) ne ""} {
+  source [readable $::env(FLAT_TIMER_HOOK)]
+  puts "flat_timing: timer setting from $::env(FLAT_TIMER_HOOK)"
+}
+
 # strap gates
 # Each tile keeps one kit AND gate for every strapped feed-through bit (two tracks of 17 bits from the west side and
 # toward the east side, and ten readies), which the loop check below relies on.

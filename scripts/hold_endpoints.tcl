@@ -30,6 +30,16 @@ if {$level eq "tile"} {
   }
 }
 
+# the timer's reading of inputs of one gate that carry one signal, where a hook from the tool folder sets it
+if {[info exists ::env(HOLD_TIMER_HOOK)] && $::env(HOLD_TIMER_HOOK) ne ""} {
+  if {![file readable $::env(HOLD_TIMER_HOOK)]} {
+    puts "hold_endpoints: FAIL cannot read $::env(HOLD_TIMER_HOOK)"
+    exit 1
+  }
+  source $::env(HOLD_TIMER_HOOK)
+  puts "hold_endpoints: timer setting from $::env(HOLD_TIMER_HOOK)"
+}
+
 set ::clock_tree_built 1
 source [setting HOLD_SDC]
 set_propagated_clock [all_clocks]

@@ -231,7 +231,8 @@ low-power-checks: eco1-sources
 		CHECK_TILE_SPEF=$(TILE_LP_SIGNOFF)/parasitics/SS.spef CHECK_TILE_CHAINS=$(TILE_LP_BUILD)/scan_chains.tsv \
 		CLUSTER_TILE_LEF=$(TILE_LP_BUILD)/cgra_tile.lef CLUSTER_TILE_SLOW_LIB=$(TILE_LP_BUILD)/cgra_tile_SS.lib \
 		CHECK_CLUSTER_FINAL=$(CLUSTER_LP_BUILD)/6_final.def CHECK_CLUSTER_NETLIST=$(CLUSTER_LP_SIGNOFF)/layout/final.v \
-		CHECK_CLUSTER_SPEF=$(CLUSTER_LP_SIGNOFF)/parasitics/SS.spef CHECK_CLUSTER_RTL="$(ECO1_CHECK_RTL)"
+		CHECK_CLUSTER_SPEF=$(CLUSTER_LP_SIGNOFF)/parasitics/SS.spef CHECK_CLUSTER_RTL="$(ECO1_CHECK_RTL)" \
+		CHECK_TIMER_INPUTS=$(CHECK_INPUTS_ALONE_HOOK)
 
 # The outline is kept, so the smaller netlist fills less of it than the floorplan check's band asks for.
 check-floorplan-tile-low-power:
