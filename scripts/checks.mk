@@ -40,7 +40,7 @@ check_log = grep -v -e '^\[INFO' -e '^\[WARNING STA-0349' $(1)
 
 .PHONY: checks check-floorplan check-floorplan-tile check-floorplan-cluster check-chains check-shift check-vt-share \
 	check-hold-buffers check-clock-figures check-flat-timing check-hold-difference check-reset-x check-reset-x-netlist \
-	try-clock-figures try-flat-timing try-flat-parasitics-guard flat-boundary test-checks scan-description integration-description check-views check-views-lef \
+	try-clock-figures try-flat-timing try-flat-parasitics-guard flat-boundary check-timer-inputs test-checks scan-description integration-description check-views check-views-lef \
 	check-views-liberty
 
 checks: check-floorplan check-chains check-shift check-vt-share check-hold-buffers check-clock-figures \
@@ -185,6 +185,34 @@ check-hold-difference:
 		echo "$$mode:"; \
 		$(CHECK_PYTHON) scripts/hold_difference.py $(CHECK_HOLD)/tile_$$mode.txt $(CHECK_HOLD)/flat_$$mode.txt \
 			$(TILE_HOLD_MARGIN) || status=1; \
+	done; \
+	exit $$status
+
+# the flat checks' timer setting against sign-off: the tile alone, endpoint by endpoint, setup at SS and hold at FF
+# in every mode, on sign-off's netlist and parasitics; no register endpoint may read more than the tolerance more
+# optimistic than sign-off's own figure
+CHECK_TIMER = $(CHECKS_BUILD)/timer_against_signoff
+CHECK_TILE_SIGNOFF = $(patsubst %/layout/final.v,%,$(CHECK_TILE_NETLIST))
+CHECK_TILE_SDC_NAME = tile
+CHECK_TIMER_TOLERANCE_PS = 0.5
+
+check-timer-inputs:
+	mkdir -p $(CHECK_TIMER)
+	status=0; \
+	for mode in $(CHECK_MODES); do \
+		for pair in SS:max:setup FF:min:hold; do \
+			corner=$${pair%%:*}; rest=$${pair#*:}; delay=$${rest%%:*}; check=$${rest#*:}; \
+			lower=$$(echo $$corner | tr A-Z a-z); name=tile_$${mode}_$${lower}_$$check; \
+			HOLD_LEVEL=tile HOLD_CORNER=$$lower HOLD_PATH_DELAY=$$delay HOLD_PLATFORM=$(CHECK_PLATFORM) \
+			HOLD_OUTPUT=$(CHECK_TIMER)/$$name.txt HOLD_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
+			HOLD_TILE_SPEF=$(CHECK_TILE_SIGNOFF)/parasitics/$$corner.spef \
+			HOLD_SDC=constraints/$(CHECK_TILE_SDC_NAME)_$$mode.sdc HOLD_TIMER_HOOK=$(CHECK_TIMER_INPUTS) \
+			$(CHECK_FLAT_TIMER) scripts/hold_endpoints.tcl > $(CHECK_TIMER)/$$name.log 2>&1 || \
+			{ grep 'hold_endpoints' $(CHECK_TIMER)/$$name.log; status=1; continue; }; \
+			$(CHECK_PYTHON) scripts/timer_against_signoff.py $(CHECK_TIMER)/$$name.txt \
+				$(CHECK_TILE_SIGNOFF)/timing/$$mode/$$corner/sta.tsv --check $$check --name $$name \
+				--tolerance-ps $(CHECK_TIMER_TOLERANCE_PS) || status=1; \
+		done; \
 	done; \
 	exit $$status
 
@@ -437,4 +465,7 @@ test-checks: $(CHECKS_BUILD)/cells/cells.f
 	$(call expect_failure,insertion,$(CHECK_CASES)/insertion.log,insertion: FAIL ss mean insertion moved,\
 		$(CHECK_PYTHON) scripts/insertion_compare.py --tolerance-ps 10 \
 		--corner ss tests/cases/insertion/released_tile.txt tests/cases/insertion/late_tile.txt)
+	$(call expect_failure,timer_against_signoff,$(CHECK_CASES)/timer_against_signoff.log,reads u_late/D 5.00 ps more optimistic,\
+		$(CHECK_PYTHON) scripts/timer_against_signoff.py tests/cases/timer_against_signoff/own.txt \
+		tests/cases/timer_against_signoff/sta.tsv --check setup --name case --tolerance-ps $(CHECK_TIMER_TOLERANCE_PS))
 	@echo "test-checks: every check fails on its bad case"

@@ -48,8 +48,17 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
+# hold by default; HOLD_PATH_DELAY=max writes setup slack instead, for the comparison with sign-off's figures
+set path_delay min
+if {[info exists ::env(HOLD_PATH_DELAY)] && $::env(HOLD_PATH_DELAY) ne ""} {
+  set path_delay $::env(HOLD_PATH_DELAY)
+  if {$path_delay ni {min max}} {
+    puts "hold_endpoints: FAIL HOLD_PATH_DELAY is $path_delay, not min or max"
+    exit 1
+  }
+}
 with_output_to_variable report \
-  "report_checks -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -format end"
+  "report_checks -path_delay $path_delay -group_path_count 1000000 -endpoint_path_count 1 -format end"
 set file [open $output w]
 set count 0
 foreach line [split $report "\n"] {
@@ -60,7 +69,7 @@ foreach line [split $report "\n"] {
 }
 close $file
 if {!$count} {
-  puts "hold_endpoints: FAIL no hold endpoint reported"
+  puts "hold_endpoints: FAIL no $path_delay endpoint reported"
   exit 1
 }
-puts "hold_endpoints: $level $corner: $count endpoints written to $output"
+puts "hold_endpoints: $level $corner $path_delay: $count endpoints written to $output"

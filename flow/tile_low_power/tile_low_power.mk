@@ -221,7 +221,7 @@ try-gate-enables-bad:
 CLUSTER_LP_SIGNOFF = build/signoff/cluster_low_power
 LOW_POWER_CHECKS_BUILD = build/checks/low_power
 LOW_POWER_CHECKS = check-chains check-shift check-vt-share check-hold-buffers check-clock-figures check-flat-timing \
-	check-hold-difference check-reset-x check-reset-x-netlist
+	check-hold-difference check-reset-x check-reset-x-netlist check-timer-inputs
 
 .PHONY: low-power-checks check-floorplan-tile-low-power
 
@@ -232,7 +232,7 @@ low-power-checks: eco1-sources
 		CLUSTER_TILE_LEF=$(TILE_LP_BUILD)/cgra_tile.lef CLUSTER_TILE_SLOW_LIB=$(TILE_LP_BUILD)/cgra_tile_SS.lib \
 		CHECK_CLUSTER_FINAL=$(CLUSTER_LP_BUILD)/6_final.def CHECK_CLUSTER_NETLIST=$(CLUSTER_LP_SIGNOFF)/layout/final.v \
 		CHECK_CLUSTER_SPEF=$(CLUSTER_LP_SIGNOFF)/parasitics/SS.spef CHECK_CLUSTER_RTL="$(ECO1_CHECK_RTL)" \
-		CHECK_TIMER_INPUTS=$(CHECK_INPUTS_ALONE_HOOK)
+		CHECK_TIMER_INPUTS=$(CHECK_INPUTS_ALONE_HOOK) CHECK_TILE_SDC_NAME=tile_low_power
 
 # The outline is kept, so the smaller netlist fills less of it than the floorplan check's band asks for.
 check-floorplan-tile-low-power:
