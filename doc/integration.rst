@@ -290,4 +290,8 @@ to 435.4 ps in the view), counting the tiles' own trees behind their clock pins.
 ``make check-views`` on the layouts of tile-09 and cluster-06. On the views of release 1.2, written from the cluster
 after ECO 1, the same check finds the three tile figures again and none at the cluster, because the setup at
 ``s0_axis_tvalid`` now differs by 9.99 ps (-6.57 ps in the view against -16.56 ps in the layout), just inside the
-tolerance.
+tolerance. On the views of release 1.3 (the low-power tile, and the cluster after ECO 1 with it), ``make check-views`` at
+commit d828fb1 compared 614 figures of the tile and 312 of the cluster at each of SS and FF and found none beyond the
+tolerance; the LEF check passed at both levels, and ``make check-handoff-sdc`` found every one of the twelve
+stand-alone constraint sets (two levels, three modes, SS and FF) to give sign-off's worst slacks and the same port
+figures within 0.1 ps.

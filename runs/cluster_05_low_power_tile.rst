@@ -111,3 +111,98 @@ The hold difference's endpoint, ``g_pe[2].u_pe.u_datapath.stage_2_total[46]`` at
 by hand: +77.8 ps alone with either setting (sign-off: +77.8 ps), +77.8 ps flat with every input timed alone, and
 +61.3 ps flat only with the timer's default. The 16.5 ps difference is therefore the same effect of the setting in
 the hierarchical session. The checks themselves were not run again with the other setting, so both rows stay open.
+
+Flat timing settled
+-------------------
+
+Run at commit 191c14f on the same databases (tile-lp-04's DEF ``01ce3a2f7363``; sign-off runs of this build: SIGNOFF
+PASS at the tile with 29 checks and at the cluster with 31), in the router's timer, SS for setup and FF for hold.
+
+What the default does. The same failing path was timed in each of the eight tile copies of one flat session, with
+one netlist and one parasitics file for all eight:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile copies
+     - ``_22303_`` A1 to Y
+     - Slack at ``g_pe[2].u_pe.u_datapath.stage_3_result[0]`` through that arc
+   * - r0c0, r0c2, r1c1, r1c2, r1c3, and the tile alone
+     - 56.62 ps
+     - +26.05 ps
+   * - r0c1
+     - 76.29 ps
+     - -0.32 ps
+   * - r0c3, r1c0
+     - 76.29 ps
+     - +5.65 ps
+
+A1 carries a signal of its own (net ``_07947_``; A2 and A3 share ``_07756_``), and the A2 and A3 arcs read the same
+in every copy (77.16 ps and 80.83 ps). Widening the clock's arrival window of the tile alone by 50 ps (source latency
+of 220 ps early and 270 ps late) left the arc at 56.62 ps. So, under the default, identical copies with identical
+parasitics read a 19.7 ps longer arc on an input outside the group of inputs that carry one signal, in three of eight
+places; that is not the tile's timing. Correction to the section above: its +31.7 ps was a path through that arc, not
+the endpoint's worst. With every input timed alone the endpoint reads +26.76 ps alone, against sign-off's +26.65 ps;
+with the default it reads +20.97 ps alone.
+
+Which setting agrees with sign-off. ``make check-timer-inputs`` (new; in ``make low-power-checks``) times the tile
+alone on sign-off's netlist and parasitics with the flat checks' setting and compares every register endpoint that
+sign-off's timing report lists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, check
+     - Endpoints
+     - Every input alone: most optimistic, most pessimistic against sign-off
+     - The default (run by hand, func only)
+   * - func, SS setup
+     - 5,303
+     - +0.18 ps, -2.12 ps
+     - +0.18 ps, -16.09 ps
+   * - func, FF hold
+     - 5,303
+     - +0.14 ps, -1.03 ps
+     - +0.14 ps, -20.72 ps (``stage_2_total[46]`` of PE 0)
+   * - shift, SS setup and FF hold
+     - 7,993
+     - +0.17 ps, -2.14 ps; +0.14 ps, -1.05 ps
+     -
+   * - capture, SS setup and FF hold
+     - 5,303
+     - +0.18 ps, -2.12 ps; +0.14 ps, -1.03 ps
+     -
+
+The check fails where the timer reads more than 0.5 ps more optimistic than sign-off (its bad case, a typed-in
+endpoint 5 ps optimistic, fails). Timing every input alone thus keeps the flat checks within 0.18 ps of sign-off on
+the optimistic side, and the default was up to 20.7 ps more pessimistic than sign-off on the tile alone.
+
+The fix. Release 1.3's flat timing and hold difference checks source the same timer hook as the low-power tile's
+views (commit 112d021); release 1.2's checks keep the default and stand as run. Results on cluster-lp-01:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Default (before)
+     - Every input alone
+   * - flat setup, func and capture, SS
+     - -0.32 ps
+     - +12.8 ps
+   * - flat hold, FF (func, capture; shift)
+     - +8.0 ps worst
+     - +9.6 ps; +8.0 ps
+   * - flat hold, SS (func, capture; shift)
+     -
+     - +33.2 ps; +29.0 ps
+   * - loops, unconstrained endpoints
+     - none
+     - none
+   * - hold difference, flat against alone, FF, every mode
+     - 16.5 ps against the 10 ps margin
+     - 0.0 ps (42,408, 63,936 and 42,400 endpoints)
+
+Weakness, listed: the comparison with sign-off covers the endpoints that sign-off's report lists (5,303 of 19,073
+timed endpoints in func), not every endpoint, and it is made on the tile alone; inside the cluster only the flat run
+itself is available. ``make flat-boundary`` was not run again with the new setting, so the boundary figures in the
+review table are the default's.
