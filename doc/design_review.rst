@@ -198,4 +198,4 @@ shows it.
      - The low-power tile's mean insertion is held within 10 ps of tile-09's at SS and FF, by a buffer after its clock
        port, before the cluster run; the cluster's tree is not changed.
      - ``make tile-low-power-insertion``: mean insertion 207.9 to 199.2 ps at SS and 109.3 to 112.8 ps at FF
-       (tile-09 to tile-lp-04); flat timing of the boundary paths in func: at least 164.4 ps of setup at SS and 48.4 ps of hold at FF by class (``make flat-boundary``); flat timing of both netlists: setup +12.8 ps at SS and hold +8.0 ps at FF, with every input of a gate timed alone (runs/cluster_05_low_power_tile.rst, flat timing settled; the boundary figures are the timer's default's)
+       (tile-09 to tile-lp-04); flat timing of the boundary paths in func: at least 164.7 ps of setup at SS and 48.4 ps of hold at FF by class (``make flat-boundary``, 164.4 ps and 48.4 ps with the timer's default); flat timing of both netlists: setup +12.8 ps at SS and hold +8.0 ps at FF, with every input of a gate timed alone (runs/cluster_05_low_power_tile.rst, flat timing settled)
