@@ -271,7 +271,9 @@ low-power-drop-maps:
 
 # DRC on more of each die than one run's draw
 # Each seed draws other windows; the runs go one at a time, each into its own folder.
+# The cluster's draws cover less of its die each, so it takes more seeds.
 DRC_SEEDS = 11 12 13
+CLUSTER_DRC_SEEDS = 11 12 13 14 15 16
 DRC_RUNS = build/drc-seeds
 
 .PHONY: drc-seeds
@@ -282,6 +284,8 @@ drc-seeds:
 	for seed in $(DRC_SEEDS); do \
 		signoff run signoff/tile_low_power.toml -j $(SIGNOFF_CORES) --only drc --seed $$seed \
 			--out $(DRC_RUNS)/tile_low_power_$$seed > $(DRC_RUNS)/tile_low_power_$$seed.log 2>&1 || status=1; \
+	done; \
+	for seed in $(CLUSTER_DRC_SEEDS); do \
 		signoff run signoff/cluster_low_power.toml -j $(SIGNOFF_CORES) --only drc --seed $$seed \
 			--out $(DRC_RUNS)/cluster_low_power_$$seed > $(DRC_RUNS)/cluster_low_power_$$seed.log 2>&1 || status=1; \
 	done; \
@@ -294,4 +298,4 @@ drc-windows:
 	$(CHECK_PYTHON) scripts/drc_windows.py --die 70.74 70.74 --windows 64 sign-off=$(TILE_LP_SIGNOFF)/drc \
 		$(foreach seed,$(DRC_SEEDS),seed-$(seed)=$(DRC_RUNS)/tile_low_power_$(seed)/drc)
 	$(CHECK_PYTHON) scripts/drc_windows.py --die 346.36 164.16 --windows 595 sign-off=$(CLUSTER_LP_SIGNOFF)/drc \
-		$(foreach seed,$(DRC_SEEDS),seed-$(seed)=$(DRC_RUNS)/cluster_low_power_$(seed)/drc)
+		$(foreach seed,$(CLUSTER_DRC_SEEDS),seed-$(seed)=$(DRC_RUNS)/cluster_low_power_$(seed)/drc)
