@@ -129,6 +129,7 @@ platform, and the sign-off command `signoff`, which judges every level and is th
 | `make check-views` | the LEF against the routed DEF and the Liberty views against a timing run of the layout |
 | `make shift-ir` | power and IR drop on the shift workload at both levels |
 | `make flat-boundary` | the worst flat paths across the tile boundaries, by class |
+| `make low-power-checks`, `make drc-seeds`, `make drc-windows` | release 1.3's own checks (among them `check-timer-inputs`, the flat checks' timer setting against sign-off's figures); DRC on more windows of each die and the union of the draws |
 | `make prove-switch-box` | the switch box against the frozen one under every strap setting |
 | `make test-checks` | each own check on its failing case |
 
