@@ -273,7 +273,7 @@ low-power-drop-maps:
 # Each seed draws other windows; the runs go one at a time, each into its own folder.
 # The cluster's draws cover less of its die each, so it takes more seeds.
 DRC_SEEDS = 11 12 13
-CLUSTER_DRC_SEEDS = 11 12 13 14 15 16
+CLUSTER_DRC_SEEDS = 11 12 13 14 15 16 17 18 19 20
 DRC_RUNS = build/drc-seeds
 
 .PHONY: drc-seeds
