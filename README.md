@@ -105,9 +105,9 @@ Open (signoff/pending lists each with its figures):
 - The low-power tile's utilization at the floorplan is 52.7%, outside the floorplan check's band of 56% within 2
   points, because the outline is kept; the review of the plan lists it and leaves the check as it is.
 - DRC beyond one draw: every draw passes with no marker judged, but the draws cover 60 of the tile's 64 windows
-  (sign-off draw and seeds 11 to 13) and 441 of the cluster's 595 (74.1%; sign-off draw and seeds 11 to 20; the last four seeds added 23, 17, 15 and 13
-  windows, since the draws favour the die's edges), `make
-  drc-windows` on this machine's runs of release 1.3's layouts.
+  (sign-off draw and seeds 11 to 13) and 441 of the cluster's 595 (74.1%; sign-off draw and seeds 11 to 20, the last
+  four adding 23, 17, 15 and 13 windows, since the draws favour the die's edges), from `make drc-windows` on this
+  machine's runs of release 1.3's layouts.
 - Release 1.2's tile views (tile-09) keep the early feed-through arcs of the `view_liberty` item (10.6 to 11.5 ps at
   SS); they are not rewritten, since release 1.2 stands as released. The low-power tile's views pass the Liberty check.
 - ECO 1's bench, which is locked, never holds a splitter's high half alone, and reads the status after core reset up to
