@@ -31,8 +31,37 @@ include scripts/checks.mk
 include flow/shift_ir.mk
 include eco/eco1.mk
 
-# The hand-off documents, the view checks and the stand-alone constraints describe release 1.3: the low-power tile
-# and the cluster after ECO 1 with it, from their sign-off runs.
+# hand-off release
+# The hand-off documents, the view checks and the stand-alone constraints describe one release: by default release
+# 1.3, the low-power tile and the cluster after ECO 1 with it, from their sign-off runs. HANDOFF_RELEASE=2.0 gives
+# the compact derivative's, written to a folder and document sections of their own.
+HANDOFF_RELEASE = 1.3
+ifeq ($(HANDOFF_RELEASE),2.0)
+HANDOFF = build/handoff-2.0
+DOC_FOLDER = doc/release_2_0
+DOC_TILE_DEF = build/tile_compact/6_final.def
+DOC_TILE_NETLIST = build/tile_compact/6_final.v
+DOC_TILE_CHAINS = build/tile_compact/scan_chains.tsv
+DOC_TILE_VIEWS = build/tile_compact
+DOC_TILE_PARASITICS = build/signoff/tile_compact/parasitics
+DOC_CLUSTER_DEF = build/cluster_compact/6_final.def
+DOC_CLUSTER_NETLIST = build/signoff/cluster_compact/layout/final.v
+DOC_CLUSTER_CHAINS = build/cluster_compact/scan_chains.tsv
+DOC_CLUSTER_VIEWS = build/cluster_compact
+DOC_CLUSTER_PARASITICS = build/signoff/cluster_compact/parasitics
+DOC_CLUSTER_CONFIG = signoff/cluster_compact.toml
+HANDOFF_TILE_NETLIST = build/signoff/tile_compact/layout/final.v
+HANDOFF_TILE_PARASITICS = build/signoff/tile_compact/parasitics
+HANDOFF_TILE_VIEWS = build/tile_compact
+HANDOFF_CLUSTER_NETLIST = build/signoff/cluster_compact/layout/final.v
+HANDOFF_CLUSTER_PARASITICS = build/signoff/cluster_compact/parasitics
+HANDOFF_TILE_TARGETS = tile-compact-final tile-compact-views
+HANDOFF_CLUSTER_TARGET = cluster-compact-final
+HANDOFF_CLUSTER_LAYOUT = build/cluster_compact/6_final.def
+HANDOFF_CLUSTER_RESULTS = build/cluster_compact/orfs/results/asap7/cluster/base
+else
+HANDOFF = build/handoff
+DOC_FOLDER = doc
 DOC_TILE_DEF = build/tile_low_power/6_final.def
 DOC_TILE_NETLIST = build/tile_low_power/6_final.v
 DOC_TILE_CHAINS = build/tile_low_power/scan_chains.tsv
@@ -42,11 +71,18 @@ DOC_CLUSTER_DEF = build/cluster_low_power/6_final.def
 DOC_CLUSTER_NETLIST = build/signoff/cluster_low_power/layout/final.v
 DOC_CLUSTER_VIEWS = build/cluster_low_power
 DOC_CLUSTER_PARASITICS = build/signoff/cluster_low_power/parasitics
+DOC_CLUSTER_CONFIG = signoff/cluster.toml
 HANDOFF_TILE_NETLIST = build/signoff/tile_low_power/layout/final.v
 HANDOFF_TILE_PARASITICS = build/signoff/tile_low_power/parasitics
 HANDOFF_TILE_VIEWS = build/tile_low_power
 HANDOFF_CLUSTER_NETLIST = build/signoff/cluster_low_power/layout/final.v
 HANDOFF_CLUSTER_PARASITICS = build/signoff/cluster_low_power/parasitics
+HANDOFF_TILE_TARGETS = tile-low-power-final tile-low-power-views
+HANDOFF_CLUSTER_TARGET = cluster-low-power-final
+HANDOFF_CLUSTER_LAYOUT = $(ECO1_BUILD)/6_final.def
+HANDOFF_CLUSTER_RESULTS = $(ECO1_RESULTS)
+endif
+HANDOFF_SDC_ROOT = $(HANDOFF)
 include scripts/handoff.mk
 
 # tile
@@ -327,49 +363,54 @@ signoff-release-1.2:
 	$(call count_steps,$(SIGNOFF_RELEASE_1_2_BUILD),$(SIGNOFF_RELEASE_1_2_STEPS))
 
 # hand-off views of both levels
-# Release 1.3 hands off the low-power tile and the cluster after ECO 1 with it.
-HANDOFF = build/handoff
-
-.PHONY: views tile-handoff cluster-handoff
+.PHONY: views views-2.0 tile-handoff cluster-handoff
 
 # The stand-alone constraints, the sign-off netlists and each corner's parasitics are written into the folders
 # after the views.
 views: tile-handoff cluster-handoff
-	$(MAKE) --no-print-directory handoff-sdc
+	$(MAKE) --no-print-directory handoff-sdc HANDOFF_RELEASE=$(HANDOFF_RELEASE)
+
+# release 2.0's views, constraints, view checks and documents, in folders of their own
+views-2.0:
+	$(MAKE) --no-print-directory views check-handoff-sdc check-views scan-description integration-description \
+		HANDOFF_RELEASE=2.0 CHECKS_BUILD=build/checks/release_2_0
 
 TILE_VIEWS = $(TILE_BUILD)/cgra_tile.lef $(foreach corner,SS TT FF,$(TILE_BUILD)/cgra_tile_$(corner).lib)
-HANDOFF_TILE_BUILD = build/tile_low_power
+HANDOFF_TILE_BUILD = $(HANDOFF_TILE_VIEWS)
 HANDOFF_TILE_FILES = $(HANDOFF_TILE_BUILD)/cgra_tile.lef \
 	$(foreach corner,SS TT FF,$(HANDOFF_TILE_BUILD)/cgra_tile_$(corner).lib)
 
-tile-handoff: tile-low-power-final tile-low-power-views
+tile-handoff: $(HANDOFF_TILE_TARGETS)
 	rm -rf $(HANDOFF)/tile
 	mkdir -p $(HANDOFF)/tile
 	cp $(HANDOFF_TILE_BUILD)/6_final.gds $(HANDOFF)/tile/cgra_tile.gds
 	cp $(HANDOFF_TILE_FILES) $(HANDOFF)/tile/
 
 # the cluster's timing views and abstract, one corner a session, from the functional constraints
-# The cluster's layout is ECO 1's, so its views are written from the ECO's database with the low-power tile's
-# views inside.
-HANDOFF_CLUSTER_BUILD = build/cluster_low_power
+# Release 1.3's cluster is ECO 1's layout, so its views are written from the ECO's database with the low-power
+# tile's views inside; release 2.0's from the compact cluster's with the compact tile's.
+HANDOFF_CLUSTER_BUILD = $(DOC_CLUSTER_VIEWS)
 CLUSTER_VIEWS = $(HANDOFF_CLUSTER_BUILD)/cgra_cluster.lef \
 	$(foreach corner,SS TT FF,$(HANDOFF_CLUSTER_BUILD)/cgra_cluster_$(corner).lib)
-CLUSTER_VIEW_INPUTS = $(ECO1_BUILD)/6_final.def flow/cluster/views.tcl constraints/cluster_func.sdc \
+CLUSTER_VIEW_INPUTS = $(HANDOFF_CLUSTER_LAYOUT) flow/cluster/views.tcl constraints/cluster_func.sdc \
 	$(HANDOFF_TILE_FILES)
 
 $(CLUSTER_VIEWS) &: $(call content_stamp,$(HANDOFF_CLUSTER_BUILD)/views,$(CLUSTER_VIEW_INPUTS),$(LAYOUT_STAMP))
 	sed '/set_driving_cell/d' constraints/cluster_func.sdc > $(HANDOFF_CLUSTER_BUILD)/views.sdc
 	for corner in SS TT FF; do \
-		VIEW_CORNER=$$corner STAGE_DB=$(ECO1_RESULTS)/6_final.odb STAGE_SPEF=$(ECO1_RESULTS)/6_final.spef \
+		VIEW_CORNER=$$corner STAGE_DB=$(HANDOFF_CLUSTER_RESULTS)/6_final.odb \
+		STAGE_SPEF=$(HANDOFF_CLUSTER_RESULTS)/6_final.spef \
 		VIEW_SDC=$(HANDOFF_CLUSTER_BUILD)/views.sdc TILE_VIEW_LIB=$(HANDOFF_TILE_BUILD)/cgra_tile_$$corner.lib \
 		VIEW_LIB=$(HANDOFF_CLUSTER_BUILD)/cgra_cluster_$$corner.lib VIEW_LEF=$(HANDOFF_CLUSTER_BUILD)/cgra_cluster.lef \
 		$(call layout_script,flow/cluster/views.tcl,$(HANDOFF_CLUSTER_BUILD)/views_$$corner.log) || exit 1; \
 	done
 
-cluster-handoff: $(CLUSTER_VIEWS) cluster-low-power-final
+cluster-handoff: $(CLUSTER_VIEWS) $(HANDOFF_CLUSTER_TARGET)
 	rm -rf $(HANDOFF)/cluster
 	mkdir -p $(HANDOFF)/cluster
 	cp $(HANDOFF_CLUSTER_BUILD)/6_final.gds $(HANDOFF)/cluster/cgra_cluster.gds
 	cp $(CLUSTER_VIEWS) $(HANDOFF)/cluster/
 
 include flow/tile_low_power/tile_low_power.mk
+include flow/tile_compact/tile_compact.mk
+include flow/cluster_compact/cluster_compact.mk

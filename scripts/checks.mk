@@ -312,6 +312,8 @@ DOC_TILE_VIEWS = build/tile
 DOC_CLUSTER_VIEWS = build/cluster
 DOC_TILE_PARASITICS = build/signoff/tile/parasitics
 DOC_CLUSTER_PARASITICS = build/signoff/cluster/parasitics
+DOC_FOLDER = doc
+DOC_CLUSTER_CONFIG = signoff/cluster.toml
 # the bump grid that flow/cluster/bumps.tcl places
 BUMP_PITCH_UM = 50
 BUMP_PAD_UM = 16
@@ -320,12 +322,12 @@ scan-description:
 	$(CHECK_PYTHON) scripts/scan_description.py --package rtl/cgra_pkg.sv --tile-chains $(DOC_TILE_CHAINS) \
 		--cluster-chains $(DOC_CLUSTER_CHAINS) --tile-netlist $(DOC_TILE_NETLIST) \
 		--cluster-netlist $(DOC_CLUSTER_NETLIST) --tile-def $(DOC_TILE_DEF) --cluster-def $(DOC_CLUSTER_DEF) \
-		--shift-sdc constraints/cluster_shift.sdc --output doc/scan_chains.rst.inc
+		--shift-sdc constraints/cluster_shift.sdc --output $(DOC_FOLDER)/scan_chains.rst.inc
 
 integration-description:
 	$(CHECK_PYTHON) scripts/integration_description.py --cluster-def $(DOC_CLUSTER_DEF) --tile-def $(DOC_TILE_DEF) \
-		--signoff-config signoff/cluster.toml --pitch $(BUMP_PITCH_UM) --pad $(BUMP_PAD_UM) \
-		--cluster-views $(DOC_CLUSTER_VIEWS) --tile-views $(DOC_TILE_VIEWS) --output doc
+		--signoff-config $(DOC_CLUSTER_CONFIG) --pitch $(BUMP_PITCH_UM) --pad $(BUMP_PAD_UM) \
+		--cluster-views $(DOC_CLUSTER_VIEWS) --tile-views $(DOC_TILE_VIEWS) --output $(DOC_FOLDER)
 
 # hand-off views against the layouts that they model
 # The abstract must give every pin of the routed DEF with its layer and shape, the die as its size, and
@@ -409,6 +411,9 @@ test-checks: $(CHECKS_BUILD)/cells/cells.f
 		CHECK_LEVEL=tile CHECK_DEF=tests/cases/floorplan/tile_north_pin_east.def \
 		CHECK_FLOORPLAN_DEF=tests/cases/floorplan/tile_north_pin_east.def CHECK_CONFIG=flow/tile/config.mk \
 		CHECK_LEFS="$(CHECK_LEFS)" $(CHECK_OPENROAD) scripts/floorplan.tcl)
+	$(call expect_failure,cluster_bands,$(CHECK_CASES)/cluster_bands.log,FAIL: east band rows lie under 0 M7 straps of VSS,\
+		CHECK_DEF=tests/cases/cluster_bands/east_band_one_net.def \
+		CHECK_LEFS="$(CHECK_LEFS) tests/cases/cluster_bands/tile.lef" $(CHECK_OPENROAD) scripts/cluster_bands.tcl)
 	$(call expect_failure,chains,$(CHECK_CASES)/chains.log,chain 1 (group 2) runs through,\
 		$(CHECK_PYTHON) scripts/chains.py --package tests/cases/chains/package.sv \
 		--tile-chains tests/cases/chains/tile_chains.tsv --cluster-chains tests/cases/chains/cluster_chains.tsv \

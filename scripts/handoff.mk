@@ -1,5 +1,5 @@
 # stand-alone hand-off constraints of both levels
-HANDOFF_SDC_ROOT = build/handoff
+HANDOFF_SDC_ROOT ?= build/handoff
 HANDOFF_SDC_BUILD = build/checks/handoff_sdc
 HANDOFF_SDC_MODES = func shift capture
 HANDOFF_SDC_CORNERS = SS FF

@@ -3,10 +3,12 @@
 # and VSS alternating in both directions. A bump's pad (16 um
 # across) lands on every M9 strap of its own net that it covers, and each such strap gets one feed point under the
 # pad's centre, or at the strap's end where the pad covers only that end. The points are written as the [power] sources of the sign-off configuration.
+# BUMP_PHASE 1 gives the map of a placement one pitch away, where every bump has the other net.
 read_db $env(ODB_FILE)
 set block [ord::get_db_block]
 set pitch 50.0
 set pad 16.0
+set phase [expr {[info exists env(BUMP_PHASE)] ? $env(BUMP_PHASE) : 0}]
 set die [$block getDieArea]
 set width [ord::dbu_to_microns [$die dx]]
 set height [ord::dbu_to_microns [$die dy]]
@@ -34,7 +36,7 @@ set sources {VDD {} VSS {}}
 set bumps {VDD 0 VSS 0}
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
-    set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+    set net [expr {($row + $column + $phase) % 2 ? "VSS" : "VDD"}]
     set x [expr {$x0 + $column * $pitch}]
     set y [expr {$y0 + $row * $pitch}]
     set landed 0
@@ -54,7 +56,8 @@ for {set row 0} {$row < $rows} {incr row} {
 }
 
 set out [open $env(SOURCES_FILE) w]
-puts $out "# [dict get $bumps VDD] VDD and [dict get $bumps VSS] VSS bumps, $columns x $rows at $pitch um"
+puts $out [format "# %d VDD and %d VSS bumps, %d x %d at %g um from (%.3f, %.3f), phase %d" [dict get $bumps VDD] \
+  [dict get $bumps VSS] $columns $rows $pitch $x0 $y0 $phase]
 foreach net {VDD VSS} {
   puts $out "sources.$net = \[[join [dict get $sources $net] {, }]\]"
 }

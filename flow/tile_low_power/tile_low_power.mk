@@ -187,6 +187,9 @@ tile-low-power-insertion: $(TILE_BUILD)/6_final.def $(TILE_LP_BUILD)/6_final.def
 # enable left open.
 TILE_LP_SIGNOFF = build/signoff/tile_low_power
 TILE_LP_GATES = $(CHECKS_BUILD)/gate_enables
+# the tile whose gates are checked: the low-power tile unless a caller names another
+GATE_TILE_BUILD = $(TILE_LP_BUILD)
+GATE_TILE_SIGNOFF = $(TILE_LP_SIGNOFF)
 TILE_LP_GUARDED_PORTS = $(foreach side,n e s w,$(side)_in_data* $(side)_in_valid* $(side)_out_ready*)
 
 .PHONY: tile-low-power-gate-enables try-gate-enables-bad
@@ -195,7 +198,7 @@ tile-low-power-gate-enables:
 	mkdir -p $(TILE_LP_GATES)
 	status=0; \
 	for mode in func capture; do \
-		GATE_DEF=$(TILE_LP_BUILD)/6_final.def GATE_SPEF=$(TILE_LP_SIGNOFF)/parasitics/SS.spef \
+		GATE_DEF=$(GATE_TILE_BUILD)/6_final.def GATE_SPEF=$(GATE_TILE_SIGNOFF)/parasitics/SS.spef \
 		GATE_SDC=constraints/tile_low_power_$$mode.sdc GATE_PLATFORM=$(CHECK_PLATFORM) GATE_MODE=$$mode \
 		GATE_GUARDED_PORTS="$(TILE_LP_GUARDED_PORTS)" \
 		$(CHECK_OPENROAD) scripts/gate_enables.tcl > $(TILE_LP_GATES)/$$mode.log 2>&1 || status=1; \
