@@ -207,6 +207,7 @@ check-timer-inputs:
 			HOLD_OUTPUT=$(CHECK_TIMER)/$$name.txt HOLD_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
 			HOLD_TILE_SPEF=$(CHECK_TILE_SIGNOFF)/parasitics/$$corner.spef \
 			HOLD_SDC=constraints/$(CHECK_TILE_SDC_NAME)_$$mode.sdc HOLD_TIMER_HOOK=$(CHECK_TIMER_INPUTS) \
+			HOLD_REFERENCE_SDC=$(CHECK_TILE_SIGNOFF)/timing/$$mode/$$corner/effective.sdc \
 			$(CHECK_FLAT_TIMER) scripts/hold_endpoints.tcl > $(CHECK_TIMER)/$$name.log 2>&1 || \
 			{ grep 'hold_endpoints' $(CHECK_TIMER)/$$name.log; status=1; continue; }; \
 			$(CHECK_PYTHON) scripts/timer_against_signoff.py $(CHECK_TIMER)/$$name.txt \
@@ -414,6 +415,9 @@ test-checks: $(CHECKS_BUILD)/cells/cells.f
 	$(call expect_failure,cluster_bands,$(CHECK_CASES)/cluster_bands.log,FAIL: east band rows lie under 0 M7 straps of VSS,\
 		CHECK_DEF=tests/cases/cluster_bands/east_band_one_net.def \
 		CHECK_LEFS="$(CHECK_LEFS) tests/cases/cluster_bands/tile.lef" $(CHECK_OPENROAD) scripts/cluster_bands.tcl)
+	$(call expect_failure,band_drop,$(CHECK_CASES)/band_drop.log,VDD east: FAIL worst 2.500%,\
+		$(CHECK_PYTHON) scripts/band_drop.py tests/cases/band_drop --def tests/cases/cluster_bands/east_band_one_net.def \
+		--tile-size 20.736 19.44 --limit-percent 1.8 --name case)
 	$(call expect_failure,chains,$(CHECK_CASES)/chains.log,chain 1 (group 2) runs through,\
 		$(CHECK_PYTHON) scripts/chains.py --package tests/cases/chains/package.sv \
 		--tile-chains tests/cases/chains/tile_chains.tsv --cluster-chains tests/cases/chains/cluster_chains.tsv \

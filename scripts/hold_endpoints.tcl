@@ -40,8 +40,37 @@ if {[info exists ::env(HOLD_TIMER_HOOK)] && $::env(HOLD_TIMER_HOOK) ne ""} {
   puts "hold_endpoints: timer setting from $::env(HOLD_TIMER_HOOK)"
 }
 
+# the register clock pin that the port delays count from, as sign-off's constraints of the same mode and corner
+# resolved it
+# The constraints take the register nearest the mean clock arrival. In the compact tile two registers lie 0.02 ps
+# apart in their mean arrival and 1.8 ps apart in their late arrival, and the two timers pick different ones, which
+# moves every port path by that much. With HOLD_REFERENCE_SDC the helper's choice is replaced by sign-off's, right
+# after the constraints source the helper, so that the comparison measures delays alone.
+if {[info exists ::env(HOLD_REFERENCE_SDC)] && $::env(HOLD_REFERENCE_SDC) ne ""} {
+  set reference_file [open [setting HOLD_REFERENCE_SDC]]
+  set reference_pins [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]+\}\]} [read $reference_file]]]
+  close $reference_file
+  if {[llength $reference_pins] != 1} {
+    puts "hold_endpoints: FAIL $::env(HOLD_REFERENCE_SDC) names [llength $reference_pins] reference pins, not one"
+    exit 1
+  }
+  regexp {\{([^\}]+)\}} [lindex $reference_pins 0] -> reference_pin
+  proc take_reference_pin {pin command code result operation} {
+    if {[string match */sdc.tcl [lindex $command end]]} {
+      proc ::at_mean_arrival {clock} "list -clock \$clock -reference_pin \[get_pins {$pin}\]"
+      set ::reference_taken 1
+    }
+  }
+  trace add execution source leave [list take_reference_pin $reference_pin]
+  puts "hold_endpoints: port delays count from $reference_pin, as in $::env(HOLD_REFERENCE_SDC)"
+}
+
 set ::clock_tree_built 1
 source [setting HOLD_SDC]
+if {[info exists reference_pin] && ![info exists ::reference_taken]} {
+  puts "hold_endpoints: FAIL the constraints never sourced the helper whose reference pin was to be replaced"
+  exit 1
+}
 set_propagated_clock [all_clocks]
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
