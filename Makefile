@@ -271,16 +271,21 @@ define count_steps
 endef
 
 # continuous integration
-# Three lanes run side by side, each in its own order: the sign-off command on the sources of each level, and the
-# flow of both levels through placement with its checks. Every step ends within CI_MINUTES, which leaves ten
-# minutes of the three-hour limit for the checkout and packages.
+# Three lanes run side by side, each in its own order: the sign-off command on the sources of each level, the
+# released flow of both levels through placement with its checks, and the low-power and compact derivatives. Every
+# step ends within CI_MINUTES, which leaves ten minutes of the three-hour limit for the checkout and packages.
 SIGNOFF_RUNS = build/signoff-runs
 CI_BUILD = build/ci
 CI_MINUTES = 170
-CI_TILE_STEPS = ci-lock ci-tile-low-power ci-tile-bench ci-tile-mutants test-checks ci-eco1-bench
-CI_CLUSTER_STEPS = ci-cluster-bench ci-cluster-mutants
-CI_FLOW_STEPS = tile-synth tile-place ci-tile-early tile-equivalence check-floorplan-tile tile-low-power-place \
-	tile-low-power-early cluster-place ci-cluster-early check-floorplan-cluster
+CI_TILE_STEPS = ci-lock ci-tile-low-power ci-tile-bench ci-tile-mutants test-checks
+CI_FLOW_STEPS = tile-synth tile-place ci-tile-early tile-equivalence check-floorplan-tile cluster-place \
+	ci-cluster-early check-floorplan-cluster
+# The compact tile is routed for its views, which the compact cluster's placement reads. ECO 1's bench step makes
+# the patched sources that the compact cluster is synthesized from, in the same lane.
+CI_COMPACT_STEPS = tile-compact-place tile-compact-early tile-compact-equivalence tile-compact-final \
+	tile-compact-views cluster-compact-place cluster-compact-early check-floorplan-compact
+CI_CLUSTER_STEPS = ci-cluster-bench ci-cluster-mutants tile-low-power-place tile-low-power-early ci-eco1-bench \
+	$(CI_COMPACT_STEPS)
 CI_STEPS = $(CI_TILE_STEPS) $(CI_CLUSTER_STEPS) $(CI_FLOW_STEPS)
 
 .PHONY: ci ci-lock ci-tile-low-power ci-tile-bench ci-cluster-bench ci-tile-mutants ci-cluster-mutants ci-tile-early ci-cluster-early
@@ -326,22 +331,33 @@ ci-cluster-early: $(CLUSTER_BUILD)/3_place.def $(CI_CLUSTER_VIEWS)
 		-D tile_views=$(CLUSTER_TILE_VIEWS) --out $(SIGNOFF_RUNS)/cluster-early
 
 # sign-off of every level from a clean checkout
-# Every layout is rebuilt, release 1.2's three are compared with the DEFs that it signed off, and release 1.3 is
-# signed off: the low-power tile and the cluster after ECO 1 with it, with the project's own checks on that cluster.
-# The cluster is built after the tile's views exist, and the sign-off runs go one at a time.
-SIGNOFF_BUILD = build/signoff-steps
-SIGNOFF_STEPS = tile-final tile-views cluster-final eco1-sources eco1-synth eco1-final release-1.2-layouts \
-	tile-low-power-final tile-low-power-views tile-low-power-insertion cluster-low-power-final tile-low-power-signoff \
+# Every layout is rebuilt and each earlier release's final DEFs are compared byte for byte with the ones that it
+# signed off. SIGNOFF_RELEASE picks the release whose sign-offs and own checks then run, one sign-off at a time.
+# Release 1.3 is the low-power tile and the cluster after ECO 1 with it; release 2.0 is the compact derivative, with
+# its IR runs at both bump phases, its views and their checks. A level is built after the views that it reads.
+SIGNOFF_RELEASE = 1.3
+SIGNOFF_LAYOUT_STEPS = tile-final tile-views cluster-final eco1-sources eco1-synth eco1-final release-1.2-layouts \
+	tile-low-power-final tile-low-power-views cluster-low-power-final
+SIGNOFF_STEPS_1.3 = $(SIGNOFF_LAYOUT_STEPS) tile-low-power-insertion tile-low-power-signoff \
 	cluster-low-power-signoff tile-low-power-gate-enables check-floorplan-tile-low-power low-power-checks \
 	low-power-shift-ir low-power-drop-maps
+SIGNOFF_STEPS_2.0 = $(SIGNOFF_LAYOUT_STEPS) release-1.3-layouts tile-compact-final tile-compact-views \
+	cluster-compact-final tile-compact-signoff cluster-compact-signoff tile-compact-gate-enables \
+	check-floorplan-compact compact-checks compact-ir-phases compact-drop-maps handoff-2.0
+SIGNOFF_STEPS = $(SIGNOFF_STEPS_$(SIGNOFF_RELEASE))
+SIGNOFF_BUILD = build/signoff-steps-$(SIGNOFF_RELEASE)
 
-.PHONY: signoff signoff-release-1.2 release-1.2-layouts
+.PHONY: signoff signoff-release-1.2 signoff-release-1.3 signoff-release-2.0 release-1.2-layouts release-1.3-layouts \
+	handoff-2.0
 
 signoff:
 	rm -rf $(SIGNOFF_BUILD)
 	mkdir -p $(SIGNOFF_BUILD)
 	@$(MAKE) --no-print-directory step-lane STEP_BUILD=$(SIGNOFF_BUILD) STEPS="$(SIGNOFF_STEPS)"
 	$(call count_steps,$(SIGNOFF_BUILD),$(SIGNOFF_STEPS))
+
+signoff-release-1.3 signoff-release-2.0: signoff-release-%:
+	$(MAKE) --no-print-directory signoff SIGNOFF_RELEASE=$*
 
 # release 1.2's layouts, byte for byte
 # Each level is made in a call of its own: the cluster takes the tile's views only if they exist when make starts.
@@ -350,6 +366,15 @@ release-1.2-layouts:
 	$(MAKE) --no-print-directory cluster-final
 	$(MAKE) --no-print-directory eco1-sources eco1-synth eco1-final
 	sha256sum -c runs/release_1_2_layouts.sha256
+
+# release 1.3's layouts, byte for byte, once make signoff has built them
+release-1.3-layouts:
+	sha256sum -c runs/release_1_3_layouts.sha256
+
+# release 2.0's views, stand-alone constraints and view checks, as make signoff runs them
+handoff-2.0:
+	$(MAKE) --no-print-directory views check-handoff-sdc check-views HANDOFF_RELEASE=2.0 \
+		CHECKS_BUILD=build/checks/release_2_0
 
 # release 1.2's sign-off runs and checks, on the layouts that make signoff has built
 SIGNOFF_RELEASE_1_2_BUILD = build/signoff-steps-1.2
@@ -370,10 +395,9 @@ signoff-release-1.2:
 views: tile-handoff cluster-handoff
 	$(MAKE) --no-print-directory handoff-sdc HANDOFF_RELEASE=$(HANDOFF_RELEASE)
 
-# release 2.0's views, constraints, view checks and documents, in folders of their own
-views-2.0:
-	$(MAKE) --no-print-directory views check-handoff-sdc check-views scan-description integration-description \
-		HANDOFF_RELEASE=2.0 CHECKS_BUILD=build/checks/release_2_0
+# release 2.0's views, constraints and view checks in a folder of their own, and its scan and integration tables
+views-2.0: handoff-2.0
+	$(MAKE) --no-print-directory scan-description integration-description HANDOFF_RELEASE=2.0
 
 TILE_VIEWS = $(TILE_BUILD)/cgra_tile.lef $(foreach corner,SS TT FF,$(TILE_BUILD)/cgra_tile_$(corner).lib)
 HANDOFF_TILE_BUILD = $(HANDOFF_TILE_VIEWS)

@@ -178,7 +178,9 @@ compact-ir-phases: tile-compact-shift-ir
 	done; \
 	exit $$status
 
-# drop maps of release 2.0 at both phases
+# drop maps of release 2.0 at both phases, and the worst drop in each band of the cluster against its share of
+# the IR limit
+CLUSTER_IR_LIMIT_PERCENT = 1.8
 .PHONY: compact-drop-maps
 
 compact-drop-maps:
@@ -188,6 +190,22 @@ compact-drop-maps:
 		tile_compact_shift:$(COMPACT_IR_RUNS)/tile-shift:0.54 \
 		cluster_compact_shift_phase_0:$(COMPACT_IR_RUNS)/cluster-shift-phase-0:1.35 \
 		cluster_compact_shift_phase_1:$(COMPACT_IR_RUNS)/cluster-shift-phase-1:1.35"
+	status=0; \
+	for run in fir_phase_0:$(CLUSTER_C_SIGNOFF) fir_phase_1:$(COMPACT_IR_RUNS)/cluster-fir-phase-1 \
+			shift_phase_0:$(COMPACT_IR_RUNS)/cluster-shift-phase-0 shift_phase_1:$(COMPACT_IR_RUNS)/cluster-shift-phase-1; do \
+		$(CHECK_PYTHON) scripts/band_drop.py $${run#*:} --def $(CLUSTER_C_BUILD)/6_final.def --tile-size 68.58 68.58 \
+			--limit-percent $(CLUSTER_IR_LIMIT_PERCENT) --name cluster_compact_$${run%%:*} || status=1; \
+	done; \
+	exit $$status
+
+# the bump map of the release, as placed
+.PHONY: compact-bump-map
+
+compact-bump-map: $(CLUSTER_C_BUILD)/6_final.def
+	cd scripts && $(CHECK_PYTHON) bump_map.py --def ../$(CLUSTER_C_BUILD)/6_final.def --tile-size 68.58 68.58 \
+		--config ../signoff/cluster_compact.toml --pitch $(BUMP_PITCH_UM) --pad $(BUMP_PAD_UM) \
+		--title "Release 2.0 cluster, 329.94 x 157.68 um: bumps as placed (phase 0), 16 um pads, feed points on the M9 straps" \
+		--output ../runs/cluster_compact_bumps.svg
 
 # DRC on more of each die than the sign-off run's draw, one seed at a time, each into its own folder
 COMPACT_DRC_SEEDS = 11 12 13
@@ -211,7 +229,7 @@ compact-drc-seeds:
 	exit $$status
 
 compact-drc-windows:
-	$(CHECK_PYTHON) scripts/drc_windows.py --die 68.58 68.58 --windows 64 sign-off=$(TILE_C_SIGNOFF)/drc \
+	$(CHECK_PYTHON) scripts/drc_windows.py --die 68.58 68.58 --windows 49 sign-off=$(TILE_C_SIGNOFF)/drc \
 		$(foreach seed,$(COMPACT_DRC_SEEDS),seed-$(seed)=$(DRC_RUNS)/tile_compact_$(seed)/drc)
-	$(CHECK_PYTHON) scripts/drc_windows.py --die 329.94 157.68 --windows 595 sign-off=$(CLUSTER_C_SIGNOFF)/drc \
+	$(CHECK_PYTHON) scripts/drc_windows.py --die 329.94 157.68 --windows 528 sign-off=$(CLUSTER_C_SIGNOFF)/drc \
 		$(foreach seed,$(COMPACT_CLUSTER_DRC_SEEDS),seed-$(seed)=$(DRC_RUNS)/cluster_compact_$(seed)/drc)
