@@ -8,8 +8,8 @@ netlists flat again, with their extracted parasitics, every mode at SS and FF.
 A second fault was found on the way. Run 01 was made in OpenROAD with a hierarchical link, and OpenSTA alone gives
 the same figures: both left every net inside the tile copies at its pin load when each copy's SPEF was read under its
 instance path. The same chain hop read 99.3 ps of hold in the tile alone and 44.9 ps flat, with its clock arriving
-60 ps earlier and its wires without capacitance. laypnr annotated the copies as the tile alone (99.25 ps), so the
-check now runs there, and it fails when more than a few hundred drivers are left without parasitics (the tile alone
+60 ps earlier and its wires without capacitance. The router's timer annotated the copies as the tile alone (99.25 ps), so
+the check now runs there, and it fails when more than a few hundred drivers are left without parasitics (the tile alone
 has 44, full-adder carry and tie outputs, so the eight copies and the top have 376). `make try-flat-parasitics-guard`
 runs the check on the same final netlists with a tile SPEF that annotates one net, which stands in for a timer that
 drops the copies' parasitics. The guard then stops the check before any timing is read:

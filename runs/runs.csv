@@ -21,3 +21,5 @@ tile-lp-01,tile,uncommitted,signoff,5.3,0.0,10.4,,0,0,2639.0,18199,tile_05_power
 tile-lp-02,tile,uncommitted,signoff,5.3,0.0,9.9,,0,0,2643.2,18227,tile_05_power_recovery.rst
 tile-lp-03,tile,uncommitted,routed,3.1,,8.7,,0,,,,tile_05_power_recovery.rst
 tile-lp-04,tile,0892cce,signoff,4.6,0.0,7.6,,0,0,2655.5,18504,tile_05_power_recovery.rst
+tile-c-01,tile,8b2dc6c,signoff,1.4,0.0,7.3,41,0,0,2628.3,18266,tile_06_compact.rst
+cluster-c-01,cluster,8b2dc6c,signoff,133.1,0.0,9.2,0,0,0,2019.5,14628,cluster_06_compact.rst

@@ -21,6 +21,28 @@ cluster,setup_slack_ns,0.131488
 cluster,synth_cells,9284
 cluster,timed_endpoints,20325
 cluster,wire_length_um,90128.2
+cluster_compact,bench_fir_cycles_per_thousand_outputs,1000
+cluster_compact,bench_fir_steady_end_ns,34686
+cluster_compact,bench_fir_steady_start_ns,28383
+cluster_compact,bench_ingress_to_egress_cycles,14
+cluster_compact,bench_ring_busy_replies_of_eight,4
+cluster_compact,bench_ring_requests_checked,328
+cluster_compact,bench_shift_end_ns,20103
+cluster_compact,bench_shift_start_ns,93
+cluster_compact,cell_area_um2,2019.49
+cluster_compact,core_area_um2,52024.9
+cluster_compact,die_area_um2,52024.9
+cluster_compact,excepted_endpoints,6386
+cluster_compact,exceptions,27
+cluster_compact,hold_slack_ns,0.009203
+cluster_compact,max_delays_ns,11.176
+cluster_compact,multicycles,3
+cluster_compact,period_ns,1.176
+cluster_compact,power_mw,52.5914
+cluster_compact,setup_slack_ns,0.133082
+cluster_compact,synth_cells,9321
+cluster_compact,timed_endpoints,20325
+cluster_compact,wire_length_um,97336.5
 cluster_eco1,bench_fir_cycles_per_thousand_outputs,1000
 cluster_eco1,bench_fir_steady_end_ns,34686
 cluster_eco1,bench_fir_steady_start_ns,28383
@@ -87,6 +109,28 @@ tile,setup_slack_ns,0.002649
 tile,synth_cells,17758
 tile,timed_endpoints,18789
 tile,wire_length_um,117008
+tile_compact,bench_fir_cycles_per_thousand_outputs,1000
+tile_compact,bench_fir_steady_end_ns,34686
+tile_compact,bench_fir_steady_start_ns,28383
+tile_compact,bench_ingress_to_egress_cycles,14
+tile_compact,bench_ring_busy_replies_of_eight,4
+tile_compact,bench_ring_requests_checked,328
+tile_compact,bench_shift_end_ns,20103
+tile_compact,bench_shift_start_ns,93
+tile_compact,cell_area_um2,2628.34
+tile_compact,core_area_um2,4411.62
+tile_compact,die_area_um2,4703.22
+tile_compact,excepted_endpoints,7816
+tile_compact,exceptions,15
+tile_compact,hold_slack_ns,0.007274
+tile_compact,max_delays_ns,1.495
+tile_compact,multicycles,3
+tile_compact,period_ns,1.176
+tile_compact,power_mw,6.02426
+tile_compact,setup_slack_ns,0.001446
+tile_compact,synth_cells,16429
+tile_compact,timed_endpoints,19073
+tile_compact,wire_length_um,105219
 tile_low_power,bench_fir_cycles_per_thousand_outputs,1000
 tile_low_power,bench_fir_steady_end_ns,34686
 tile_low_power,bench_fir_steady_start_ns,28383

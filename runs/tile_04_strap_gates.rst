@@ -1,5 +1,5 @@
 Tile runs 05 to 09: strap gates, straps on two cycles, setup ECO after routing
-============================================================================
+==============================================================================
 
 Flat timing run 01 showed that synthesis had merged the feed-through straps into compound gates with live signals,
 so the tied straps no longer cut the loops and false paths through neighbouring tiles. The switch box now sends every
@@ -52,8 +52,8 @@ The hold margin
 
 Tile-05 raised the flow's hold margin to 20 ps, on the reading of flat run 01 that hold inside a tile was up to
 11.5 ps worse flat than alone. That reading came from a timer that had lost the tile copies' parasitics (flat timing
-run 02), and with laypnr as the flat timer no tile endpoint read worse flat than alone (the hold difference check).
-The margin went back to 10 ps, and tile-06 met timing within 1 ps.
+run 02), and with flat timing in the router's timer no tile endpoint read worse flat than alone (the hold difference
+check). The margin went back to 10 ps, and tile-06 met timing within 1 ps.
 
 The whole run of tile-06
 ------------------------
