@@ -199,3 +199,70 @@ shows it.
        port, before the cluster run; the cluster's tree is not changed.
      - ``make tile-low-power-insertion``: mean insertion 207.9 to 199.2 ps at SS and 109.3 to 112.8 ps at FF
        (tile-09 to tile-lp-04); flat timing of the boundary paths in func: at least 164.7 ps of setup at SS and 48.4 ps of hold at FF by class (``make flat-boundary``, 164.4 ps and 48.4 ps with the timer's default); flat timing of both netlists: setup +12.8 ps at SS and hold +8.0 ps at FF, with every input of a gate timed alone (runs/cluster_05_low_power_tile.rst, flat timing settled)
+
+Compact derivative
+------------------
+
+The plan for the compact derivative in release 2.0 (the low-power tile in an outline sized at 56%, and the cluster laid
+out again around it with narrower bands) was reviewed against the requirements, the specification, the flow's scripts
+and the sign-off rules, and the plan was changed to the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 30 18
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - The tile's side was taken from the floorplan check's 52.7% of 4,703.2 um² (2,478.6 um²), which counts the 764
+       tap cells that the floorplan rule leaves out. The plan's core of 66.96 um and die of 69.12 um are one grid step
+       too large, about 55.3% used, and a tile side held to the cluster's 0.432 x 2.16 um grid leaves no outline
+       between 59% and 5,081 um². The cluster figures built on that side put the channels off the grid.
+     - serious
+     - The outline is the one that the floorplan rule prints for the low-power netlist: core 66.42 um, die 68.58 um,
+       56.2% at the floorplan. Only the tile origins sit on the cluster's grid. The goals are a tile of at most
+       4,710 um² and a cluster of at most 52,500 um², which would be 53,981 um² with release 1.3's channels and bands.
+     - the floorplan rule's printed figures and the floorplan check on tile-c-01 (56.2%), and the cluster's
+       ``die_area_um2`` goal in the sign-off of cluster-c-01
+   * - A missed goal leaves release 1.3 the release, but the plan moved the one hand-off folder, the integration notes
+       and the release bars of ``make signoff`` to the derivative, so the hand-off would describe an outline and a bump
+       map that no signed-off GDS has.
+     - serious
+     - Release 1.3's hand-off stays the default until the commit that records release 2.0's SIGNOFF PASS. Until then
+       release 2.0's views and documents go to folders and sections of their own.
+     - ``make views`` and ``make signoff`` served release 1.3 up to commit 3939b66, which records release 2.0's
+       SIGNOFF PASS at both levels; the next commit made release 2.0 the default and moved release 1.3's views and
+       tables to folders of their own (``make views-1.3``, ``make signoff-release-1.3``)
+   * - Bands sized from their cells alone can fall below what the supply grid needs. With west and east bands of
+       10.368 and 10.044 um, the east band's rows (318.66 to 326.70 um) lie under an M7 strap of one net only, and the
+       other net's cells reach M7 through 0.12 um M5 straps that run 75 to 150 um to the south band. The tap-cell
+       script also removes rows under 8 um wide, and the clock multiplexers' region needs a south band of 4.32 um.
+     - serious
+     - Each band's width is derived within three floors: an M7 strap of each net over every band (or each counted on
+       the floorplan), the tap rows' minimum and the region's height. Band rows, straps and grid are checked on the
+       floorplan before the first whole run.
+     - ``scripts/cluster_bands.tcl`` on the compact cluster's floorplan (``make cluster-compact-bands``): rows
+       11.34 um wide under one strap of each net in the west and east bands; the worst drop of each band at both
+       phases (``scripts/band_drop.py``), at most 1.316% in the west band (runs/cluster_06_compact.rst)
+   * - The smaller outline takes the same 7 x 4 bumps at a new offset, and the signed-off map holds only for instance
+       origins 100 um apart, so the SoC's slot stays 350 or 400 um by 200 um, and a placement at an odd 50 um step
+       swaps VDD and VSS under a map that was never signed off. The outer pads overhang the die by 3 to 5 um.
+     - serious
+     - The IR drop is run at both bump phases of a 50 um step (as placed, and with VDD and VSS swapped), each with its
+       own sign-off configuration. The integration notes state which placements are signed off, the pads' overhang
+       and the slot that the SoC gains.
+     - IR runs at both bump phases on the FIR and shift workloads (``make compact-ir-phases``): worst 1.316% of the
+       1.8% share, on VDD at phase 1 (runs/cluster_06_compact.rst), given in the README
+   * - Smaller points. The specification said that the tile's floorplan script gives the PEs and the switch box
+       regions, but no script does and no release used them. The control pins are not all in the west part of the
+       south edge, since the pin script puts the outputs east of the side pins, and the released tiles share that
+       script. Chains never hop between groups, only between the two tiles of a group. CI had no equivalence proof of
+       the derivative's tile and no floorplan and scan check of it. The bench row of ECO 1 in the pending list carries
+       over.
+     - minor
+     - The region sentence is corrected. The pin script is reused unchanged. The chain hop is named as the one within
+       a group. CI gains both checks. The pending row stays.
+     - the corrected sentences of the specification's section Floorplan, Tile, flow/tile/pins.tcl reused unchanged, the
+       chain-hop wording, CI's new steps (equivalence of the compact tile's placed netlist, and the floorplan and scan
+       check of both placed levels), and the ``eco1_bench`` row of signoff/pending carried over

@@ -453,33 +453,74 @@ of the core land on rows and sites. A margin of 1.08 um on each side makes the d
 All figures are from tile run 02. Flops are 2,613 of the 17,791 synthesized cells (14.7%), and the tile has six clock
 gates.
 
-The switch box sits in the middle of the tile in a cross that joins the middles of the four edges, where the side pins
-are. The PEs sit in the quadrants around it, so the multipliers are spread apart and the crossbar keeps its routing
-tracks. The crossbar is about 5,500 cells of the tile, which makes the arms of the cross about 7 um wide. The ring node,
-the route registers and the reset and clear entry registers sit at the south edge next to their pins. The floorplan
-script finds the PEs and the switch box by instance name and gives each its region. With five PEs the quadrants are
-recut evenly around the cross.
+The tile has no regions or fences. Placement is timing- and routability-driven from the fixed pins. It gathers the
+switch box's cells between the side pins in the middle of the tile and spreads the PEs' multipliers around them. The
+released tile (tile run 09), the low-power tile (tile-lp-04) and the compact tile (tile-c-01) were all placed this way.
 
-The side pins take the middle of each edge, and the control pins take the west part of the south edge. Every tile is
-placed R0, so each side's pins sit opposite the matching pins of the neighbour's facing side. Along the east and west
-edges, from south to north, the order is: track 0 eastward, track 0 westward, track 1 eastward, track 1 westward. Each
-group is 16 data bits from bit 0 up, then valid, then ready. On the east edge the eastward groups are the ``out`` pins
-and the westward groups the ``in`` pins, and on the west edge the reverse, at the same heights. The north and south
-edges follow the same rule from west to east with northward and southward groups. Side pins are on M4 (east and west)
-and M5 (north and south) on every eighth track, at a pitch of 0.384 um, so the 72 pins of a side take 27.3 um of its
-70.74 um. Every east and west and every north and south pin pair lines up, 321 signal pins in all (tile run 02).
+The side pins take the middle of each edge. On the south edge the control inputs (clock, reset, clear, ring, strap and
+scan inputs) sit west of the side pins, with ``clk`` nearest them, and the control outputs (``idle``, ``cfg_out_valid``,
+``cfg_out`` and ``scan_out``) sit east of them. Every tile is placed R0, so each side's pins sit opposite the matching
+pins of the neighbour's facing side. Along the east and west edges, from south to north, the order is: track 0 eastward,
+track 0 westward, track 1 eastward, track 1 westward. Each group is 16 data bits from bit 0 up, then valid, then ready.
+On the east edge the eastward groups are the ``out`` pins and the westward groups the ``in`` pins, and on the west edge
+the reverse, at the same heights. The north and south edges follow the same rule from west to east with northward and
+southward groups. Side pins are on M4 (east and west) and M5 (north and south) on every eighth track, at a pitch of
+0.384 um, so the 72 pins of a side take 27.3 um of its 70.74 um. Every east and west and every north and south pin pair
+lines up, 321 signal pins in all (tile run 02).
 
 Signals and supply of the tile use M1 to M6.
+
+Compact tile (release 2.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact tile is the low-power tile's netlist in an outline of its own, sized from that netlist by the same
+floorplan rule: the cell area with every flop at its scan twin's area, at 56% utilization, the core rounded up to the
+0.54 um grid, and a margin of 1.08 um on each side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Arithmetic
+     - Value
+   * - cell area after the scan swap
+     - the low-power netlist
+     - 2,450.5 um²
+   * - core area at 56%
+     - 2,450.5 / 0.56
+     - 4,375.9 um²
+   * - side
+     - square root of 4,375.9 um²
+     - 66.15 um
+   * - core side on the grid
+     - 123 x 0.54 um
+     - 66.42 um
+   * - die side
+     - 66.42 + 2 x 1.08
+     - 68.58 um
+   * - die area
+     - 68.58 x 68.58
+     - 4,703.2 um²
+   * - utilization at the floorplan, with the tap cells
+     -
+     - 56.2%
+   * - utilization after placement
+     -
+     - 58.7%
+
+All figures are from tile-c-01. The low-power tile in the released outline was 52.7% used at the floorplan, outside the
+floorplan check's band, and the compact outline brings it back inside. The pins keep the order, layers and pitch of
+the released tile's pin script, so the 72 pins of a side take 27.3 um of the compact tile's 68.58 um.
 
 Cluster
 ~~~~~~~
 
 The cluster places the eight tiles in a 2 x 4 array with channels of 9.61 um between columns and 9.18 um between rows,
 the widest within the 10 um allowed on the placement grid, because the channels carry the group clock branches, the
-chain hops between rows and the row 1 tiles' south pins. Every tile corner lies on a grid of 0.432 um across and 2.16 um
-up, a whole number of sites and M5 tracks across and of rows and M4 tracks up, so that every tile pin lies on a routing
-track of the cluster (cluster run 01). Bands on the edges hold the
-cluster's own logic next to the ports that it serves:
+chain hop between the two tiles of each shift group and the row 1 tiles' south pins. Every tile corner lies on a grid of
+0.432 um across and 2.16 um up, a whole number of sites and M5 tracks across and of rows and M4 tracks up, so that every
+tile pin lies on a routing track of the cluster (cluster run 01). Bands on the edges hold the cluster's own logic next
+to the ports that it serves:
 
 .. list-table::
    :header-rows: 1
@@ -533,6 +574,166 @@ ports. The die is 346.36 x 164.16 um (cluster run 01). The clock enters in the m
 ports are on the west edge, the egress ports on the east, and the ring, scan, test, clock and reset ports on the south
 edge, with each group's scan ports below its tile column. The cluster routes signals on M1 to M7 and uses M8 and M9 for
 power only.
+
+Compact cluster (release 2.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact cluster is the cluster after ECO 1 laid out again around the compact tile, with the same array, ports and
+grid, and with bands sized from the cells that they hold. With the tile side S = 68.58 um, the pitches are the widest
+on the grid within S + 10 = 78.58 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Arithmetic
+     - Value
+   * - column pitch
+     - 181 x 0.432 um
+     - 78.192 um
+   * - channel between columns
+     - 78.192 - 68.58
+     - 9.612 um
+   * - row pitch
+     - 36 x 2.16 um
+     - 77.76 um
+   * - channel between rows
+     - 77.76 - 68.58
+     - 9.18 um
+
+Each band's need is taken from the cells that it held in release 1.3's placed cluster, the cluster after ECO 1
+(cluster-lp-01), as counted by ``scripts/cluster_bands.tcl``, which reads a DEF and reports the rows, cells and M7
+straps of each band. The horizontal channel held 94.7 um² of cells. West and east rows run the height between the
+south and north bands, 146.34 um in the compact cluster, and rows stop 2 um short of each tile (the halo), so a band is
+2 um wider than its rows. At 56% of their rows the bands would need:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Cells in cluster-lp-01
+     - Rows in cluster-lp-01
+     - Fill
+     - Rows at 56%
+     - Rows across
+     - Band with the halo
+   * - west
+     - 666.2 um²
+     - 2,294.3 um²
+     - 29.0%
+     - 666.2 / 0.56 = 1,189.6 um²
+     - 1,189.6 / 146.34 = 8.13 um
+     - 10.13 um
+   * - east
+     - 511.0 um²
+     - 2,294.3 um²
+     - 22.3%
+     - 511.0 / 0.56 = 912.5 um²
+     - 912.5 / 146.34 = 6.24 um, raised to the tap rows' 8 um
+     - 10.0 um
+   * - south
+     - 674.2 um²
+     - 2,992.5 um²
+     - 22.5%
+     - 674.2 / 0.56 = 1,203.9 um²
+     - 1,203.9 / 329.94 = 3.65 um
+     - 5.65 um
+
+Three floors apply as well. The tap-cell script removes rows under 8 um wide. Every band's rows must lie under
+an M7 strap of each net, so that no cell reaches M7 only through the thin M5 straps. The M7 straps are 0.544 um wide,
+with one VDD and one VSS strap every 10.8 um, so rows at least 10.8 + 0.544 = 11.344 um wide hold a whole strap of each
+net wherever the band lies on the pitch. The clock multiplexers' region, 10.8 um wide in the middle of the south band,
+needs a south band of at least 4.32 um. The west band is a multiple of 0.432 um, because the tile origins are counted
+from it, and the east band a multiple of the 0.054 um site:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Floor
+     - West
+     - East
+     - South
+   * - tap rows at least 8 um wide, with the halo
+     - 24 x 0.432 = 10.368 um
+     - 186 x 0.054 = 10.044 um
+     -
+   * - rows of 11.344 um under an M7 strap of each net, with the halo (13.344 um)
+     - 31 x 0.432 = 13.392 um
+     - 248 x 0.054 = 13.392 um
+     - any width, since the straps cross the band
+   * - the clock multiplexers' region
+     -
+     -
+     - 2 x 2.16 = 4.32 um
+
+The bands are chosen as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Width
+     - Set by
+   * - west
+     - 13.392 um
+     - the M7 straps
+   * - east
+     - 13.392 um
+     - the M7 straps
+   * - south
+     - 8.64 um (4 x 2.16 um), 24 rows
+     - where its cells lie along the edge
+   * - north
+     - 2.7 um
+     - as in release 1.3
+
+The south band keeps 24 rows rather than the 5.65 um that its average fill gives, because its cells are not spread
+along the edge. The ring controller, the test controller, the reset synchronisers and the clock entry with the five
+group gates sit near the middle and below their tile columns, with about 40 ports along the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Arithmetic
+     - Value
+   * - width
+     - 13.392 + 3 x 78.192 + 68.58 + 13.392
+     - 329.94 um
+   * - height
+     - 8.64 + 77.76 + 68.58 + 2.7
+     - 157.68 um
+   * - area
+     - 329.94 x 157.68
+     - 52,024.9 um², against a goal of 52,500 um²
+   * - against release 1.3
+     - 56,858 um²
+     - 8.5% less
+   * - tiles' share of the area
+     - 8 x 4,703.2 = 37,625.7 um²
+     - 72%
+
+The rows of a 13.392 um band come to 11.34 um on the site grid, 4 nm short of 11.344 um, so the straps over each band
+are counted on the floorplan. The floorplan check of the compact cluster (``scripts/cluster_bands.tcl`` on its
+floorplan DEF, cluster-c-01) found:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Rows
+     - M7 straps over the rows, VDD and VSS
+   * - west
+     - 11.34 um wide
+     - 1 and 1
+   * - east
+     - 11.34 um wide
+     - 1 and 1
+   * - south
+     -
+     - 30 and 31
+
+The clock multiplexers' region holds its 14 cells, 1.49 um², in 69.98 um² of rows (cluster-c-01).
 
 Power grid
 ----------
@@ -609,6 +810,64 @@ outermost bumps. On the 346.36 x 164.16 um die that is seven columns by four row
 from the west edge and 7.08 um from the south edge: 14 VDD and 14 VSS bumps. Each VDD bump serves 2 x 50 x 50 = 5,000
 um², about one tile. A first array of three rows left 32 um at the south and north edges, where the cluster's drop
 then peaked at 1.93% (cluster run 03).
+
+The compact cluster (release 2.0) takes its bumps by the same rule. Each pad is 16 um across, so it reaches 8 um from
+its bump's centre:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Arithmetic, release 2.0
+     - Release 2.0
+     - Release 1.3
+   * - die
+     -
+     - 329.94 x 157.68 um
+     - 346.36 x 164.16 um
+   * - columns and rows of bumps
+     - 329.94 / 50 and 157.68 / 50, rounded up
+     - 7 x 4, 14 VDD and 14 VSS
+     - 7 x 4, 14 VDD and 14 VSS
+   * - first bump from the die's south-west corner
+     - ((329.94 - 6 x 50) / 2, (157.68 - 3 x 50) / 2)
+     - (14.97, 3.84) um
+     - (23.18, 7.08) um
+   * - pads of the south and north rows beyond the die's edges
+     - 8 - 3.84
+     - 4.16 um
+     - 0.92 um
+   * - pads of the west and east columns inside the die's edges
+     - 14.97 - 8
+     - 6.97 um
+     - 15.18 um
+
+A placement one 50 um step away, across or up, swaps VDD and VSS over every bump. The compact cluster's IR drop is
+therefore judged at both phases against the same limits, each phase with its own sign-off configuration. Phase 0 is
+the cluster as placed, with VDD at the south-west bump, and phase 1 has every bump on the other net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload and phase
+     - Cluster, VDD and VSS
+     - With the tile's drop (the FIR workload at 1.25 times its power)
+   * - FIR, phase 0
+     - 1.081%, 1.269%
+     - 1.53%, 1.74%
+   * - FIR, phase 1
+     - 1.316%, 1.275%
+     - 1.82%, 1.75%
+   * - shift, phase 0
+     - 0.278%, 0.366%
+     - 0.30%, 0.38%
+   * - shift, phase 1
+     - 0.405%, 0.368%
+     - 0.43%, 0.39%
+
+The tile's own drop is 0.140% and 0.127% on the FIR workload (tile-c-01) and 0.021% and 0.017% on the shift
+workload. Every figure is within the cluster's 1.8% share and the 3% limit (cluster-c-01 and its phase runs,
+runs/cluster_06_compact.rst).
 
 Timing budgets
 --------------
@@ -800,8 +1059,17 @@ Summary of derived figures
    * - IR limits at the workload's power
      - 0.6% tile, 1.8% cluster
      - Power grid
+   * - compact tile side (release 2.0)
+     - core 66.42 um, die 68.58 um, 56.2% utilization at the floorplan
+     - Floorplan, Compact tile
+   * - compact cluster outline (release 2.0)
+     - 329.94 x 157.68 um, channels 9.612 and 9.18 um, bands 13.392, 13.392, 8.64 and 2.7 um
+     - Floorplan, Compact cluster
    * - bumps over the cluster
      - 7 x 4, 14 VDD and 14 VSS
+     - Power grid
+   * - bumps over the compact cluster (release 2.0)
+     - 7 x 4 from (14.97, 3.84) um, judged at both phases of a 50 um step
      - Power grid
    * - shift stagger
      - 2 ns, 0.5 ns above the 1.5 ns required
@@ -984,3 +1252,10 @@ tile rebuilds as before.
    * - the cluster's cells added, moved, nets rerouted
      - 0, 0, 0
      - 0, 0, 0 (``[frozen]`` on ECO run 01's layout)
+
+The compact derivative (release 2.0) lays the low-power tile's netlist out in an outline that the tile's floorplan
+rule sizes from it, and lays the cluster after ECO 1 out again around that tile with bands sized from their cells. Its
+RTL, constraints and ports, with the order of the pins along each edge, are those of release 1.3, and its build
+folders and flow settings are its own, so the released layouts rebuild as before. Its sizes are derived under
+Floorplan, Compact tile and Compact cluster, and its bumps under Power grid. Both levels passed sign-off (tile-c-01
+and cluster-c-01), and release 2.0 has been the hand-off since the commit that recorded those runs.
