@@ -33,12 +33,12 @@ include eco/eco1.mk
 
 # hand-off release
 # The hand-off documents, the view checks and the stand-alone constraints describe one release: by default release
-# 1.3, the low-power tile and the cluster after ECO 1 with it, from their sign-off runs. HANDOFF_RELEASE=2.0 gives
-# the compact derivative's, written to a folder and document sections of their own.
-HANDOFF_RELEASE = 1.3
+# 2.0, the compact tile and the compact cluster, from their sign-off runs. HANDOFF_RELEASE=1.3 gives release 1.3's,
+# the low-power tile and the cluster after ECO 1 with it, written to a folder and document sections of their own.
+HANDOFF_RELEASE = 2.0
 ifeq ($(HANDOFF_RELEASE),2.0)
-HANDOFF = build/handoff-2.0
-DOC_FOLDER = doc/release_2_0
+HANDOFF = build/handoff
+DOC_FOLDER = doc
 DOC_TILE_DEF = build/tile_compact/6_final.def
 DOC_TILE_NETLIST = build/tile_compact/6_final.v
 DOC_TILE_CHAINS = build/tile_compact/scan_chains.tsv
@@ -60,8 +60,8 @@ HANDOFF_CLUSTER_TARGET = cluster-compact-final
 HANDOFF_CLUSTER_LAYOUT = build/cluster_compact/6_final.def
 HANDOFF_CLUSTER_RESULTS = build/cluster_compact/orfs/results/asap7/cluster/base
 else
-HANDOFF = build/handoff
-DOC_FOLDER = doc
+HANDOFF = build/handoff-1.3
+DOC_FOLDER = doc/release_1_3
 DOC_TILE_DEF = build/tile_low_power/6_final.def
 DOC_TILE_NETLIST = build/tile_low_power/6_final.v
 DOC_TILE_CHAINS = build/tile_low_power/scan_chains.tsv
@@ -83,6 +83,8 @@ HANDOFF_CLUSTER_LAYOUT = $(ECO1_BUILD)/6_final.def
 HANDOFF_CLUSTER_RESULTS = $(ECO1_RESULTS)
 endif
 HANDOFF_SDC_ROOT = $(HANDOFF)
+# Both releases' tiles carry clock gates, whose enable bound is in the low-power tile's constraints.
+HANDOFF_SDC_NAME_tile = tile_low_power
 include scripts/handoff.mk
 
 # tile
@@ -335,7 +337,7 @@ ci-cluster-early: $(CLUSTER_BUILD)/3_place.def $(CI_CLUSTER_VIEWS)
 # signed off. SIGNOFF_RELEASE picks the release whose sign-offs and own checks then run, one sign-off at a time.
 # Release 1.3 is the low-power tile and the cluster after ECO 1 with it; release 2.0 is the compact derivative, with
 # its IR runs at both bump phases, its views and their checks. A level is built after the views that it reads.
-SIGNOFF_RELEASE = 1.3
+SIGNOFF_RELEASE = 2.0
 SIGNOFF_LAYOUT_STEPS = tile-final tile-views cluster-final eco1-sources eco1-synth eco1-final release-1.2-layouts \
 	tile-low-power-final tile-low-power-views cluster-low-power-final
 SIGNOFF_STEPS_1.3 = $(SIGNOFF_LAYOUT_STEPS) tile-low-power-insertion tile-low-power-signoff \
@@ -343,12 +345,12 @@ SIGNOFF_STEPS_1.3 = $(SIGNOFF_LAYOUT_STEPS) tile-low-power-insertion tile-low-po
 	low-power-shift-ir low-power-drop-maps
 SIGNOFF_STEPS_2.0 = $(SIGNOFF_LAYOUT_STEPS) release-1.3-layouts tile-compact-final tile-compact-views \
 	cluster-compact-final tile-compact-signoff cluster-compact-signoff tile-compact-gate-enables \
-	check-floorplan-compact compact-checks compact-ir-phases compact-drop-maps handoff-2.0
+	check-floorplan-compact compact-checks compact-ir-phases compact-drop-maps handoff-checks
 SIGNOFF_STEPS = $(SIGNOFF_STEPS_$(SIGNOFF_RELEASE))
 SIGNOFF_BUILD = build/signoff-steps-$(SIGNOFF_RELEASE)
 
 .PHONY: signoff signoff-release-1.2 signoff-release-1.3 signoff-release-2.0 release-1.2-layouts release-1.3-layouts \
-	handoff-2.0
+	handoff-checks
 
 signoff:
 	rm -rf $(SIGNOFF_BUILD)
@@ -371,10 +373,9 @@ release-1.2-layouts:
 release-1.3-layouts:
 	sha256sum -c runs/release_1_3_layouts.sha256
 
-# release 2.0's views, stand-alone constraints and view checks, as make signoff runs them
-handoff-2.0:
-	$(MAKE) --no-print-directory views check-handoff-sdc check-views HANDOFF_RELEASE=2.0 \
-		CHECKS_BUILD=build/checks/release_2_0
+# the default release's views, stand-alone constraints and view checks, as make signoff runs them
+handoff-checks:
+	$(MAKE) --no-print-directory views check-handoff-sdc check-views
 
 # release 1.2's sign-off runs and checks, on the layouts that make signoff has built
 SIGNOFF_RELEASE_1_2_BUILD = build/signoff-steps-1.2
@@ -388,16 +389,17 @@ signoff-release-1.2:
 	$(call count_steps,$(SIGNOFF_RELEASE_1_2_BUILD),$(SIGNOFF_RELEASE_1_2_STEPS))
 
 # hand-off views of both levels
-.PHONY: views views-2.0 tile-handoff cluster-handoff
+.PHONY: views views-1.3 tile-handoff cluster-handoff
 
 # The stand-alone constraints, the sign-off netlists and each corner's parasitics are written into the folders
 # after the views.
 views: tile-handoff cluster-handoff
 	$(MAKE) --no-print-directory handoff-sdc HANDOFF_RELEASE=$(HANDOFF_RELEASE)
 
-# release 2.0's views, constraints and view checks in a folder of their own, and its scan and integration tables
-views-2.0: handoff-2.0
-	$(MAKE) --no-print-directory scan-description integration-description HANDOFF_RELEASE=2.0
+# release 1.3's views, constraints and view checks in a folder of their own, and its scan and integration tables
+views-1.3:
+	$(MAKE) --no-print-directory views check-handoff-sdc check-views scan-description integration-description \
+		HANDOFF_RELEASE=1.3 CHECKS_BUILD=build/checks/release_1_3
 
 TILE_VIEWS = $(TILE_BUILD)/cgra_tile.lef $(foreach corner,SS TT FF,$(TILE_BUILD)/cgra_tile_$(corner).lib)
 HANDOFF_TILE_BUILD = $(HANDOFF_TILE_VIEWS)

@@ -28,9 +28,9 @@ Power grid describes.
 
 .. include:: integration_power.rst.inc
 
-The IR drop is judged for this bump map only, so every instance must be placed with the SoC's bump grid in this
-position relative to its origin. Instances whose origins lie a multiple of 100 um apart in each direction see the same
-map. Any other placement needs its own IR run. The specification's limit of 3% per rail at 1.25 times the FIR
+The IR drop is judged for this bump map and for the map one 50 um step away, where every bump has the other net, so
+an instance may stand with its origin on any 50 um step of the SoC's bump grid, as long as the first bump above
+lies on a bump site. Any other placement needs its own IR run. The specification's limit of 3% per rail at 1.25 times the FIR
 workload's power is divided as 0.6% in the tile and 1.8% in the cluster at the workload's power, so the two together
 stay within 2.4%. Drop in the bumps and the package is outside that budget. The figures of each IR run, with the power
 it was computed at, are in the run records, written by ``scripts/ir_excerpt.py`` from the sign-off output.
@@ -214,8 +214,9 @@ Views handed over
 -----------------
 
 ``make views`` writes the hand-off views of both levels from their final layouts into ``build/handoff/cluster`` and
-``build/handoff/tile``. They are those of release 1.3: the low-power tile, and the cluster after ECO 1 with the
-low-power tile in its eight places. ``make tile-handoff`` and ``make cluster-handoff`` write the layouts, abstracts
+``build/handoff/tile``. They are those of release 2.0: the compact tile, and the compact cluster with the compact tile
+in its eight places. ``make views-1.3`` writes release 1.3's (the low-power tile, and the cluster after ECO 1 with it)
+into ``build/handoff-1.3`` with its view checks, and its tables into the section Release 1.3 below. ``make tile-handoff`` and ``make cluster-handoff`` write the layouts, abstracts
 and timing views of one level each, and ``make handoff-sdc`` the netlists, parasitics and constraints of both. The
 timing views are written one corner a session, from the functional constraints without their driving cells, and the
 tile's with every input of a gate timed alone, as sign-off times it.
@@ -294,4 +295,68 @@ tolerance. On the views of release 1.3 (the low-power tile, and the cluster afte
 commit d828fb1 compared 614 figures of the tile and 312 of the cluster at each of SS and FF and found none beyond the
 tolerance; the LEF check passed at both levels, and ``make check-handoff-sdc`` found every one of the twelve
 stand-alone constraint sets (two levels, three modes, SS and FF) to give sign-off's worst slacks and the same port
-figures within 0.1 ps.
+figures within 0.1 ps. On the views of release 2.0, written from the layouts of commit 8b2dc6c, ``make check-views``
+compared 614 figures of the tile and 312 of the cluster at each of SS and FF and found none beyond the tolerance, the
+LEF check passed at both levels (323 tile pins and 203 cluster pins), and ``make check-handoff-sdc`` found all twelve
+sets within 0.1 ps of the sessions that wrote them and of sign-off's worst slacks. Since release 2.0 the tile's
+stand-alone constraints are written from the low-power tile's constraints, which bound the side inputs to the clock
+gates' enable pins; release 1.3's set at commit d828fb1 was written from the released tile's and lacks that bound.
+
+Release 2.0 against release 1.3
+-------------------------------
+
+Release 2.0 is the same cluster, with the same ports, layers and order of the pins along each edge, laid out in a
+smaller outline around a smaller tile. It became the hand-off with the commit that recorded its sign-off at both
+levels; the tables of these notes are release 2.0's, and release 1.3's stand in the next section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 2.0
+   * - cluster outline
+     - 346.36 x 164.16 um
+     - 329.94 x 157.68 um
+   * - tile
+     - 70.74 um square
+     - 68.58 um square
+   * - bumps, from the cluster's origin
+     - 7 x 4 from (23.18, 7.08) um
+     - 7 x 4 from (14.97, 3.84) um
+   * - 16 um pads of the south and north bump rows, beyond the die's edges
+     - 0.92 um
+     - 4.16 um
+   * - 16 um pads of the west and east bump columns, inside the die's edges
+     - 15.18 um
+     - 6.97 um
+   * - placements signed off
+     - origins 100 um apart in each direction, one bump phase
+     - origins on any 50 um step, both bump phases
+   * - the SoC's slot for one cluster
+     - 400 x 200 um
+     - 350 x 200 um
+   * - pin positions along each edge
+     - the table under Release 1.3
+     - the table under Outline and pins
+   * - clock insertion delay at SS, TT and FF
+     - the table under Release 1.3
+     - the table under Clocks
+
+An instance of release 2.0 is signed off with its origin on any 50 um step of the SoC's bump grid, placed so that the
+cluster's first bump, 14.97 um across and 3.84 um up from its origin, lies on a bump site. One step across or up swaps
+VDD and VSS over every bump, and the IR drop of both phases is judged: phase 0 with VDD on the first bump, and phase 1
+with VSS on it. The specification's section Power grid gives the drop at each phase. Release 1.3 was signed off for one
+phase only, so its instances had to stand 100 um apart across, and its 346.36 um width took a slot of 400 x 200 um.
+Release 2.0 fits a slot of 350 x 200 um on any 50 um step, 12.5% less area a cluster.
+
+Release 1.3
+-----------
+
+Release 1.3's outline, pins, bumps and clock insertion, written by ``make views-1.3`` from its layouts.
+
+.. include:: release_1_3/integration_outline.rst.inc
+
+.. include:: release_1_3/integration_power.rst.inc
+
+.. include:: release_1_3/integration_clock.rst.inc

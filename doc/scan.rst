@@ -43,6 +43,11 @@ is rebuilt.
 
 .. include:: scan_chains.rst.inc
 
+These tables are release 2.0's. Release 1.3 has the same chains, groups and lengths, and its pin positions are in its
+own tables (``make views-1.3``):
+
+.. include:: release_1_3/scan_chains.rst.inc
+
 Shift
 -----
 

@@ -17,6 +17,9 @@ HANDOFF_TILE_NETLIST ?= build/signoff/tile/layout/final.v
 HANDOFF_TILE_PARASITICS ?= build/signoff/tile/parasitics
 HANDOFF_CLUSTER_NETLIST ?= build/signoff/cluster/layout/final.v
 HANDOFF_CLUSTER_PARASITICS ?= build/signoff/cluster/parasitics
+# the constraints that each level's stand-alone files are written from, by level and mode: constraints/NAME_MODE.sdc
+HANDOFF_SDC_NAME_tile ?= tile
+HANDOFF_SDC_NAME_cluster ?= cluster
 # the tile's timing views, which the cluster is timed with and which the tile's folder hands on
 HANDOFF_TILE_VIEWS ?= build/tile
 # the report of the sign-off run that wrote each netlist, whose worst slacks no hand-off figure may beat
@@ -44,11 +47,11 @@ endef
 # $(5) sign-off report, $(6) mode, $(7) corner
 define handoff_sdc_corner
 $(HANDOFF_SDC_ROOT)/$(1)/cgra_$(1)_$(6)_$(7).sdc $(HANDOFF_SDC_BUILD)/$(1)_$(6)_$(7)_writing.tsv &: $(2) $(3)/$(7).spef \
-		constraints/$(1)_$(6).sdc scripts/handoff_sdc.tcl $(4)
+		constraints/$(HANDOFF_SDC_NAME_$(1))_$(6).sdc scripts/handoff_sdc.tcl $(4)
 	mkdir -p $(HANDOFF_SDC_ROOT)/$(1) $(HANDOFF_SDC_BUILD)
 	rm -f $(HANDOFF_SDC_BUILD)/$(1)_$(6)_$(7)_writing.tsv
 	HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(6) HANDOFF_CORNER=$(7) HANDOFF_PLATFORM=$(HANDOFF_SDC_PLATFORM) \
-		HANDOFF_NETLIST=$(2) HANDOFF_SPEF=$(3)/$(7).spef HANDOFF_CONSTRAINTS=constraints/$(1)_$(6).sdc \
+		HANDOFF_NETLIST=$(2) HANDOFF_SPEF=$(3)/$(7).spef HANDOFF_CONSTRAINTS=constraints/$(HANDOFF_SDC_NAME_$(1))_$(6).sdc \
 		HANDOFF_TILE_LIBERTY=$(filter %.lib,$(4)) HANDOFF_LEFS="$(strip $(HANDOFF_SDC_LEFS) $(filter %.lef,$(4)))" \
 		HANDOFF_OUTPUT=$(HANDOFF_SDC_ROOT)/$(1)/cgra_$(1)_$(6)_$(7).sdc \
 		HANDOFF_FIGURES=$(HANDOFF_SDC_BUILD)/$(1)_$(6)_$(7)_writing.tsv \

@@ -95,14 +95,14 @@ $(TILE_C_BUILD)/views.sdc: $(call content_stamp,$(TILE_C_BUILD)/views,$(TILE_C_V
 	done
 
 # placed netlist against the RTL
-# CI proves the placed netlist; TILE_C_EQUIVALENCE_STAGE=6_final proves the routed one, every compare point included.
+# CI proves the placed netlist, and TILE_C_EQUIVALENCE_STAGE=6_final the routed one.
 TILE_C_EQUIVALENCE_STAGE = 3_place
 
 tile-compact-equivalence: $(TILE_C_BUILD)/$(TILE_C_EQUIVALENCE_STAGE).def
-	STAGE_DB=$(TILE_C_RESULTS)/$(TILE_C_EQUIVALENCE_STAGE).odb NETLIST=$(TILE_C_BUILD)/$(TILE_C_EQUIVALENCE_STAGE).v \
+	STAGE_DB=$(TILE_C_RESULTS)/$(TILE_C_EQUIVALENCE_STAGE).odb NETLIST=$(TILE_C_BUILD)/$(TILE_C_EQUIVALENCE_STAGE)_equivalence.v \
 		$(call layout_script,flow/tile/equivalence_netlist.tcl,$(TILE_C_BUILD)/$(TILE_C_EQUIVALENCE_STAGE)_netlist.log)
 	$(call equivalence_check,cgra_tile,$(TILE_C_BUILD)/equivalence_$(TILE_C_EQUIVALENCE_STAGE),$(TILE_RTL),\
-		$(TILE_C_BUILD)/$(TILE_C_EQUIVALENCE_STAGE).v,$(TILE_LP_BUILD)/stages)
+		$(TILE_C_BUILD)/$(TILE_C_EQUIVALENCE_STAGE)_equivalence.v,$(TILE_LP_BUILD)/stages)
 
 # sign-off
 tile-compact-early: $(TILE_C_BUILD)/3_place.def

@@ -6,50 +6,59 @@ under a top level with two AXI4-Stream ingress and two egress ports, a configura
 controller with five staggered shift groups. It is built in ASAP7 for 850 MHz at the slow corner (SS, 0.63 V, 100 C).
 The tile is hardened once and placed eight times, all R0.
 
-![Routed cluster: eight tiles, stream bands west and east, ring and test band south](runs/cluster_layout.png)
+![Routed cluster of release 2.0: eight tiles, stream bands west and east, ring and test band south](runs/cluster_compact_layout.png)
 
 ## Release
 
-Release 1.3 replaces the tile with a low-power tile: the frozen tile RTL, synthesized with clock gates on its enable
-registers and laid out in the released tile's outline, pins and pin order, 10.2% below the released tile's power on
-the FIR workload. It is signed off under the cluster after ECO 1, whose layout is unchanged (ECO run 01's DEF, with a
-`[frozen]` table that finds no cell added or moved and no net rerouted); the cluster's GDS merges the new tile.
-Both runs give SIGNOFF PASS: the low-power tile (tile-lp-04, runs/tile_05_power_recovery.rst) and the cluster after
-ECO 1 with it (cluster-lp-01, runs/cluster_05_low_power_tile.rst). The release run of 1.3, `make signoff
-SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release` in a fresh clone at commit d828fb1 (runs/release_1_3.rst), passed 17 of 18
-steps in 56 minutes of step time: release 1.2's three DEFs came out byte for byte, the low-power tile's DEF equalled
-tile-lp-04's, SIGNOFF PASS with the release bars at the tile (28 checks) and the cluster (30), and all 70 own checks
-passed, flat timing among them. The one failed step is the floorplan check: the kept outline is 52.7% used at the
-floorplan against 56% within 2 points, which the review of the plan keeps as a listed exception (the outline is kept
-for the cluster and the SoC). **Release 1.3 is signed off with that one listed exception.**
+Release 2.0 is the compact derivative: the low-power tile's netlist in an outline of its own, sized by the tile's
+floorplan rule at 56% (68.58 um square, 6.0% less area), and the cluster after ECO 1 synthesized again from its patched
+sources and laid out around that tile with bands sized from the cells that they hold (329.94 x 157.68 um, 8.5% less
+area). Nothing in the function changes: RTL, testbench, ports, clocks, modes, pin order along each edge and the locked
+limits are release 1.3's. Both levels give SIGNOFF PASS with every goal met: the compact tile (tile-c-01,
+runs/tile_06_compact.rst) and the compact cluster (cluster-c-01, runs/cluster_06_compact.rst), whole sign-off runs
+with `--record` on the layouts of commit 8b2dc6c. The project's own checks pass on both final netlists, and the IR drop
+is judged at both bump phases of a 50 um step. The release run of 2.0, `make signoff SIGNOFF_FLAGS=--release` from a fresh clone, had not been made
+when these figures were written.
 
-Release 1.2, at commit e0b7a94, is the released tile under the cluster after ECO 1 (runs/release_1_2.rst), and its
-three layouts still come out of `make` byte for byte; `make signoff-release-1.2` runs its sign-offs. Release 1.1, at
-commit 4c86f44, is the cluster without the ECO (runs/release_1_1.rst).
+Release 1.3 (the low-power tile in the released outline, under the cluster after ECO 1) stays buildable and is signed
+off with its one listed exception, the tile's utilization of 52.7% at the floorplan (runs/release_1_3.rst); its two
+DEFs still come out of `make` byte for byte, and `make signoff-release-1.3` and `make views-1.3` run its sign-offs and
+write its views. Release 1.2, at commit e0b7a94, is the released tile under the cluster after ECO 1
+(runs/release_1_2.rst), and `make signoff-release-1.2` runs its sign-offs. Release 1.1, at commit 4c86f44, is the
+cluster without the ECO (runs/release_1_1.rst).
 
 ## Targets and results
 
-| Target | Measured, release 1.3 | Release 1.2 | From | State |
+| Target | Release 2.0 | Release 1.3 | From | State |
 |---|---|---|---|---|
-| Power on the FIR workload: tile at most 6.07 mW, cluster at most 52.81 mW (this release's goals) | tile 6.062 mW, cluster 52.72 mW | tile 6.748 mW, cluster 58.23 mW | sign-off power at TT, tile-lp-04 and cluster-lp-01 | met |
-| Setup and hold in func, shift and capture at SS and FF, 5% OCV: tile | setup +4.6 ps, hold +7.6 ps | +2.6 ps, +10.7 ps | tile sign-off | met |
-| The same at the cluster, with the tile's views | setup +132.0 ps, hold +6.8 ps | +131.4 ps, +6.8 ps | cluster sign-off | met |
-| Flat timing of both netlists, every mode, SS and FF, the binding check | setup +12.8 ps, hold +8.0 ps, no loop; hold difference 0.0 ps against 10 ps; every input of a gate timed alone, the timer at most 0.18 ps more optimistic than sign-off | setup +20.9 ps, hold +8.0 ps, no loop (the timer's default) | `make low-power-checks` in the release run of 1.3 | met |
-| Tile utilization 56% within 2 points (the floorplan check) | 52.7% at the floorplan, 56.9% routed, outline kept | in the band | own floorplan check, release run of 1.3 | not met, listed |
+| Die area: tile at most 4,710 um2, cluster at most 52,500 um2 (this release's goals) | tile 4,703.2 um2, cluster 52,024.9 um2 | 5,004.2 um2, 56,857.8 um2 | sign-off, tile-c-01 and cluster-c-01 | met |
+| Power on the FIR workload: tile at most 6.07 mW, cluster at most 52.81 mW | tile 6.024 mW, cluster 52.591 mW | 6.062 mW, 52.718 mW | sign-off power at TT | met |
+| Setup and hold in func, shift and capture at SS and FF, 5% OCV: tile | setup +1.4 ps, hold +7.3 ps | +4.6 ps, +7.6 ps | tile sign-off | met |
+| The same at the cluster, with the tile's views | setup +133.1 ps, hold +9.2 ps | +132.0 ps, +6.8 ps | cluster sign-off | met |
+| Flat timing of both netlists, every mode, SS and FF, the binding check | setup +13.5 ps, hold +7.3 ps, no loop; hold difference 0.1 ps against 10 ps; every input of a gate timed alone, the timer at most 0.30 ps more optimistic than sign-off | +12.8 ps, +8.0 ps, no loop; 0.0 ps; 0.18 ps | `make compact-checks` | met |
+| Tile utilization 56% within 2 points (the floorplan check) | 56.2% at the floorplan, 58.7% placed, 60.1% routed | 52.7% at the floorplan, not met, listed | own floorplan check | met |
 | One FIR output per cycle (40 taps) | 1,000 cycles per 1,000 outputs | the same | bench, `+test=workload` | met |
-| IR drop on the FIR workload: tile 0.6%, cluster 1.8%, so 3% at 1.25 times the power | tile 0.125% VDD, 0.121% VSS; cluster 1.244% VDD, 1.111% VSS; 1.25 times the sums 1.71% and 1.54% | tile 0.069%, 0.070%; cluster 1.36%, 1.17% | tile-lp-04, cluster-lp-01 | met |
-| IR drop with every chain shifting at 100 MHz, 3% | tile 0.016% at 1.49 mW; cluster 0.347% VDD, 0.286% VSS at 13.31 mW | tile 0.014% at 1.57 mW; cluster 0.357%, 0.293% | `make low-power-shift-ir` | met |
-| SLVT at most 28% of cells | tile 8.8%, cluster 2.9% | tile 13.0%, cluster 2.9% | own script, final netlists | met |
-| Hold buffers under 8% of cell area | tile 0.80%, cluster 5.55% | tile 0.27%, cluster 5.55% | own script, final layouts | met |
-| Chains within 10% of each other | 1,242 to 1,308 flops, spread 5.0% | 1,242 to 1,308 flops, spread 5.0% | own chain check | met |
-| Shift simulation with all five groups staggered, final netlists | 18 chains, 1,326 bits, capture step with no unknown bit | 18 chains, 1,326 bits | own shift check | met |
-| Tile's clock insertion within 10 ps of the released tile's, for the cluster's frozen trees (this release) | mean -8.7 ps at SS, +3.5 ps at FF | | `make tile-low-power-insertion` | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS at the low-power tile (28 checks) and the cluster after ECO 1 with it (30) | SIGNOFF PASS at the tile (28), the released cluster (30) and the cluster after ECO 1 (31) | whole runs with `--record` | met |
+| IR drop on the FIR workload: tile 0.6%, cluster 1.8%, so 3% at 1.25 times the power | tile 0.140% VDD, 0.127% VSS; cluster worst of both bump phases 1.316% VDD and 1.275% VSS (phase 1); 1.25 times the sum at most 1.82% | tile 0.125%, 0.121%; cluster 1.244%, 1.111% at one phase | tile-c-01, cluster-c-01, `make compact-ir-phases` | met |
+| IR drop with every chain shifting at 100 MHz, 3% | tile 0.021%; cluster worst 0.405% VDD (phase 1) at 13.32 mW | 0.016%; 0.347% | `make compact-ir-phases` | met |
+| SLVT at most 28% of cells | tile 8.7%, cluster 2.5% | 8.8%, 2.9% | own script, final netlists | met |
+| Hold buffers under 8% of cell area | tile 0.78%, cluster 7.45% | 0.80%, 5.55% | own script, final layouts | met |
+| Chains within 10% of each other | 1,242 to 1,308 flops, spread 5.0% | the same | own chain check | met |
+| Shift simulation with all five groups staggered, final netlists | 18 chains, 1,326 bits, capture step with no unknown bit | the same | own shift check | met |
+| Floorplan and scan check, both placed levels; the cluster's band floors | pass; west and east band rows 11.34 um wide, each under an M7 strap of both nets | tile outside the band | `make check-floorplan-compact` | met |
+| Clock gates take scan_en, side-input bound at every enable | 10 of 77 enables reached from a side input, all bounded, worst 7.6 ps | 13.0 ps | `make tile-compact-gate-enables` | met |
+| Sign-off (`signoff run`) | SIGNOFF PASS at the compact tile (28 checks) and the compact cluster (30) | SIGNOFF PASS (28 and 30) | whole runs with `--record` | met |
 
-The figures of release 1.3 come from the sign-off runs tile-lp-04 and cluster-lp-01 (commits 0892cce and 1673c3a) and
-the release run of 1.3 at commit d828fb1, which rebuilt the same DEFs and gave the same sign-off figures; the flat
-timing figures come from that run's own checks.
-Those of release 1.2 come from its release run at commit e0b7a94.
+The figures of release 2.0 come from the sign-off runs tile-c-01 and cluster-c-01 on the layouts of commit 8b2dc6c, and
+from the own checks and IR phase runs on the same layouts (runs/tile_06_compact.rst and runs/cluster_06_compact.rst).
+Those of release 1.3 come from its release run at commit d828fb1. The cluster's hold buffers rose by a third, most of
+them in the narrower west band before the ingress FIFOs, and leave 0.55 points to the limit.
+
+Sign-off's `rtl` check of the compact tile, like the low-power tile's, notes that it is not a full proof: 141 of the
+tile's 7,993 compare points, the multipliers' partial products (`stage_1_product`), rest on 20,000 random cycles. The
+project's own equivalence run proves the compact tile's placed and routed netlists equal to the RTL
+(`make tile-compact-equivalence`, with `TILE_C_EQUIVALENCE_STAGE=6_final` for the routed one): exit 0 at all 172
+output compare points, with registers not paired one to one, so the partial products are proved through the outputs
+that they drive, not as compare points of their own.
 
 ## Sizes and RTL freeze
 
@@ -65,6 +74,9 @@ settings. `PE_COUNT` is 5, the largest accepted, because four PEs would have pla
 | Cluster's own logic after ECO 1 | | 9,273 (patched RTL, for the equivalence check) | 13,808 | the same | |
 | Whole cluster | about 195,000 | 151,348 | 171,358 | | |
 | Whole cluster after ECO 1 | | 151,337 | 171,360 | | |
+| Compact tile (release 2.0) | | 16,429 (the low-power netlist) | 18,266 | 68.58 um square, core 66.42 um | 56.2% at the floorplan, 60.1% routed |
+| Compact cluster's own logic (release 2.0) | | 9,321 | 14,628 | 329.94 x 157.68 um | bands 38.9%, 33.8%, 29.4% (west, east, south) |
+| Whole compact cluster (release 2.0) | about 195,000 | 140,753 | 160,756 | | |
 
 The tile's routed utilization counts every placed cell but fill and decap cells, its 764 tap cells (22.3 um2)
 included, over the core: 2,802.4 of 4,703.2 um2 in tile-09. Sign-off reports it as its utilisation and the
@@ -80,9 +92,8 @@ testbench (twelve runs, about 30 s in Verilator, mutants 96.7% and 95% at the ti
 timing of both netlists in every mode at SS and FF with no loop; IR drop on both workloads at both levels, with drop
 maps; the hand-off views (`make views`), the chain and shift-group description and the integration notes; the project's
 own checks, each seen to fail on its bad input; `make signoff` from a fresh clone with every step passing (release
-1.1 and 1.2; release 1.3 with the floorplan step failing as listed); CI (`make ci`, 18 of 18 steps in 11 minutes 47
-seconds in a fresh clone with an empty HOME at commit 4ad5400, the bench of ECO 1 on its patched copy and the bad case
-of the new timer check among them).
+1.1 and 1.2; release 1.3 with the floorplan step failing as listed); CI (`make ci`) (18 of 18 steps in 11 minutes 47 seconds in a fresh clone
+with an empty HOME at commit 4ad5400; CI with release 2.0's steps had not been run when this was written).
 
 ECO 1 (status bit 2): the patch, the script on the released routed cluster, its sign-off configuration with the
 `[frozen]` table and its targets, SIGNOFF PASS with 2 cells added, none moved and 7 nets rerouted, every own check on
@@ -100,19 +111,36 @@ holds the setting to sign-off's figures); the hand-off views, stand-alone constr
 scan and integration documents written from release 1.3 (`make views`, `make check-handoff-sdc`, `make check-views`
 at commit d828fb1, every check passing).
 
+Release 2.0: the compact tile and the compact cluster, both with SIGNOFF PASS and every goal met; the outline from
+the tile's floorplan rule and the bands from their cells within three floors, checked on the floorplan
+(`scripts/cluster_bands.tcl`, which fails on its bad case); the trees built again for the new tile and the chains
+stitched again; flat timing by boundary class against release 1.3's; IR at both bump phases on both workloads with the
+worst drop of each band (`scripts/band_drop.py`, which fails on its bad case); the hand-off views, stand-alone
+constraints and view checks and the scan and integration tables written from release 2.0 (`make views`, `make check-handoff-sdc` and `make check-views`: 614 tile and 312 cluster figures per corner, none beyond tolerance, all twelve constraint sets within 0.1 ps); the timer
+check, which now takes sign-off's reference pin for the tile's port delays (a near tie between two registers had made
+the two timers count from different ones); the specification's Floorplan and Power grid sections with the
+derivative's arithmetic, and its sentence on tile regions corrected for every release (no release placed the tile
+with regions); CI with the compact tile and cluster through placement with early sign-off, the equivalence of the
+placed compact tile and the floorplan and scan check of both placed levels.
+
 Open (signoff/pending lists each with its figures):
 
-- The low-power tile's utilization at the floorplan is 52.7%, outside the floorplan check's band of 56% within 2
-  points, because the outline is kept; the review of the plan lists it and leaves the check as it is.
-- DRC beyond one draw: every draw passes with no marker judged, but the draws cover 60 of the tile's 64 windows
-  (sign-off draw and seeds 11 to 13) and 441 of the cluster's 595 (74.1%; sign-off draw and seeds 11 to 20, the last
-  four adding 23, 17, 15 and 13 windows, since the draws favour the die's edges), from `make drc-windows` on this
-  machine's runs of release 1.3's layouts.
+- DRC beyond one draw. Every draw passes with no marker judged, but release 2.0's sign-off draws cover 36 of the
+  tile's 49 windows and 106 of the cluster's 528, and its further seeds (`make compact-drc-seeds`) had not finished
+  when this was written. Release 1.3's draws covered 60 of 64 and 441 of 595 windows.
 - Release 1.2's tile views (tile-09) keep the early feed-through arcs of the `view_liberty` item (10.6 to 11.5 ps at
-  SS); they are not rewritten, since release 1.2 stands as released. The low-power tile's views pass the Liberty check.
+  SS); they are not rewritten, since release 1.2 stands as released. The later tiles' views pass the Liberty check.
 - ECO 1's bench, which is locked, never holds a splitter's high half alone, and reads the status after core reset up to
-  one ring frame after the earliest cycle; its mutant draw has no mutant of the new bit 2 logic.
+  one ring frame after the earliest cycle; its mutant draw has no mutant of the new bit 2 logic. This carries over to
+  release 2.0, which is synthesized from ECO 1's patched sources.
+- Release 1.3's tile fills 52.7% of its outline at the floorplan, outside the floorplan check's band, as its review
+  row lists; release 2.0 meets the band.
 - Five mutants cannot be seen at the cluster's ports; the specification's verification plan gives each reason.
+
+Weaknesses found and not fixed: the compact cluster's hold buffers leave 0.55 points to their limit; release 1.3's
+stand-alone tile constraints at commit d828fb1 were written from the tile's released constraints, without the clock
+gates' enable bound, which the hand-off now takes from the low-power constraints for both releases; release 1.3's own
+checks were not run again with the changed timer check, since that needs its whole sign-off runs.
 
 ## Building
 
@@ -121,9 +149,9 @@ platform, and the sign-off command `signoff`, which judges every level and is th
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: lock, bench with coverage and mutants at both levels, lock, design and bench of ECO 1 on its patched copy, each own check on its bad case, both levels through placement with early sign-off, equivalence of the placed tile with the RTL, the floorplan and scan check |
-| `make signoff` | every layout, release 1.2's DEFs compared byte for byte, then release 1.3: the low-power tile and the cluster after ECO 1 with it, with `signoff run`, the insertion and gate-enable checks and the own checks; `SIGNOFF_FLAGS=--release` makes it the release run; `make signoff-release-1.2` runs release 1.2's sign-offs |
-| `make views` | the hand-off views of both levels in build/handoff: GDS, LEF, Liberty per corner, the sign-off netlist, SPEF per corner, stand-alone SDC per mode; the cluster is the one after ECO 1 |
+| `make ci` | the test command: lock, bench with coverage and mutants at both levels, lock, design and bench of ECO 1 on its patched copy, each own check on its bad case, the released levels, the low-power tile and the compact tile and cluster through placement with early sign-off, equivalence of the placed tiles with the RTL, the floorplan and scan check of every placed level |
+| `make signoff` | every layout, releases 1.2's and 1.3's DEFs compared byte for byte, then release 2.0: the compact tile and cluster with `signoff run`, the gate-enable, floorplan and own checks, IR at both bump phases on both workloads with the band drops, then the views and their checks; `SIGNOFF_FLAGS=--release` makes it the release run; `make signoff-release-1.3` and `make signoff-release-1.2` run the earlier releases' sign-offs |
+| `make views` | the hand-off views of both levels of release 2.0 in build/handoff: GDS, LEF, Liberty per corner, the sign-off netlist, SPEF per corner, stand-alone SDC per mode and corner; `make views-1.3` writes release 1.3's in build/handoff-1.3 with its checks and tables |
 | `make check-handoff-sdc` | each hand-off SDC read into a fresh timing session with only the hand-off folder, against the session that wrote it |
 | `make eco1-final` | ECO 1: the patch on a copy of the sources and the script on the released routed cluster, to GDS |
 | `make eco1-checks`, `make eco1-shift-ir` | the own checks and the shift-workload IR run on the cluster after ECO 1 |
@@ -131,6 +159,10 @@ platform, and the sign-off command `signoff`, which judges every level and is th
 | `make shift-ir` | power and IR drop on the shift workload at both levels |
 | `make flat-boundary` | the worst flat paths across the tile boundaries, by class |
 | `make low-power-checks`, `make drc-seeds`, `make drc-windows` | release 1.3's own checks (among them `check-timer-inputs`, the flat checks' timer setting against sign-off's figures); DRC on more windows of each die and the union of the draws |
+| `make tile-compact-final`, `make cluster-compact-final` | release 2.0's tile and cluster to GDS, each stage kept as a database and a DEF |
+| `make compact-checks`, `make check-floorplan-compact`, `make cluster-compact-bands` | release 2.0's own checks on the final netlists, the floorplan and scan check of both placed levels, and the bands' floors on the cluster's floorplan |
+| `make compact-ir-phases`, `make compact-drop-maps`, `make compact-bump-map` | IR at the second bump phase and on the shift workload at both phases, the drop maps with each band's worst drop, and the bump map |
+| `make compact-flat-boundary`, `make compact-drc-seeds`, `make compact-drc-windows` | release 2.0's flat paths across the tile boundaries by class; DRC on more windows of each die and the union of the draws |
 | `make prove-switch-box` | the switch box against the frozen one under every strap setting |
 | `make test-checks` | each own check on its failing case |
 
