@@ -228,8 +228,11 @@ compact-drc-seeds:
 	done; \
 	exit $$status
 
+# The windows that no draw reached are listed with what lies under them, their cells and their metal density.
 compact-drc-windows:
-	$(CHECK_PYTHON) scripts/drc_windows.py --die 68.58 68.58 --windows 49 sign-off=$(TILE_C_SIGNOFF)/drc \
+	$(CHECK_PYTHON) scripts/drc_windows.py --die 68.58 68.58 --windows 49 --def $(TILE_C_BUILD)/6_final.def \
+		--gds $(TILE_C_BUILD)/6_final.gds sign-off=$(TILE_C_SIGNOFF)/drc \
 		$(foreach seed,$(COMPACT_DRC_SEEDS),seed-$(seed)=$(DRC_RUNS)/tile_compact_$(seed)/drc)
-	$(CHECK_PYTHON) scripts/drc_windows.py --die 329.94 157.68 --windows 528 sign-off=$(CLUSTER_C_SIGNOFF)/drc \
+	$(CHECK_PYTHON) scripts/drc_windows.py --die 329.94 157.68 --windows 528 --def $(CLUSTER_C_BUILD)/6_final.def \
+		--gds $(CLUSTER_C_BUILD)/6_final.gds --block cgra_tile 68.58 68.58 sign-off=$(CLUSTER_C_SIGNOFF)/drc \
 		$(foreach seed,$(COMPACT_CLUSTER_DRC_SEEDS),seed-$(seed)=$(DRC_RUNS)/cluster_compact_$(seed)/drc)

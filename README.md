@@ -17,8 +17,11 @@ area). Nothing in the function changes: RTL, testbench, ports, clocks, modes, pi
 limits are release 1.3's. Both levels give SIGNOFF PASS with every goal met: the compact tile (tile-c-01,
 runs/tile_06_compact.rst) and the compact cluster (cluster-c-01, runs/cluster_06_compact.rst), whole sign-off runs
 with `--record` on the layouts of commit 8b2dc6c. The project's own checks pass on both final netlists, and the IR drop
-is judged at both bump phases of a 50 um step. The release run of 2.0, `make signoff SIGNOFF_FLAGS=--release` from a fresh clone, had not been made
-when these figures were written.
+is judged at both bump phases of a 50 um step. The release run of 2.0, `make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release` in a fresh clone
+at commit 98ec022 (runs/release_2_0.rst), passed all 22 steps in 74 minutes of step time: releases 1.2's and 1.3's DEFs
+came out byte for byte, the compact DEFs equalled tile-c-01's and cluster-c-01's, both levels gave SIGNOFF PASS with
+the release bars (29 and 31 checks, the record check among them), and every own check, IR phase run and view check
+passed with the same figures. **Release 2.0 is signed off.**
 
 Release 1.3 (the low-power tile in the released outline, under the cluster after ECO 1) stays buildable and is signed
 off with its one listed exception, the tile's utilization of 52.7% at the floorplan (runs/release_1_3.rst); its two
@@ -49,7 +52,8 @@ cluster without the ECO (runs/release_1_1.rst).
 | Sign-off (`signoff run`) | SIGNOFF PASS at the compact tile (28 checks) and the compact cluster (30) | SIGNOFF PASS (28 and 30) | whole runs with `--record` | met |
 
 The figures of release 2.0 come from the sign-off runs tile-c-01 and cluster-c-01 on the layouts of commit 8b2dc6c, and
-from the own checks and IR phase runs on the same layouts (runs/tile_06_compact.rst and runs/cluster_06_compact.rst).
+from the own checks and IR phase runs on the same layouts (runs/tile_06_compact.rst and runs/cluster_06_compact.rst);
+the release run at commit 98ec022 rebuilt the same DEFs and gave the same figures.
 Those of release 1.3 come from its release run at commit d828fb1. The cluster's hold buffers rose by a third, most of
 them in the narrower west band before the ingress FIFOs, and leave 0.55 points to the limit.
 
@@ -92,7 +96,7 @@ testbench (twelve runs, about 30 s in Verilator, mutants 96.7% and 95% at the ti
 timing of both netlists in every mode at SS and FF with no loop; IR drop on both workloads at both levels, with drop
 maps; the hand-off views (`make views`), the chain and shift-group description and the integration notes; the project's
 own checks, each seen to fail on its bad input; `make signoff` from a fresh clone with every step passing (release
-1.1 and 1.2; release 1.3 with the floorplan step failing as listed); CI (`make ci`) (18 of 18 steps in 11 minutes 47 seconds in a fresh clone
+1.1, 1.2 and 2.0; release 1.3 with the floorplan step failing as listed); CI (`make ci`) (18 of 18 steps in 11 minutes 47 seconds in a fresh clone
 with an empty HOME at commit 4ad5400; CI with release 2.0's steps had not been run when this was written).
 
 ECO 1 (status bit 2): the patch, the script on the released routed cluster, its sign-off configuration with the
