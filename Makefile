@@ -273,21 +273,21 @@ define count_steps
 endef
 
 # continuous integration
-# Three lanes run side by side, each in its own order: the sign-off command on the sources of each level, the
-# released flow of both levels through placement with its checks, and the low-power and compact derivatives. Every
-# step ends within CI_MINUTES, which leaves ten minutes of the three-hour limit for the checkout and packages.
+# Three lanes run side by side, each in its own order: the sign-off command on the sources of both levels, the
+# released flow of both levels through placement with its checks, and the cluster's bench with the low-power and
+# compact derivatives. Every step ends within CI_MINUTES, which leaves ten minutes of the three-hour limit for the
+# checkout and packages.
 SIGNOFF_RUNS = build/signoff-runs
 CI_BUILD = build/ci
 CI_MINUTES = 170
-CI_TILE_STEPS = ci-lock ci-tile-low-power ci-tile-bench ci-tile-mutants test-checks
+CI_TILE_STEPS = ci-lock ci-tile-low-power ci-tile-bench ci-tile-mutants test-checks ci-cluster-mutants
 CI_FLOW_STEPS = tile-synth tile-place ci-tile-early tile-equivalence check-floorplan-tile cluster-place \
 	ci-cluster-early check-floorplan-cluster
 # The compact tile is routed for its views, which the compact cluster's placement reads. ECO 1's bench step makes
 # the patched sources that the compact cluster is synthesized from, in the same lane.
 CI_COMPACT_STEPS = tile-compact-place tile-compact-early tile-compact-equivalence tile-compact-final \
 	tile-compact-views cluster-compact-place cluster-compact-early check-floorplan-compact
-CI_CLUSTER_STEPS = ci-cluster-bench ci-cluster-mutants tile-low-power-place tile-low-power-early ci-eco1-bench \
-	$(CI_COMPACT_STEPS)
+CI_CLUSTER_STEPS = ci-cluster-bench tile-low-power-place tile-low-power-early ci-eco1-bench $(CI_COMPACT_STEPS)
 CI_STEPS = $(CI_TILE_STEPS) $(CI_CLUSTER_STEPS) $(CI_FLOW_STEPS)
 
 .PHONY: ci ci-lock ci-tile-low-power ci-tile-bench ci-cluster-bench ci-tile-mutants ci-cluster-mutants ci-tile-early ci-cluster-early
