@@ -209,7 +209,7 @@ compact-bump-map: $(CLUSTER_C_BUILD)/6_final.def
 
 # DRC on more of each die than the sign-off run's draw, one seed at a time, each into its own folder
 COMPACT_DRC_SEEDS = 11 12 13
-COMPACT_CLUSTER_DRC_SEEDS = 11 12 13 14 15 16 17 18 19 20
+COMPACT_CLUSTER_DRC_SEEDS = 11 12 13 14 15 16 17 18 19 20 21 22
 
 .PHONY: compact-drc-seeds compact-drc-windows
 

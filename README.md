@@ -96,8 +96,8 @@ testbench (twelve runs, about 30 s in Verilator, mutants 96.7% and 95% at the ti
 timing of both netlists in every mode at SS and FF with no loop; IR drop on both workloads at both levels, with drop
 maps; the hand-off views (`make views`), the chain and shift-group description and the integration notes; the project's
 own checks, each seen to fail on its bad input; `make signoff` from a fresh clone with every step passing (release
-1.1, 1.2 and 2.0; release 1.3 with the floorplan step failing as listed); CI (`make ci`) (18 of 18 steps in 11 minutes 47 seconds in a fresh clone
-with an empty HOME at commit 4ad5400; CI with release 2.0's steps had not been run when this was written).
+1.1, 1.2 and 2.0; release 1.3 with the floorplan step failing as listed); CI (`make ci`) (26 of 26 steps in 14 minutes 22 seconds in a fresh clone with
+an empty HOME at commit 91e208d, release 2.0's tile and cluster through placement with early sign-off among them).
 
 ECO 1 (status bit 2): the patch, the script on the released routed cluster, its sign-off configuration with the
 `[frozen]` table and its targets, SIGNOFF PASS with 2 cells added, none moved and 7 nets rerouted, every own check on
