@@ -182,5 +182,40 @@ flops: 374 on data pins, whose data comes from ``s*_axis_tdata`` with a hold bud
 arrival, and 132 on scan inputs. Their clock arrives later than the mean arrival that the stream ports' budgets count
 from; how much later than in release 1.3 was not measured, and no fix was tried in this run.
 
-Not run or not checked here: DRC beyond the sign-off draw (recorded in the release record of 2.0), and release 1.3's
-own checks with the changed timer check, which needs a whole sign-off run of release 1.3.
+DRC beyond the sign-off draw
+----------------------------
+
+The sign-off draw and further seeds, each ``signoff run --only drc --seed N`` with its own output folder
+(``make compact-drc-seeds``, seeds 11 to 13 at the tile and 11 to 22 at the cluster), all pass with no marker judged.
+``make compact-drc-windows`` places each draw's windows on the grid of the die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Windows of the die
+     - Sign-off draw
+     - With the seeds
+     - Last seeds' new windows
+   * - compact tile (7 x 7 windows of 9.8 um)
+     - 49
+     - 36 (73.5%)
+     - 49 (100%) with seeds 11 to 13
+     - 9, 3, 1
+   * - compact cluster (33 x 16 windows of 10.0 x 9.86 um)
+     - 528
+     - 106 (20.1%)
+     - 413 (78.2%) with seeds 11 to 22
+     - 12, 8, 14 (seeds 20 to 22)
+
+No draw reached 115 of the cluster's windows. 101 of them lie over a tile (10 to 14 over each of the eight), where
+the cluster's layout holds no cell of its own and the metal is the tile's: 23% of M1 on average, 13 to 28% of M2 to
+M6, up to 47.6% on M6 under the tile's supply straps, and 11% of M7 from the cluster's straps. Every window of the
+tile itself was drawn in the tile's own runs. The other 14 lie in the vertical channels between tile columns (columns
+8, 16 and 24 of the grid) and in two corners of the bands, with at most one cell each and metal mostly on M7 (11 to
+18%) and M6 (2 to 12%), the supply straps and the channel wiring. So the cluster's draws left out the tile-level
+interface of the M6 pins with the cluster's M7 straps over the tiles, and some channel wiring; the drawn windows
+include the same kinds in other places.
+
+Not run or not checked here: release 1.3's own checks with the changed timer check, which needs a whole sign-off run
+of release 1.3.

@@ -129,9 +129,10 @@ placed compact tile and the floorplan and scan check of both placed levels.
 
 Open (signoff/pending lists each with its figures):
 
-- DRC beyond one draw. Every draw passes with no marker judged, but release 2.0's sign-off draws cover 36 of the
-  tile's 49 windows and 106 of the cluster's 528, and its further seeds (`make compact-drc-seeds`) had not finished
-  when this was written. Release 1.3's draws covered 60 of 64 and 441 of 595 windows.
+- DRC beyond one draw. Every draw passes with no marker judged. At release 2.0 the tile's sign-off draw and seeds 11
+  to 13 cover all 49 of its windows, and the cluster's sign-off draw and seeds 11 to 22 cover 413 of 528 (78.2%); the
+  115 windows left lie over the tiles (101, whose own windows were all drawn at the tile) and in the vertical
+  channels and band corners (14, with at most one cell each), as runs/cluster_06_compact.rst lists.
 - Release 1.2's tile views (tile-09) keep the early feed-through arcs of the `view_liberty` item (10.6 to 11.5 ps at
   SS); they are not rewritten, since release 1.2 stands as released. The later tiles' views pass the Liberty check.
 - ECO 1's bench, which is locked, never holds a splitter's high half alone, and reads the status after core reset up to
