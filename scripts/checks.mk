@@ -477,4 +477,34 @@ test-checks: $(CHECKS_BUILD)/cells/cells.f
 	$(call expect_failure,timer_against_signoff,$(CHECK_CASES)/timer_against_signoff.log,reads u_late/D 5.00 ps more optimistic,\
 		$(CHECK_PYTHON) scripts/timer_against_signoff.py tests/cases/timer_against_signoff/own.txt \
 		tests/cases/timer_against_signoff/sta.tsv --check setup --name case --tolerance-ps $(CHECK_TIMER_TOLERANCE_PS))
+	$(call expect_failure,spare_reach,$(CHECK_CASES)/spare_reach.log,beyond reach u_far 12.00 um from group t00,\
+		$(CHECK_PYTHON) scripts/spare_reach.py tile tests/cases/spare_reach/cell_beyond_reach.def \
+		$(addprefix --lef ,$(CHECK_LEFS)))
+	$(call expect_failure,spare_reach partial group,$(CHECK_CASES)/spare_reach_partial.log,group t01 is not whole: no xor2,\
+		$(CHECK_PYTHON) scripts/spare_reach.py tile tests/cases/spare_reach/group_without_xor2.def \
+		$(addprefix --lef ,$(CHECK_LEFS)))
+	$(call expect_failure,spare_inventory,$(CHECK_CASES)/spare_inventory.log,group w00 is not whole: no xor2,\
+		$(CHECK_PYTHON) scripts/spare_inventory.py cluster --placed tests/cases/spare_inventory/group_without_xor2.def \
+		$(addprefix --lef ,$(CHECK_LEFS)) --revision 1)
+	$(call expect_failure,spare_inventory output,$(CHECK_CASES)/spare_inventory_output.log,spare output spare_w00_inv_0/Y is loaded,\
+		$(CHECK_PYTHON) scripts/spare_inventory.py cluster --placed tests/cases/spare_inventory/output_loaded.def \
+		$(addprefix --lef ,$(CHECK_LEFS)) --revision 1)
+	$(call expect_failure,spare_inventory moved,$(CHECK_CASES)/spare_inventory_moved.log,spare_r00_dff moved,\
+		$(CHECK_PYTHON) scripts/spare_inventory.py cluster --placed tests/cases/spare_inventory/placed.def \
+		--final tests/cases/spare_inventory/final_moved.def $(addprefix --lef ,$(CHECK_LEFS)) --revision 1)
+	$(call expect_failure,spare_inventory revision,$(CHECK_CASES)/spare_inventory_revision.log,revision cell copy u_ring_controller.u_ring_core.u_revision_cells.u_bit_1_low_1,\
+		$(CHECK_PYTHON) scripts/spare_inventory.py cluster --placed tests/cases/spare_inventory/revision_copy.def \
+		$(addprefix --lef ,$(CHECK_LEFS)) --revision 1)
+	$(call expect_failure,spare_inventory revision pair,$(CHECK_CASES)/spare_inventory_pair.log,revision bit 2: both cells of the pair loaded,\
+		$(CHECK_PYTHON) scripts/spare_inventory.py cluster --placed tests/cases/spare_inventory/revision_both_loaded.def \
+		$(addprefix --lef ,$(CHECK_LEFS)) --revision 1)
+	$(call expect_failure,spare_leaves,$(CHECK_CASES)/spare_leaves.log,1 register reached from no clock port,\
+		$(CHECK_PYTHON) scripts/spare_leaves.py tile tests/cases/spare_leaves/clock_through_and.def \
+		$(addprefix --lef ,$(CHECK_LEFS)) --command test-checks --output $(CHECK_CASES)/spare_leaves.rst.inc)
+	$(call expect_failure,hold_buffers bands,$(CHECK_CASES)/hold_buffers_bands.log,no placed macro with a size in the LEF files,\
+		$(CHECK_PYTHON) scripts/hold_buffers.py cluster tests/cases/hold_buffers_heavy.def $(addprefix --lef ,$(CHECK_LEFS)) \
+		--max-percent $(HOLD_BUFFER_LIMIT_PERCENT) --bands)
+	$(call expect_failure,floorplan_spares_def,$(CHECK_CASES)/floorplan_spares_def.log,no component matches,\
+		$(CHECK_PYTHON) scripts/floorplan_spares_def.py tests/cases/floorplan/tile_north_pin_east.def \
+		tests/cases/floorplan/tile_north_pin_east.def $(CHECK_CASES)/floorplan_spares.def)
 	@echo "test-checks: every check fails on its bad case"

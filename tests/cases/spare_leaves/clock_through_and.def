@@ -1,0 +1,38 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN cgra_tile ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 16200 5400 ) ;
+COMPONENTS 17 ;
+    - spare_t00_inv_0 INVx1_ASAP7_75t_R + FIXED ( 1080 1080 ) N ;
+    - spare_t00_inv_1 INVx1_ASAP7_75t_R + FIXED ( 1242 1080 ) N ;
+    - spare_t00_buf BUFx2_ASAP7_75t_R + FIXED ( 1404 1080 ) N ;
+    - spare_t00_nand2_0 NAND2xp5_ASAP7_75t_R + FIXED ( 1674 1080 ) N ;
+    - spare_t00_nand2_1 NAND2xp5_ASAP7_75t_R + FIXED ( 1890 1080 ) N ;
+    - spare_t00_nor2_0 NOR2xp33_ASAP7_75t_R + FIXED ( 2106 1080 ) N ;
+    - spare_t00_nor2_1 NOR2xp33_ASAP7_75t_R + FIXED ( 2322 1080 ) N ;
+    - spare_t00_aoi22 AOI22xp5_ASAP7_75t_R + FIXED ( 1080 1350 ) FS ;
+    - spare_t00_oai22 OAI22xp5_ASAP7_75t_R + FIXED ( 1404 1350 ) FS ;
+    - spare_t00_xor2 XOR2xp5_ASAP7_75t_R + FIXED ( 1728 1350 ) FS ;
+    - spare_t00_dff SDFHx1_ASAP7_75t_R + FIXED ( 2214 1350 ) FS ;
+    - spare_t00_tiehi TIEHIx1_ASAP7_75t_R + FIXED ( 3564 1350 ) FS ;
+    - spare_t00_tielo TIELOx1_ASAP7_75t_R + FIXED ( 3726 1350 ) FS ;
+    - clock_buffer BUFx2_ASAP7_75t_R + PLACED ( 6480 1080 ) N ;
+    - u_count SDFHx1_ASAP7_75t_R + PLACED ( 8640 1080 ) N ;
+    - u_enable_gate AND2x2_ASAP7_75t_R + PLACED ( 10800 1080 ) N ;
+    - u_held SDFHx1_ASAP7_75t_R + PLACED ( 12960 1080 ) N ;
+END COMPONENTS
+PINS 2 ;
+    - clk + NET clk + DIRECTION INPUT + USE SIGNAL ;
+    - enable + NET enable + DIRECTION INPUT + USE SIGNAL ;
+END PINS
+NETS 6 ;
+    - spare_t00_high ( spare_t00_tiehi H ) ( spare_t00_nand2_0 A ) ( spare_t00_nand2_0 B ) ( spare_t00_nand2_1 A ) ( spare_t00_nand2_1 B ) ( spare_t00_oai22 A1 ) ( spare_t00_oai22 A2 ) ( spare_t00_oai22 B1 ) ( spare_t00_oai22 B2 ) ;
+    - spare_t00_low ( spare_t00_tielo L ) ( spare_t00_inv_0 A ) ( spare_t00_inv_1 A ) ( spare_t00_buf A ) ( spare_t00_nor2_0 A ) ( spare_t00_nor2_0 B ) ( spare_t00_nor2_1 A ) ( spare_t00_nor2_1 B ) ( spare_t00_aoi22 A1 ) ( spare_t00_aoi22 A2 ) ( spare_t00_aoi22 B1 ) ( spare_t00_aoi22 B2 ) ( spare_t00_xor2 A ) ( spare_t00_xor2 B ) ( spare_t00_dff CLK ) ( spare_t00_dff D ) ( spare_t00_dff SE ) ( spare_t00_dff SI ) ;
+    - clk ( PIN clk ) ( clock_buffer A ) ( u_enable_gate A ) ;
+    - clock_leaf ( clock_buffer Y ) ( u_count CLK ) ;
+    - enable ( PIN enable ) ( u_enable_gate B ) ;
+    - held_clock ( u_enable_gate Y ) ( u_held CLK ) ;
+END NETS
+END DESIGN
