@@ -140,3 +140,12 @@ define strap_equivalence_refuted
 	awk '$$2 == 1 && $$6 == "$(2)" { if ($$1 == "free") free = 1; else set = 1 } END { exit !(free && set) }' \
 		$(1)/results.txt
 endef
+
+# release 2.1 cluster: as the cluster, with the revision cells kept by their own script
+# $(1) constraints, $(2) build folder, $(3) tile Liberty, $(4) sources
+define synthesize_cluster_spares
+	mkdir -p $(2)
+	gatesyn --run-record $(2)/synth.run.json tools/cluster_spares_synth.tcl cgra_cluster $(1) $(2) $(SYNTH_THREADS) $(3) \
+		$(4) > $(2)/synth.log 2>&1
+	grep -E "FLOW-040|PROOF-001" $(2)/synth.log
+endef
