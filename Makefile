@@ -350,6 +350,7 @@ SIGNOFF_STEPS = $(SIGNOFF_STEPS_$(SIGNOFF_RELEASE))
 SIGNOFF_BUILD = build/signoff-steps-$(SIGNOFF_RELEASE)
 
 .PHONY: signoff signoff-release-1.2 signoff-release-1.3 signoff-release-2.0 release-1.2-layouts release-1.3-layouts \
+	release-2.0-layouts \
 	handoff-checks
 
 signoff:
@@ -372,6 +373,10 @@ release-1.2-layouts:
 # release 1.3's layouts, byte for byte, once make signoff has built them
 release-1.3-layouts:
 	sha256sum -c runs/release_1_3_layouts.sha256
+
+# release 2.0's layouts, byte for byte, once make signoff has built them
+release-2.0-layouts:
+	sha256sum -c runs/release_2_0_layouts.sha256
 
 # the default release's views, stand-alone constraints and view checks, as make signoff runs them
 handoff-checks:
@@ -440,3 +445,4 @@ cluster-handoff: $(CLUSTER_VIEWS) $(HANDOFF_CLUSTER_TARGET)
 include flow/tile_low_power/tile_low_power.mk
 include flow/tile_compact/tile_compact.mk
 include flow/cluster_compact/cluster_compact.mk
+include flow/tile_spares/tile_spares.mk
