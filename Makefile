@@ -446,3 +446,4 @@ include flow/tile_low_power/tile_low_power.mk
 include flow/tile_compact/tile_compact.mk
 include flow/cluster_compact/cluster_compact.mk
 include flow/tile_spares/tile_spares.mk
+include flow/cluster_spares/cluster_spares.mk
