@@ -36,7 +36,30 @@ include eco/eco1.mk
 # 2.0, the compact tile and the compact cluster, from their sign-off runs. HANDOFF_RELEASE=1.3 gives release 1.3's,
 # the low-power tile and the cluster after ECO 1 with it, written to a folder and document sections of their own.
 HANDOFF_RELEASE = 2.0
-ifeq ($(HANDOFF_RELEASE),2.0)
+ifeq ($(HANDOFF_RELEASE),2.1)
+HANDOFF = build/handoff-2.1
+DOC_FOLDER = doc/release_2_1
+DOC_TILE_DEF = build/tile_spares/6_final.def
+DOC_TILE_NETLIST = build/tile_spares/6_final.v
+DOC_TILE_CHAINS = build/tile_spares/scan_chains.tsv
+DOC_TILE_VIEWS = build/tile_spares
+DOC_TILE_PARASITICS = build/signoff/tile_spares/parasitics
+DOC_CLUSTER_DEF = build/cluster_spares/6_final.def
+DOC_CLUSTER_NETLIST = build/signoff/cluster_spares/layout/final.v
+DOC_CLUSTER_CHAINS = build/cluster_spares/scan_chains.tsv
+DOC_CLUSTER_VIEWS = build/cluster_spares
+DOC_CLUSTER_PARASITICS = build/signoff/cluster_spares/parasitics
+DOC_CLUSTER_CONFIG = signoff/cluster_spares.toml
+HANDOFF_TILE_NETLIST = build/signoff/tile_spares/layout/final.v
+HANDOFF_TILE_PARASITICS = build/signoff/tile_spares/parasitics
+HANDOFF_TILE_VIEWS = build/tile_spares
+HANDOFF_CLUSTER_NETLIST = build/signoff/cluster_spares/layout/final.v
+HANDOFF_CLUSTER_PARASITICS = build/signoff/cluster_spares/parasitics
+HANDOFF_TILE_TARGETS = tile-spares-final tile-spares-views
+HANDOFF_CLUSTER_TARGET = cluster-spares-final
+HANDOFF_CLUSTER_LAYOUT = build/cluster_spares/6_final.def
+HANDOFF_CLUSTER_RESULTS = build/cluster_spares/orfs/results/asap7/cluster/base
+else ifeq ($(HANDOFF_RELEASE),2.0)
 HANDOFF = build/handoff
 DOC_FOLDER = doc
 DOC_TILE_DEF = build/tile_compact/6_final.def
@@ -283,11 +306,12 @@ CI_MINUTES = 170
 CI_TILE_STEPS = ci-lock ci-tile-low-power ci-tile-bench ci-tile-mutants test-checks ci-cluster-mutants
 CI_FLOW_STEPS = tile-synth tile-place ci-tile-early tile-equivalence check-floorplan-tile cluster-place \
 	ci-cluster-early check-floorplan-cluster
-# The compact tile is routed for its views, which the compact cluster's placement reads. ECO 1's bench step makes
-# the patched sources that the compact cluster is synthesized from, in the same lane.
-CI_COMPACT_STEPS = tile-compact-place tile-compact-early tile-compact-equivalence tile-compact-final \
-	tile-compact-views cluster-compact-place cluster-compact-early check-floorplan-compact
-CI_CLUSTER_STEPS = ci-cluster-bench tile-low-power-place tile-low-power-early ci-eco1-bench $(CI_COMPACT_STEPS)
+# Release 2.1's tile is routed for its views, which its cluster's placement reads. Release 2.0's steps left CI
+# with release 2.1, since 2.1 runs the same flow with the spares added; make signoff still rebuilds 2.0's layouts
+# byte for byte.
+CI_SPARES_STEPS = tile-spares-place tile-spares-early tile-spares-equivalence tile-spares-final tile-spares-views \
+	cluster-spares-place cluster-spares-early check-floorplan-spares
+CI_CLUSTER_STEPS = ci-cluster-bench tile-low-power-place tile-low-power-early ci-eco1-bench $(CI_SPARES_STEPS)
 CI_STEPS = $(CI_TILE_STEPS) $(CI_CLUSTER_STEPS) $(CI_FLOW_STEPS)
 
 .PHONY: ci ci-lock ci-tile-low-power ci-tile-bench ci-cluster-bench ci-tile-mutants ci-cluster-mutants ci-tile-early ci-cluster-early
@@ -394,7 +418,7 @@ signoff-release-1.2:
 	$(call count_steps,$(SIGNOFF_RELEASE_1_2_BUILD),$(SIGNOFF_RELEASE_1_2_STEPS))
 
 # hand-off views of both levels
-.PHONY: views views-1.3 tile-handoff cluster-handoff
+.PHONY: views views-1.3 views-2.1 tile-handoff cluster-handoff
 
 # The stand-alone constraints, the sign-off netlists and each corner's parasitics are written into the folders
 # after the views.
@@ -405,6 +429,12 @@ views: tile-handoff cluster-handoff
 views-1.3:
 	$(MAKE) --no-print-directory views check-handoff-sdc check-views scan-description integration-description \
 		HANDOFF_RELEASE=1.3 CHECKS_BUILD=build/checks/release_1_3
+
+# release 2.1's views, constraints and view checks in a folder of their own, and its scan, integration and spare
+# tables
+views-2.1:
+	$(MAKE) --no-print-directory views check-handoff-sdc check-views scan-description integration-description \
+		spare-leaves HANDOFF_RELEASE=2.1 CHECKS_BUILD=build/checks/release_2_1
 
 TILE_VIEWS = $(TILE_BUILD)/cgra_tile.lef $(foreach corner,SS TT FF,$(TILE_BUILD)/cgra_tile_$(corner).lib)
 HANDOFF_TILE_BUILD = $(HANDOFF_TILE_VIEWS)
@@ -447,3 +477,4 @@ include flow/tile_compact/tile_compact.mk
 include flow/cluster_compact/cluster_compact.mk
 include flow/tile_spares/tile_spares.mk
 include flow/cluster_spares/cluster_spares.mk
+include scripts/spare_checks.mk
