@@ -77,13 +77,16 @@ if {$parasitics} {
   }
 
   # A timer that drops a copy's parasitics leaves its nets at their pin loads and reads hold far too short. The tile
-  # alone has 44 drivers without parasitics (full-adder carry and tie outputs), the eight copies 352.
-  with_output_to_variable annotation { report_parasitic_annotation }
-  if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]} {
+  # alone has 44 drivers without parasitics (full-adder carry and tie outputs), the eight copies 352. The open
+  # outputs of spare groups have no net, so they are counted apart.
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> found]} {
     fail "cannot read the parasitic annotation report"
     finish
   }
-  puts "flat_timing: $unannotated drivers without parasitics"
+  set spare_outputs [llength [regexp -all -inline -line {^\s*(?:\S+/)?spare_[a-z][0-9]{2}_[a-z0-9_]+/\S+$} $annotation]]
+  set unannotated [expr {$found - $spare_outputs}]
+  puts "flat_timing: $unannotated drivers without parasitics, and $spare_outputs open outputs of spare groups"
   if {$unannotated > 1000} {
     fail "$unannotated drivers without parasitics"
     finish
