@@ -23,3 +23,5 @@ tile-lp-03,tile,uncommitted,routed,3.1,,8.7,,0,,,,tile_05_power_recovery.rst
 tile-lp-04,tile,0892cce,signoff,4.6,0.0,7.6,,0,0,2655.5,18504,tile_05_power_recovery.rst
 tile-c-01,tile,8b2dc6c,signoff,1.4,0.0,7.3,41,0,0,2628.3,18266,tile_06_compact.rst
 cluster-c-01,cluster,8b2dc6c,signoff,133.1,0.0,9.2,0,0,0,2019.5,14628,cluster_06_compact.rst
+tile-s-01,tile,82c04f4,signoff,5.6,0.0,7.6,20,0,0,2663.9,18674,tile_07_spares.rst
+cluster-s-01,cluster,ef6df81,signoff,88.9,0.0,10.9,2,0,0,1962.3,14066,cluster_07_spares.rst

@@ -87,6 +87,28 @@ cluster_low_power,setup_slack_ns,0.132049
 cluster_low_power,synth_cells,9273
 cluster_low_power,timed_endpoints,20325
 cluster_low_power,wire_length_um,90221.8
+cluster_spares,bench_fir_cycles_per_thousand_outputs,1000
+cluster_spares,bench_fir_steady_end_ns,34686
+cluster_spares,bench_fir_steady_start_ns,28383
+cluster_spares,bench_ingress_to_egress_cycles,14
+cluster_spares,bench_ring_busy_replies_of_eight,4
+cluster_spares,bench_ring_requests_checked,328
+cluster_spares,bench_shift_end_ns,20103
+cluster_spares,bench_shift_start_ns,93
+cluster_spares,cell_area_um2,1962.29
+cluster_spares,core_area_um2,52024.9
+cluster_spares,die_area_um2,52024.9
+cluster_spares,excepted_endpoints,6366
+cluster_spares,exceptions,27
+cluster_spares,hold_slack_ns,0.010942
+cluster_spares,max_delays_ns,11.176
+cluster_spares,multicycles,3
+cluster_spares,period_ns,1.176
+cluster_spares,power_mw,52.7094
+cluster_spares,setup_slack_ns,0.088938
+cluster_spares,synth_cells,9317
+cluster_spares,timed_endpoints,20325
+cluster_spares,wire_length_um,98228.5
 tile,bench_fir_cycles_per_thousand_outputs,1000
 tile,bench_fir_steady_end_ns,34686
 tile,bench_fir_steady_start_ns,28383
@@ -153,3 +175,25 @@ tile_low_power,setup_slack_ns,0.004565
 tile_low_power,synth_cells,16429
 tile_low_power,timed_endpoints,19073
 tile_low_power,wire_length_um,105062
+tile_spares,bench_fir_cycles_per_thousand_outputs,1000
+tile_spares,bench_fir_steady_end_ns,34686
+tile_spares,bench_fir_steady_start_ns,28383
+tile_spares,bench_ingress_to_egress_cycles,14
+tile_spares,bench_ring_busy_replies_of_eight,4
+tile_spares,bench_ring_requests_checked,328
+tile_spares,bench_shift_end_ns,20103
+tile_spares,bench_shift_start_ns,93
+tile_spares,cell_area_um2,2663.85
+tile_spares,core_area_um2,4411.62
+tile_spares,die_area_um2,4703.22
+tile_spares,excepted_endpoints,7816
+tile_spares,exceptions,15
+tile_spares,hold_slack_ns,0.007589
+tile_spares,max_delays_ns,1.495
+tile_spares,multicycles,3
+tile_spares,period_ns,1.176
+tile_spares,power_mw,6.04694
+tile_spares,setup_slack_ns,0.005585
+tile_spares,synth_cells,16429
+tile_spares,timed_endpoints,19073
+tile_spares,wire_length_um,105297

@@ -163,6 +163,24 @@ cluster-spares-phase-1: $(CLUSTER_S_BUILD)/6_final.def
 	signoff run signoff/cluster_spares_phase_1.toml -j $(SIGNOFF_CORES) $(CLUSTER_S_SIGNOFF_VARS) --only power,ir \
 		--out $(SIGNOFF_RUNS)/cluster-spares-fir-phase-1
 
+# DRC on more of the die than the sign-off run's draw, release 2.0's seeds, each into its own folder
+# Seeds run side by side, two threads each; CLUSTER_S_DRC_SEEDS picks some of them.
+CLUSTER_S_DRC_SEEDS = 11 12 13 14 15 16 17 18 19 20 21 22
+CLUSTER_S_DRC_PARALLEL = 3
+
+.PHONY: cluster-spares-drc-seeds cluster-spares-drc-windows
+
+cluster-spares-drc-seeds:
+	printf '%s\n' $(CLUSTER_S_DRC_SEEDS) | xargs -P $(CLUSTER_S_DRC_PARALLEL) -I {} sh -c \
+		'signoff run signoff/cluster_spares.toml -j 2 $(CLUSTER_S_SIGNOFF_VARS) --only drc --seed {} \
+			--out $(SIGNOFF_RUNS)/cluster-spares-drc-{} > $(CLUSTER_S_BUILD)/drc_seed_{}.log 2>&1; \
+		status=$$?; tail -1 $(CLUSTER_S_BUILD)/drc_seed_{}.log; exit $$status'
+
+cluster-spares-drc-windows:
+	$(CHECK_PYTHON) scripts/drc_windows.py --die 329.94 157.68 --windows 528 --def $(CLUSTER_S_BUILD)/6_final.def \
+		--gds $(CLUSTER_S_BUILD)/6_final.gds --block cgra_tile 68.58 68.58 sign-off=$(CLUSTER_S_SIGNOFF)/drc \
+		$(foreach seed,$(CLUSTER_S_DRC_SEEDS),seed-$(seed)=$(SIGNOFF_RUNS)/cluster-spares-drc-$(seed)/drc)
+
 clean-cluster-spares:
 	rm -rf $(CLUSTER_S_BUILD)
 
