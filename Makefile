@@ -33,12 +33,13 @@ include eco/eco1.mk
 
 # hand-off release
 # The hand-off documents, the view checks and the stand-alone constraints describe one release: by default release
-# 2.0, the compact tile and the compact cluster, from their sign-off runs. HANDOFF_RELEASE=1.3 gives release 1.3's,
-# the low-power tile and the cluster after ECO 1 with it, written to a folder and document sections of their own.
-HANDOFF_RELEASE = 2.0
+# 2.1, the tile and cluster with spare groups, from their sign-off runs. HANDOFF_RELEASE=2.0 gives release 2.0's,
+# the compact tile and cluster, and HANDOFF_RELEASE=1.3 release 1.3's, the low-power tile and the cluster after ECO 1
+# with it, each written to a folder and document sections of their own.
+HANDOFF_RELEASE = 2.1
 ifeq ($(HANDOFF_RELEASE),2.1)
-HANDOFF = build/handoff-2.1
-DOC_FOLDER = doc/release_2_1
+HANDOFF = build/handoff
+DOC_FOLDER = doc
 DOC_TILE_DEF = build/tile_spares/6_final.def
 DOC_TILE_NETLIST = build/tile_spares/6_final.v
 DOC_TILE_CHAINS = build/tile_spares/scan_chains.tsv
@@ -60,8 +61,8 @@ HANDOFF_CLUSTER_TARGET = cluster-spares-final
 HANDOFF_CLUSTER_LAYOUT = build/cluster_spares/6_final.def
 HANDOFF_CLUSTER_RESULTS = build/cluster_spares/orfs/results/asap7/cluster/base
 else ifeq ($(HANDOFF_RELEASE),2.0)
-HANDOFF = build/handoff
-DOC_FOLDER = doc
+HANDOFF = build/handoff-2.0
+DOC_FOLDER = doc/release_2_0
 DOC_TILE_DEF = build/tile_compact/6_final.def
 DOC_TILE_NETLIST = build/tile_compact/6_final.v
 DOC_TILE_CHAINS = build/tile_compact/scan_chains.tsv
@@ -360,8 +361,9 @@ ci-cluster-early: $(CLUSTER_BUILD)/3_place.def $(CI_CLUSTER_VIEWS)
 # Every layout is rebuilt and each earlier release's final DEFs are compared byte for byte with the ones that it
 # signed off. SIGNOFF_RELEASE picks the release whose sign-offs and own checks then run, one sign-off at a time.
 # Release 1.3 is the low-power tile and the cluster after ECO 1 with it; release 2.0 is the compact derivative, with
-# its IR runs at both bump phases, its views and their checks. A level is built after the views that it reads.
-SIGNOFF_RELEASE = 2.0
+# its IR runs at both bump phases, its views and their checks; release 2.1 is the derivative with spare groups and
+# revision cells, with its trial changes as well. A level is built after the views that it reads.
+SIGNOFF_RELEASE = 2.1
 SIGNOFF_LAYOUT_STEPS = tile-final tile-views cluster-final eco1-sources eco1-synth eco1-final release-1.2-layouts \
 	tile-low-power-final tile-low-power-views cluster-low-power-final
 SIGNOFF_STEPS_1.3 = $(SIGNOFF_LAYOUT_STEPS) tile-low-power-insertion tile-low-power-signoff \
@@ -369,7 +371,12 @@ SIGNOFF_STEPS_1.3 = $(SIGNOFF_LAYOUT_STEPS) tile-low-power-insertion tile-low-po
 	low-power-shift-ir low-power-drop-maps
 SIGNOFF_STEPS_2.0 = $(SIGNOFF_LAYOUT_STEPS) release-1.3-layouts tile-compact-final tile-compact-views \
 	cluster-compact-final tile-compact-signoff cluster-compact-signoff tile-compact-gate-enables \
-	check-floorplan-compact compact-checks compact-ir-phases compact-drop-maps handoff-checks
+	check-floorplan-compact compact-checks compact-ir-phases compact-drop-maps views-2.0
+SIGNOFF_STEPS_2.1 = $(SIGNOFF_LAYOUT_STEPS) release-1.3-layouts tile-compact-final tile-compact-views \
+	cluster-compact-final release-2.0-layouts tile-spares-final tile-spares-views cluster-spares-final \
+	tile-spares-signoff cluster-spares-signoff tile-spares-gate-enables check-floorplan-spares spares-checks \
+	spares-flat-boundary spares-ir-phases spares-drop-maps tile-spares-trial-signoff cluster-spares-trial-signoff \
+	handoff-checks
 SIGNOFF_STEPS = $(SIGNOFF_STEPS_$(SIGNOFF_RELEASE))
 SIGNOFF_BUILD = build/signoff-steps-$(SIGNOFF_RELEASE)
 
@@ -418,7 +425,7 @@ signoff-release-1.2:
 	$(call count_steps,$(SIGNOFF_RELEASE_1_2_BUILD),$(SIGNOFF_RELEASE_1_2_STEPS))
 
 # hand-off views of both levels
-.PHONY: views views-1.3 views-2.1 tile-handoff cluster-handoff
+.PHONY: views views-1.3 views-2.0 tile-handoff cluster-handoff
 
 # The stand-alone constraints, the sign-off netlists and each corner's parasitics are written into the folders
 # after the views.
@@ -430,11 +437,10 @@ views-1.3:
 	$(MAKE) --no-print-directory views check-handoff-sdc check-views scan-description integration-description \
 		HANDOFF_RELEASE=1.3 CHECKS_BUILD=build/checks/release_1_3
 
-# release 2.1's views, constraints and view checks in a folder of their own, and its scan, integration and spare
-# tables
-views-2.1:
+# release 2.0's views, constraints and view checks in a folder of their own, and its scan and integration tables
+views-2.0:
 	$(MAKE) --no-print-directory views check-handoff-sdc check-views scan-description integration-description \
-		spare-leaves HANDOFF_RELEASE=2.1 CHECKS_BUILD=build/checks/release_2_1
+		HANDOFF_RELEASE=2.0 CHECKS_BUILD=build/checks/release_2_0
 
 TILE_VIEWS = $(TILE_BUILD)/cgra_tile.lef $(foreach corner,SS TT FF,$(TILE_BUILD)/cgra_tile_$(corner).lib)
 HANDOFF_TILE_BUILD = $(HANDOFF_TILE_VIEWS)

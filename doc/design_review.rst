@@ -266,3 +266,73 @@ and the sign-off rules, and the plan was changed to the fixes below.
      - the corrected sentences of the specification's section Floorplan, Tile, flow/tile/pins.tcl reused unchanged, the
        chain-hop wording, CI's new steps (equivalence of the compact tile's placed netlist, and the floorplan and scan
        check of both placed levels), and the ``eco1_bench`` row of signoff/pending carried over
+
+ECO-ready base
+--------------
+
+The plan for release 2.1 (spare groups, revision cells and the cluster's hold buffers, in release 2.0's outlines) was
+reviewed against the requirements, the released records, the flow's scripts and the sign-off rules, and the plan was
+changed to the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 30 18
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Spares added after synthesis reach the tile's floorplan rule. The 66.42 um core holds at most
+       0.56 x 66.42² = 2,470.5 um² of cells and the netlist has 2,450.5 um², so 25 groups of about 1.15 um² step the rule
+       to a 69.12 um die (4,777.6 um², over the 4,710 um² goal) and the cluster's column pitch to 79.056 um (about
+       52,699 um², over 52,500 um²). The floorplan's tie-fanout repair would also give every tied spare input a tie
+       cell of its own, and a dont_touch spare flop stops the tree builder.
+     - blocks a requirement
+     - Both outlines are set to release 2.0's figures. The spares are created after the tie repair and the scan swap,
+       at global placement, and fixed. Gates and ties are dont_touch, flops are not. Release 2.1 has hooks of its own,
+       and the scripts of releases 1.2, 1.3 and 2.0 are unchanged.
+     - the die figures in sign-off, 4,703.2 um² and 52,024.9 um² (tile-s-01, cluster-s-01); the 2.1 tile's floorplan DEF byte for byte tile-c-01's; ``make check-spare-inventory`` on both levels (36 and 51 groups whole with their own tie pair, 468 and 671 spare and revision cells unchanged from placement to the final DEF); the tree builder leaving the 36 spare flops out (2,613 clock pins, as in tile-c-01); and releases 1.2, 1.3 and 2.0's DEFs compared byte for byte in the release run
+   * - The 10 um reach fails at the planned spacing. A FIFO flop at the end of an 11.34 um west-band row, midway between
+       groups 20 um apart, is 10.5 to 11.5 um from either. A logic cell in the horizontal channel is about 70 um from the
+       nearest group, since no group was planned in a channel. A 5 x 5 grid at 13 um leaves a core corner 10.2 um from
+       its group.
+     - serious
+     - West and east bands at most 16 um apart, south at most 18 um, groups in the horizontal channel wherever it holds
+       logic cells, and the tile on a 6 x 6 grid about 11 um apart (7.8 um worst). The check counts sign-off's logic
+       cells and measures the straight-line distance to the nearest cell of a whole group.
+     - ``make check-spare-reach`` on the placed and final DEF of both levels, every logic cell within reach: worst 7.50 um at the tile (17,118 cells) and 8.81 um at the cluster (9,305 cells, an ingress FIFO flop next to the channel group h00), and its bad case in tests/cases/spare_reach
+   * - Any odd grid that meets the reach puts a fixed group at the tile's core centre, in the switch box's middle, where
+       tile-c-01 left all 41 tracks of its overflow (tightest bin 108%) and where the worst setup path (+1.4 ps, from
+       ``w_out_ready[0]`` through the fork's ready) runs.
+     - serious
+     - An even 6 x 6 grid with no group at the centre. A group in a bin above 100% of tile-c-01's congestion map moves
+       to the nearest bin below it. A run with more overflow than 41 tracks or less setup than release 2.0's is stopped
+       and read.
+     - tile-s-01's global route (runs/tile_07_spares.rst): 20 tracks of overflow against tile-c-01's 41, the tightest area at 107% against 108%, setup +11.5 ps at global route; no group lies in a gcell above 100% of tile-c-01's map (the nearest 0.71 um from one), so none moved
+   * - An ECO that connects a spare flop to the nearest clock leaf gets the wrong clock. In the west band the nearest
+       leaf is one of 32 per-entry FIFO gates, whose flop clocks once in 16 words. In the tile most leaves are behind
+       one of 77 gates, and a configuration gate opens only on a ring write, which is refused during a run. Beside node
+       0 a ``ring_clk`` leaf makes an unsynchronized crossing.
+     - serious
+     - The spare inventory in the integration notes names each group's nearest ungated ``clk`` leaf and, in the south
+       band, the nearest ``ring_clk`` leaf. An ECO connects a spare flop to the clock and gate of the registers it
+       works with. The cluster's layouts hold no per-entry FIFO gate (its only gate is the capture gate), so the
+       west band's leaves are ungated, and the rule still stands for the tile's 77 gates.
+     - the spare inventory in the integration notes, section Spares for metal-only ECOs (``make spare-leaves``), with each group's nearest ungated ``clk`` leaf and clock in test, and the south band's ``ring_clk`` leaves
+   * - The trial change only moved revision pins between tie cells at the cluster. It used no spare gate, touched no
+       tile, and with ``--only frozen`` alone it passes even with an open, a short or a DRC marker on the rerouted nets.
+     - serious
+     - A tile trial puts one group's two inverters in series into a non-critical net beside the switch box's middle.
+       Both trials run frozen (base layers), routing, drc, lvs, slack and rtl, each in its own output folder.
+     - the tile trial (inverters of t20 in series into ``_12868_``, 2.29 um from the core centre) and the cluster trial (revision 2), each through ``signoff run --only frozen,routing,drc,lvs,slack,rtl`` in its own output folder, with the nets rerouted and the cells moved recorded (runs/tile_07_spares.rst, runs/cluster_07_spares.rst)
+   * - The hold goal of 5.5%, called release 1.3's level, is below release 1.3's 5.55%. Removing all 374 data-pin
+       buffers leaves about 5.85%, and 5.5% needs about 460 buffers removed, more than the west band gained since
+       release 1.3.
+     - serious
+     - The cause is named from the hold paths first, and the goal is at most 6.0%, spares counted. The hold paths showed
+       no per-entry gated clocks: the storage flops are enable flops on 28 ungated leaves, 8 to 22 ps after the
+       registers' mean. Most buffers came from the repair after global routing, which saw hold misses that no
+       sign-off mode has, because the flow's constraints left both inputs of the test controller's mode multiplexer
+       live and compared the capture gate's late branch with ``clk``'s early one. The 2.1 flow times only the
+       functional branch during repair.
+     - ``scripts/hold_buffers.py`` on cluster-s-01's final DEF: 590 buffers, 2.72% of the cell area with the spares counted (release 2.0: 1,766, 7.45%), by band in runs/cluster_07_spares.rst, and sign-off's hold in every mode

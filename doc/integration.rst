@@ -210,13 +210,45 @@ them high unless a pattern drives them. The shift and capture protocol, the chai
 positions and inversion parity, and what the SoC must provide to share the tester's pins and shift clocks between
 four clusters are in the scan chain description (Scan chains and shift groups).
 
+Spares for metal-only ECOs
+--------------------------
+
+Both levels carry groups of spare cells and the cluster carries its revision in tie cells, so that a logic fix or a
+new revision can be made in the metal layers alone. A group holds two ``INVx1``, a ``BUFx2``, two ``NAND2xp5``, two
+``NOR2xp33``, an ``AOI22xp5``, an ``OAI22xp5``, an ``XOR2xp5``, an ``SDFHx1`` and one ``TIEHIx1`` and one
+``TIELOx1``, all RVT, named ``spare_<group>_<cell>`` (the specification's section Spare groups and revision cells).
+Every logic cell of either level lies within 10 um of a whole group. The tile holds 36 groups, ``t00`` to ``t35``,
+and the cluster 51: ``r00`` beside node 0's read multiplexer, ``s00`` to ``s18`` along the south band, ``w00`` to
+``w09`` and ``e00`` to ``e09`` along the west and east bands, and ``h00`` to ``h10`` in the horizontal channel's slots
+that hold logic cells. Every input is on its group's ``spare_<group>_high`` or ``spare_<group>_low`` net and every output
+is open. The gates, the ties and the two tie nets are dont_touch in the databases, so an ECO script lifts that on the
+cells and nets that it changes.
+
+A spare flop has no clock. An ECO connects it to the clock and the clock gate of the registers that it works with,
+never to the nearest leaf. In the tile most leaves are behind one of 77 clock gates, and a configuration gate opens
+only on a ring write, which is refused during a run. Beside node 0 the nearest leaf can be ``ring_clk``'s, which would
+make an unsynchronized crossing. A spare flop's ``SE`` and ``SI`` stay tied unless the ECO stitches it into a chain, and
+the ECO states the scan coverage that its flop lacks. The tables below give each group's nearest ungated leaf of
+``clk``, with the clock that the leaf carries in test, and for the south band the nearest leaf of ``ring_clk``.
+
+.. include:: spare_leaves_tile.rst.inc
+
+.. include:: spare_leaves_cluster.rst.inc
+
+The revision (bits 3 to 0 of the identity register, value 1) comes from four pairs of tie cells beside group ``r00``,
+``u_ring_controller.u_ring_core.u_revision_cells.u_bit_<n>_high`` (``TIEHIx1``) and ``..._low`` (``TIELOx1``). A new
+revision moves each changed bit's net to the other cell of its pair. The trial change to revision 2 moved bits 0 and 1
+and rerouted only their nets (runs/cluster_07_spares.rst).
+
 Views handed over
 -----------------
 
 ``make views`` writes the hand-off views of both levels from their final layouts into ``build/handoff/cluster`` and
-``build/handoff/tile``. They are those of release 2.0: the compact tile, and the compact cluster with the compact tile
-in its eight places. ``make views-1.3`` writes release 1.3's (the low-power tile, and the cluster after ECO 1 with it)
-into ``build/handoff-1.3`` with its view checks, and its tables into the section Release 1.3 below. ``make tile-handoff`` and ``make cluster-handoff`` write the layouts, abstracts
+``build/handoff/tile``. They are those of release 2.1: the tile with its spare groups, and the cluster with its spare
+groups and revision cells and that tile in its eight places. ``make views-2.0`` writes release 2.0's (the compact tile
+and cluster) into ``build/handoff-2.0`` with its view checks, and its tables into the section Release 2.0 below, and
+``make views-1.3`` writes release 1.3's (the low-power tile, and the cluster after ECO 1 with it) into
+``build/handoff-1.3`` and the section Release 1.3. ``make tile-handoff`` and ``make cluster-handoff`` write the layouts, abstracts
 and timing views of one level each, and ``make handoff-sdc`` the netlists, parasitics and constraints of both. The
 timing views are written one corner a session, from the functional constraints without their driving cells, and the
 tile's with every input of a gate timed alone, as sign-off times it.
@@ -300,14 +332,48 @@ compared 614 figures of the tile and 312 of the cluster at each of SS and FF and
 LEF check passed at both levels (323 tile pins and 203 cluster pins), and ``make check-handoff-sdc`` found all twelve
 sets within 0.1 ps of the sessions that wrote them and of sign-off's worst slacks. Since release 2.0 the tile's
 stand-alone constraints are written from the low-power tile's constraints, which bound the side inputs to the clock
-gates' enable pins; release 1.3's set at commit d828fb1 was written from the released tile's and lacks that bound.
+gates' enable pins; release 1.3's set at commit d828fb1 was written from the released tile's and lacks that bound. On the views of release 2.1, written from the layouts of tile-s-01 and
+cluster-s-01, ``make check-views`` compared 614 tile figures and 312 cluster figures at each of SS and FF. One cluster
+figure is beyond the tolerance, on the safe side: the view asks 10.7 ps more setup at ``s0_axis_tvalid`` at SS
+(108.0 ps against 97.3 ps in the layout), the figure that read 10.1 ps at release 1.1, and signoff/pending lists it.
+The LEF check passed at both levels, and ``make check-handoff-sdc`` found all twelve sets within 0.1 ps.
+
+Release 2.1 against release 2.0
+-------------------------------
+
+Release 2.1 is release 2.0 with spare groups at both levels and the identity register's revision in tie cells. The
+outline, pins, layers, bump map and signed-off placements are release 2.0's, so an SoC that placed release 2.0 takes
+release 2.1 in the same slot. It became the hand-off with the commit that recorded its sign-off at both levels; the
+tables of these notes are release 2.1's, and release 2.0's stand under Release 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - cluster outline, tile, bumps, pins
+     - 329.94 x 157.68 um, 68.58 um square, 7 x 4 from (14.97, 3.84) um
+     - the same
+   * - spare groups
+     - none
+     - 36 in each tile and 51 at the cluster
+   * - revision
+     - 1, folded into node 0's read logic
+     - 1, from four pairs of tie cells, settable in metal
+   * - power on the FIR workload
+     - 52.591 mW
+     - 52.709 mW
+   * - clock insertion delay at SS, TT and FF
+     - the table under Release 2.0
+     - the table under Clocks
 
 Release 2.0 against release 1.3
 -------------------------------
 
 Release 2.0 is the same cluster, with the same ports, layers and order of the pins along each edge, laid out in a
 smaller outline around a smaller tile. It became the hand-off with the commit that recorded its sign-off at both
-levels; the tables of these notes are release 2.0's, and release 1.3's stand in the next section.
+levels, and release 2.1 has since taken its place; release 1.3's tables stand under Release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -349,6 +415,17 @@ VDD and VSS over every bump, and the IR drop of both phases is judged: phase 0 w
 with VSS on it. The specification's section Power grid gives the drop at each phase. Release 1.3 was signed off for one
 phase only, so its instances had to stand 100 um apart across, and its 346.36 um width took a slot of 400 x 200 um.
 Release 2.0 fits a slot of 350 x 200 um on any 50 um step, 12.5% less area a cluster.
+
+Release 2.0
+-----------
+
+Release 2.0's outline, pins, bumps and clock insertion, written by ``make views-2.0`` from its layouts.
+
+.. include:: release_2_0/integration_outline.rst.inc
+
+.. include:: release_2_0/integration_power.rst.inc
+
+.. include:: release_2_0/integration_clock.rst.inc
 
 Release 1.3
 -----------

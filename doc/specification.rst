@@ -735,6 +735,146 @@ floorplan DEF, cluster-c-01) found:
 
 The clock multiplexers' region holds its 14 cells, 1.49 um², in 69.98 um² of rows (cluster-c-01).
 
+Spare groups and revision cells (release 2.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 is release 2.0 with the base that a metal-only ECO needs: groups of spare cells at both levels, and a
+revision that a metal change can set. The outlines, bands, channels, tile origins and bump map are release 2.0's and
+are set as figures. They are not sized again from the cell area, because the tile's floorplan rule leaves room for
+only 2,470.5 - 2,450.5 = 20 um² more cells in the 66.42 um core (0.56 x 66.42² um²) before it steps to a 69.12 um die
+of 4,777.6 um², over the goal of 4,710 um² and off the cluster's column pitch.
+
+A spare group holds the cells that a small logic fix usually needs: two inverters and a buffer to invert or repower,
+two NAND2 and two NOR2 to gate or combine, an AOI22 and an OAI22 to select a bit, an XOR2 to flip a bit under a
+condition, and one scan flop to hold a bit. ECO 1's change (an OR4 and an inverter) fits in one group as two NOR2, a
+NAND2 and an inverter. Every cell is RVT at its smallest drive, which keeps the leakage of unused spares to that of
+the cheapest flavour:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Master
+     - Inputs tied
+     - Area
+   * - ``inv_0``, ``inv_1``
+     - ``INVx1``
+     - low
+     - 2 x 0.0437 um²
+   * - ``buf``
+     - ``BUFx2``
+     - low
+     - 0.0729 um²
+   * - ``nand2_0``, ``nand2_1``
+     - ``NAND2xp5``
+     - high
+     - 2 x 0.0583 um²
+   * - ``nor2_0``, ``nor2_1``
+     - ``NOR2xp33``
+     - low
+     - 2 x 0.0583 um²
+   * - ``aoi22``
+     - ``AOI22xp5``
+     - low
+     - 0.0875 um²
+   * - ``oai22``
+     - ``OAI22xp5``
+     - high
+     - 0.0875 um²
+   * - ``xor2``
+     - ``XOR2xp5``
+     - low
+     - 0.1312 um²
+   * - ``dff``
+     - ``SDFHx1``, the design's scan flop
+     - ``CLK``, ``D``, ``SE`` and ``SI`` low
+     - 0.3645 um²
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1``, ``TIELOx1``
+     -
+     - 2 x 0.0437 um²
+   * - group
+     - 13 cells
+     -
+     - 1.152 um²
+
+A group's cells are named ``spare_<group>_<cell>``, and its tie cells drive the nets ``spare_<group>_high`` and
+``spare_<group>_low``, which hold every input of the group and nothing else. Every output is left unconnected. The
+groups are created after the first global placement, once the floorplan's tie-fanout repair and the scan swap are
+done, so that the repair cannot give each tied input a tie cell of its own. Their cells are placed on legal sites,
+side by side in two rows, and fixed there. The gates and ties are dont_touch. The flop is not, because a dont_touch flop
+stops the tree builder, and the spare inventory check shows that no later stage sizes or moves it. A spare flop has
+no clock and is in no chain, so the trees and chains are release 2.0's.
+
+Every logic cell of a level (buffers, ties, taps, fill and decaps aside) must lie within 10 um, centre to centre in a
+straight line, of a cell of a whole group, on the placed and the final DEF. The grids follow from that reach:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Groups
+     - Worst point
+     - Distance to the group's centre
+   * - tile core, 66.42 um square
+     - 6 x 6, one in the centre of each 11.07 um square
+     - a square's corner, 5.535 um from its centre each way
+     - 7.83 um
+   * - cluster west and east bands, rows 11.34 um wide
+     - in the middle of the rows, at most 16 um apart
+     - a row's end, midway between two groups
+     - 9.81 um (5.67 um and 8 um)
+   * - cluster south band, 24 rows, 6.48 um high
+     - in the middle of the rows, at most 18 um apart
+     - a corner of the rows, midway between two groups
+     - 9.57 um (9 um and 3.24 um)
+   * - horizontal channel, 9.18 um
+     - in the middle of the channel, wherever it holds logic cells
+     - the channel's edge
+     - 4.59 um across
+
+A 5 x 5 grid at 13 um would leave a core corner 10.2 um from its group, and groups 20 um apart in the bands would
+leave the end of a west-band row 10.5 to 11.5 um from either. The tile's grid is even, so no group sits at the core
+centre, in the switch box's middle, where release 2.0's tile left its global-route overflow and runs its worst setup
+path. A group that falls in a global-route bin filled above 100% in release 2.0's tile (tile-c-01) moves to the
+nearest bin below 100%. The cluster also holds one group beside node 0's read multiplexer.
+
+Revision cells
+^^^^^^^^^^^^^^
+
+The identity register's revision (bits 3 to 0, value 1) comes from four pairs of tie cells beside node 0's read
+multiplexer, instead of constants that synthesis folds into the multiplexer. The wrapper ``revision_cells``
+instantiates each pair (``u_bit_<n>_high``, a ``TIEHIx1``, and ``u_bit_<n>_low``, a ``TIELOx1``), and bit n takes
+the high cell where ``IDENTITY_REVISION`` has a 1 and the low cell otherwise. A metal-only change sets any revision by
+moving a bit's net from one cell of its pair to the other. The cells are kept through synthesis, are not duplicated
+by the tie-fanout repair, and are placed and fixed beside the multiplexer with the group ``r00``.
+
+The change is the cluster's RTL, but ``rtl/`` must still rebuild releases 1.2 to 2.0, so it is a patch in ``eco/``
+applied after ECO 1's to a copy of the sources. The tile's RTL is unchanged.
+
+Hold repair and timing views
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The cluster's flow constraints hold every mode's clocks at once, so both inputs of the test controller's mode
+multiplexer are live in the flow, while each sign-off mode selects one. Release 2.1's flow disables the multiplexer's
+arc from the capture gate while it repairs timing after the tree and after global routing, so that hold repair times
+``clk`` as the functional mode does. That takes the cluster's hold buffers from 1,067 to 590 in otherwise equal
+layouts (2.72% of the cell area, cluster-s-01). The tile's threshold step after routing keeps every register path
+at 20 ps of slack or more, because the timing views' writer counts some register paths up to 16.6 ps worse than the
+timer, which had put the view's minimum period over the clock period.
+
+ECOs on the spares
+^^^^^^^^^^^^^^^^^^
+
+A metal-only ECO moves the inputs it needs from a group's tie nets to the nets of the fix and connects the outputs.
+Each spare input that it leaves unused stays on its tie net, so no input floats. A spare flop is connected to the
+clock and the clock gate of the registers it works with, never simply to the nearest clock leaf. In a band that leaf
+can be one of the ingress FIFOs' per-entry gates, which opens once in 16 words. In the tile most leaves are behind one
+of 77 gates, and a configuration gate opens only on a ring write. Beside node 0 the nearest leaf can be ``ring_clk``'s,
+which would make an unsynchronized crossing. The ECO connects the flop's ``SE`` and ``SI`` into a chain or leaves them
+tied, and states the loss of scan coverage. The integration notes list each group's nearest ungated leaf of ``clk``
+and, in the south band, of ``ring_clk``.
+
 Power grid
 ----------
 
@@ -1258,4 +1398,10 @@ rule sizes from it, and lays the cluster after ECO 1 out again around that tile 
 RTL, constraints and ports, with the order of the pins along each edge, are those of release 1.3, and its build
 folders and flow settings are its own, so the released layouts rebuild as before. Its sizes are derived under
 Floorplan, Compact tile and Compact cluster, and its bumps under Power grid. Both levels passed sign-off (tile-c-01
-and cluster-c-01), and release 2.0 has been the hand-off since the commit that recorded those runs.
+and cluster-c-01), and release 2.0 was the hand-off from the commit that recorded those runs until release 2.1.
+
+Release 2.1 adds spare groups to both levels of release 2.0 and takes the cluster's revision from tie cells, in
+release 2.0's outlines, pins and bump map (Floorplan, Spare groups and revision cells). Its revision patch is applied
+after ECO 1's to a copy of the sources, and its build folders, hooks and configurations are its own, so releases
+1.2 to 2.0 rebuild as before. Both levels passed sign-off (tile-s-01 and cluster-s-01), and release 2.1 has been the
+hand-off since the commit that recorded those runs.
