@@ -6,63 +6,65 @@ under a top level with two AXI4-Stream ingress and two egress ports, a configura
 controller with five staggered shift groups. It is built in ASAP7 for 850 MHz at the slow corner (SS, 0.63 V, 100 C).
 The tile is hardened once and placed eight times, all R0.
 
-![Routed cluster of release 2.0: eight tiles, stream bands west and east, ring and test band south](runs/cluster_compact_layout.png)
+![Routed cluster of release 2.1: eight tiles, stream bands west and east, ring and test band south, spare groups framed](runs/cluster_spares_layout.png)
 
 ## Release
 
-Release 2.0 is the compact derivative: the low-power tile's netlist in an outline of its own, sized by the tile's
-floorplan rule at 56% (68.58 um square, 6.0% less area), and the cluster after ECO 1 synthesized again from its patched
-sources and laid out around that tile with bands sized from the cells that they hold (329.94 x 157.68 um, 8.5% less
-area). Nothing in the function changes: RTL, testbench, ports, clocks, modes, pin order along each edge and the locked
-limits are release 1.3's. Both levels give SIGNOFF PASS with every goal met: the compact tile (tile-c-01,
-runs/tile_06_compact.rst) and the compact cluster (cluster-c-01, runs/cluster_06_compact.rst), whole sign-off runs
-with `--record` on the layouts of commit 8b2dc6c. The project's own checks pass on both final netlists, and the IR drop
-is judged at both bump phases of a 50 um step. The release run of 2.0, `make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release` in a fresh clone
-at commit 98ec022 (runs/release_2_0.rst), passed all 22 steps in 74 minutes of step time: releases 1.2's and 1.3's DEFs
-came out byte for byte, the compact DEFs equalled tile-c-01's and cluster-c-01's, both levels gave SIGNOFF PASS with
-the release bars (29 and 31 checks, the record check among them), and every own check, IR phase run and view check
-passed with the same figures. **Release 2.0 is signed off.**
+Release 2.1 is release 2.0 with the base that a metal-only ECO needs: 36 spare groups in each tile and 51 at the
+cluster, each within 10 um of every logic cell, and the identity register's revision taken from four pairs of tie
+cells that a metal change can move. It also cuts the cluster's hold buffers from 7.45% to 2.72% of its cell area, at
+their cause: the flow's hold repair compared the test controller's capture branch with the functional one, which no
+sign-off mode does. Function, ports, pin order, outlines, bands, bump map and the locked limits are release 2.0's.
+Both levels give SIGNOFF PASS with every goal met, in whole sign-off runs with `--record`: the tile (tile-s-01,
+runs/tile_07_spares.rst, layouts of commit 82c04f4) and the cluster (cluster-s-01, runs/cluster_07_spares.rst,
+layouts of commit ef6df81). The project's own checks pass on both final netlists, the IR drop is judged at both bump
+phases on both workloads, and both trial metal-only changes pass their sign-off checks. **Release 2.1 is signed off
+and is the hand-off.** The release run of 2.1 from a fresh clone is listed under Closed and open.
 
-Release 1.3 (the low-power tile in the released outline, under the cluster after ECO 1) stays buildable and is signed
-off with its one listed exception, the tile's utilization of 52.7% at the floorplan (runs/release_1_3.rst); its two
-DEFs still come out of `make` byte for byte, and `make signoff-release-1.3` and `make views-1.3` run its sign-offs and
-write its views. Release 1.2, at commit e0b7a94, is the released tile under the cluster after ECO 1
-(runs/release_1_2.rst), and `make signoff-release-1.2` runs its sign-offs. Release 1.1, at commit 4c86f44, is the
-cluster without the ECO (runs/release_1_1.rst).
+Release 2.0 (the compact derivative, tile-c-01 and cluster-c-01) stays buildable: its two DEFs come out of `make`
+byte for byte (`make release-2.0-layouts`), `make signoff-release-2.0` runs its sign-offs and `make views-2.0` writes
+its views to build/handoff-2.0. Release 1.3 (the low-power tile under the cluster after ECO 1, with its one listed
+exception, runs/release_1_3.rst), release 1.2 at commit e0b7a94 (runs/release_1_2.rst) and release 1.1 at commit
+4c86f44 (runs/release_1_1.rst) stay as before, with `make signoff-release-1.3`, `make views-1.3` and
+`make signoff-release-1.2`.
 
 ## Targets and results
 
-| Target | Release 2.0 | Release 1.3 | From | State |
+| Target | Release 2.1 | Release 2.0 | From | State |
 |---|---|---|---|---|
-| Die area: tile at most 4,710 um2, cluster at most 52,500 um2 (this release's goals) | tile 4,703.2 um2, cluster 52,024.9 um2 | 5,004.2 um2, 56,857.8 um2 | sign-off, tile-c-01 and cluster-c-01 | met |
-| Power on the FIR workload: tile at most 6.07 mW, cluster at most 52.81 mW | tile 6.024 mW, cluster 52.591 mW | 6.062 mW, 52.718 mW | sign-off power at TT | met |
-| Setup and hold in func, shift and capture at SS and FF, 5% OCV: tile | setup +1.4 ps, hold +7.3 ps | +4.6 ps, +7.6 ps | tile sign-off | met |
-| The same at the cluster, with the tile's views | setup +133.1 ps, hold +9.2 ps | +132.0 ps, +6.8 ps | cluster sign-off | met |
-| Flat timing of both netlists, every mode, SS and FF, the binding check | setup +13.5 ps, hold +7.3 ps, no loop; hold difference 0.1 ps against 10 ps; every input of a gate timed alone, the timer at most 0.30 ps more optimistic than sign-off | +12.8 ps, +8.0 ps, no loop; 0.0 ps; 0.18 ps | `make compact-checks` | met |
-| Tile utilization 56% within 2 points (the floorplan check) | 56.2% at the floorplan, 58.7% placed, 60.1% routed | 52.7% at the floorplan, not met, listed | own floorplan check | met |
+| Die area: tile at most 4,710 um2, cluster at most 52,500 um2 | tile 4,703.2 um2, cluster 52,024.9 um2 (release 2.0's outlines, set as figures) | the same | sign-off, tile-s-01 and cluster-s-01 | met |
+| Power on the FIR workload: tile at most 6.07 mW, cluster at most 52.81 mW | tile 6.047 mW, cluster 52.709 mW | 6.024 mW, 52.591 mW | sign-off power at TT | met |
+| Setup and hold in func, shift and capture at SS and FF, 5% OCV: tile | setup +5.6 ps, hold +7.6 ps | +1.4 ps, +7.3 ps | tile sign-off | met |
+| The same at the cluster, with the tile's views | setup +88.9 ps, hold +10.9 ps | +133.1 ps, +9.2 ps | cluster sign-off | met |
+| Flat timing of both netlists, every mode, SS and FF, the binding check | setup +29.0 ps, hold +7.8 ps, no loop; hold difference 0.0 ps against 10 ps; the timer within 0.50 ps of sign-off | +13.5 ps, +7.3 ps; 0.1 ps | `make spares-checks` | met |
+| Flat timing by boundary class against release 2.0 | at least 99.3 ps of setup at SS (the ready return into ingress 1's splitter, 148.8 ps in release 2.0) and 76.2 ps of hold at FF in every class | at least 148.8 ps of setup | `make spares-flat-boundary` | met |
+| Tile utilization 56% within 2 points (the floorplan check, spares counted) | 57.1% at the floorplan, 59.6% placed, 60.9% routed | 56.2%, 58.7%, 60.1% | own floorplan check | met |
+| Spare reach: every logic cell within 10 um of a whole group, placed and final DEF | tile worst 7.50 um (17,118 cells), cluster worst 8.81 um (9,305 cells) | no spares | `make check-spare-reach` | met |
+| Spare inventory: groups whole, outputs open, nothing resized or moved after placement, revision cells once each | 36 and 51 groups, 468 and 671 cells unchanged, revision 1 | no spares | `make check-spare-inventory` | met |
+| Cluster hold buffers at most 6.0% of cell area, spares counted (this release's goal) | 2.72% (590 buffers) | 7.45% (1,766) | own script, final layout | met |
 | One FIR output per cycle (40 taps) | 1,000 cycles per 1,000 outputs | the same | bench, `+test=workload` | met |
-| IR drop on the FIR workload: tile 0.6%, cluster 1.8%, so 3% at 1.25 times the power | tile 0.140% VDD, 0.127% VSS; cluster worst of both bump phases 1.316% VDD and 1.275% VSS (phase 1); 1.25 times the sum at most 1.82% | tile 0.125%, 0.121%; cluster 1.244%, 1.111% at one phase | tile-c-01, cluster-c-01, `make compact-ir-phases` | met |
-| IR drop with every chain shifting at 100 MHz, 3% | tile 0.021%; cluster worst 0.405% VDD (phase 1) at 13.32 mW | 0.016%; 0.347% | `make compact-ir-phases` | met |
-| SLVT at most 28% of cells | tile 8.7%, cluster 2.5% | 8.8%, 2.9% | own script, final netlists | met |
-| Hold buffers under 8% of cell area | tile 0.78%, cluster 7.45% | 0.80%, 5.55% | own script, final layouts | met |
+| IR drop on the FIR workload: tile 0.6%, cluster 1.8%, so 3% at 1.25 times the power | tile 0.126%; cluster phase 0 1.086% VDD, 1.264% VSS; phase 1 1.388% VDD, 1.295% VSS; 1.25 times the sum at most 1.89% | tile 0.140%; cluster worst 1.316% | tile-s-01, cluster-s-01, `make spares-ir-phases` | met |
+| IR drop with every chain shifting at 100 MHz, 3% | tile 0.016%; cluster worst 0.355% VDD (phase 1) at 13.26 mW | 0.021%; 0.405% | `make spares-ir-phases` | met |
+| SLVT at most 28% of cells | tile 9.9%, cluster 2.8% | 8.7%, 2.5% | own script, final netlists | met |
+| Hold buffers under 8% of cell area | tile 0.71%, cluster 2.72% | 0.78%, 7.45% | own script, final layouts | met |
 | Chains within 10% of each other | 1,242 to 1,308 flops, spread 5.0% | the same | own chain check | met |
 | Shift simulation with all five groups staggered, final netlists | 18 chains, 1,326 bits, capture step with no unknown bit | the same | own shift check | met |
-| Floorplan and scan check, both placed levels; the cluster's band floors | pass; west and east band rows 11.34 um wide, each under an M7 strap of both nets | tile outside the band | `make check-floorplan-compact` | met |
-| Clock gates take scan_en, side-input bound at every enable | 10 of 77 enables reached from a side input, all bounded, worst 7.6 ps | 13.0 ps | `make tile-compact-gate-enables` | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS at the compact tile (28 checks) and the compact cluster (30) | SIGNOFF PASS (28 and 30) | whole runs with `--record` | met |
+| Floorplan and scan check, both placed levels; the cluster's band floors | pass | pass | `make check-floorplan-spares` | met |
+| Clock gates take scan_en, side-input bound at every enable | 10 of 77 enables reached from a side input, all bounded, worst 11.3 ps | 7.6 ps | `make tile-spares-gate-enables` | met |
+| Trial metal-only changes, frozen base layers, routing, drc, lvs, slack, rtl | tile: two spare inverters in series into a net 2.29 um from the core centre, 4 nets rerouted, no cell moved; cluster: revision 2, 4 nets rerouted, no cell moved; both pass | none | `make tile-spares-trial-signoff`, `make cluster-spares-trial-signoff` | met |
+| Sign-off (`signoff run`) | SIGNOFF PASS at the tile (28 checks) and the cluster (30) | SIGNOFF PASS (28 and 30) | whole runs with `--record` | met |
 
-The figures of release 2.0 come from the sign-off runs tile-c-01 and cluster-c-01 on the layouts of commit 8b2dc6c, and
-from the own checks and IR phase runs on the same layouts (runs/tile_06_compact.rst and runs/cluster_06_compact.rst);
-the release run at commit 98ec022 rebuilt the same DEFs and gave the same figures.
-Those of release 1.3 come from its release run at commit d828fb1. The cluster's hold buffers rose by a third, most of
-them in the narrower west band before the ingress FIFOs, and leave 0.55 points to the limit.
+The figures of release 2.1 come from the sign-off runs tile-s-01 and cluster-s-01 and from the own checks, IR phase
+runs and trials on the same layouts (runs/tile_07_spares.rst and runs/cluster_07_spares.rst). Those of release 2.0
+come from tile-c-01 and cluster-c-01 and its release run at commit 98ec022 (runs/release_2_0.rst). The cluster's
+setup fell from +133.1 to +88.9 ps; its worst path now runs from tile r0c0's `n_in_ready[1]` into ingress 1's
+splitter. Power leaves 0.023 mW at the tile and 0.10 mW at the cluster.
 
-Sign-off's `rtl` check of the compact tile, like the low-power tile's, notes that it is not a full proof: 141 of the
-tile's 7,993 compare points, the multipliers' partial products (`stage_1_product`), rest on 20,000 random cycles. The
-project's own equivalence run proves the compact tile's placed and routed netlists equal to the RTL
-(`make tile-compact-equivalence`, with `TILE_C_EQUIVALENCE_STAGE=6_final` for the routed one): exit 0 at all 172
-output compare points, with registers not paired one to one, so the partial products are proved through the outputs
-that they drive, not as compare points of their own.
+Sign-off's `rtl` check of the tile notes that it is not a full proof: 140 of the tile's 7,993 compare points, the
+multipliers' partial products (`stage_1_product`), rest on 20,000 random cycles. The project's own equivalence run
+proves the 2.1 tile's placed and routed netlists equal to the RTL (`make tile-spares-equivalence`, with
+`TILE_S_EQUIVALENCE_STAGE=6_final` for the routed one): exit 0 at all 172 output compare points for each, with registers not paired one to one, so the
+partial products are proved through the outputs that they drive, not as compare points of their own.
 
 ## Sizes and RTL freeze
 
@@ -81,6 +83,8 @@ settings. `PE_COUNT` is 5, the largest accepted, because four PEs would have pla
 | Compact tile (release 2.0) | | 16,429 (the low-power netlist) | 18,266 | 68.58 um square, core 66.42 um | 56.2% at the floorplan, 60.1% routed |
 | Compact cluster's own logic (release 2.0) | | 9,321 | 14,628 | 329.94 x 157.68 um | bands 38.9%, 33.8%, 29.4% (west, east, south) |
 | Whole compact cluster (release 2.0) | about 195,000 | 140,753 | 160,756 | | |
+| Tile with spares (release 2.1) | | 16,429 (the low-power netlist) | 18,674, of them 468 spare cells | 68.58 um square, core 66.42 um | 57.1% at the floorplan with the spares, 60.9% routed |
+| Cluster's own logic with spares (release 2.1) | | 9,317 | 14,066, of them 663 spare and 8 revision cells | 329.94 x 157.68 um | bands 29.0%, 30.7%, 28.5% (west, east, south) |
 
 The tile's routed utilization counts every placed cell but fill and decap cells, its 764 tap cells (22.3 um2)
 included, over the core: 2,802.4 of 4,703.2 um2 in tile-09. Sign-off reports it as its utilisation and the
@@ -127,25 +131,50 @@ derivative's arithmetic, and its sentence on tile regions corrected for every re
 with regions); CI with the compact tile and cluster through placement with early sign-off, the equivalence of the
 placed compact tile and the floorplan and scan check of both placed levels.
 
+Release 2.1: the tile and the cluster with spare groups, both with SIGNOFF PASS and every goal met (tile-s-01,
+cluster-s-01); the spare group library and both levels' hooks, with the groups created after the tie repair and the
+scan swap and fixed, and no spare sized or moved by a later stage; the revision cells in the patched copy of the
+sources, kept by synthesis and by the floorplan's tie repair; the reach and inventory checks on the placed and final
+DEFs of both levels, each failing on its bad cases; the cluster's hold buffers at 2.72% with their cause named from
+the hold paths (runs/cluster_07_spares.rst); the threshold step's take-back that brings the tile views' minimum
+period under the clock (runs/tile_07_spares.rst); both trial metal-only changes through frozen (base layers),
+routing, drc, lvs, slack and rtl; every own check of release 2.0 on the 2.1 netlists, IR at both bump phases on both
+workloads and flat timing by boundary class against release 2.0; the specification's section on spare groups and
+revision cells, the integration notes' spare inventory with each group's clock leaves, and review rows 21 to 26;
+the hand-off views and tables of release 2.1 in build/handoff and doc/ (`make views`, `make check-handoff-sdc`,
+`make check-views`: the LEF checks pass, all twelve constraint sets agree within 0.1 ps, and 614 tile and 311 of 312 cluster figures per corner are within tolerance, the last one listed under Open), with release 2.0's moved to build/handoff-2.0 and doc/release_2_0; CI with
+release 2.1's tile and cluster through placement with early sign-off, the equivalence proof of the placed tile and the floorplan, scan, reach and inventory checks of both placed levels, 26 of 26 steps in 14 minutes 47 seconds in a fresh clone with an empty HOME at commit 23a4cd1 (release 2.0's steps left CI; `make signoff` still rebuilds its DEFs byte for byte).
+
 Open (signoff/pending lists each with its figures):
 
-- DRC beyond one draw. Every draw passes with no marker judged. At release 2.0 the tile's sign-off draw and seeds 11
-  to 13 cover all 49 of its windows, and the cluster's sign-off draw and seeds 11 to 22 cover 413 of 528 (78.2%); the
-  115 windows left lie over the tiles (101, whose own windows were all drawn at the tile) and in the vertical
-  channels and band corners (14, with at most one cell each), as runs/cluster_06_compact.rst lists.
-- Release 1.2's tile views (tile-09) keep the early feed-through arcs of the `view_liberty` item (10.6 to 11.5 ps at
-  SS); they are not rewritten, since release 1.2 stands as released. The later tiles' views pass the Liberty check.
+- The release run of 2.1, `make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release` from a fresh clone, has not been
+  recorded yet. Each of its steps was run on this machine's builds, as the run records give, and releases 1.2's to
+  2.0's DEFs were found byte for byte there, not yet in a fresh clone.
+- DRC beyond one draw. Every draw passes with no marker judged. At release 2.1 the tile's sign-off draw and seeds 11
+  to 13 cover all 49 of its windows. At the cluster the sign-off draw (106 of 528 windows) passes, and release 2.0's
+  seeds 11 to 22 are still to be drawn on release 2.1's cluster. Release 2.0's cluster was drawn on 413 of 528
+  windows (78.2%).
+- The Liberty check of the views (`view_liberty`): release 2.1's cluster view asks 10.7 ps more setup at
+  `s0_axis_tvalid` at SS than its layout, 0.7 ps beyond the tolerance and on the safe side (the same figure read
+  10.1 ps at release 1.1), so `make check-views` fails on that one figure of 1,852. Release 1.2's tile views (tile-09)
+  keep the early feed-through arcs (10.6 to 11.5 ps at SS); they are not rewritten, since release 1.2 stands as
+  released.
 - ECO 1's bench, which is locked, never holds a splitter's high half alone, and reads the status after core reset up to
   one ring frame after the earliest cycle; its mutant draw has no mutant of the new bit 2 logic. This carries over to
-  release 2.0, which is synthesized from ECO 1's patched sources.
+  releases 2.0 and 2.1, which are synthesized from ECO 1's patched sources.
 - Release 1.3's tile fills 52.7% of its outline at the floorplan, outside the floorplan check's band, as its review
-  row lists; release 2.0 meets the band.
+  row lists; releases 2.0 and 2.1 meet the band.
 - Five mutants cannot be seen at the cluster's ports; the specification's verification plan gives each reason.
 
-Weaknesses found and not fixed: the compact cluster's hold buffers leave 0.55 points to their limit; release 1.3's
-stand-alone tile constraints at commit d828fb1 were written from the tile's released constraints, without the clock
-gates' enable bound, which the hand-off now takes from the low-power constraints for both releases; release 1.3's own
-checks were not run again with the changed timer check, since that needs its whole sign-off runs.
+Weaknesses found and not fixed: the tile's power leaves 0.023 mW to its goal and the cluster's 0.10 mW; the timing
+views' writer counts some register paths up to 16.6 ps worse than the timer once cell derates apply, and the tile's
+threshold step now keeps 20 ps on register paths to cover it, which is a margin, not a proof of the writer's
+arithmetic; the cluster's hold repair no longer sees the capture branch of the mode multiplexer, so the stream inputs'
+hold in capture rests on sign-off's capture mode and the flow's 10 ps margin; the drop from 1,766 to 1,067 hold
+buffers between release 2.0 and the 2.1 layout without the hook was not traced; the spare flops' dont_touch status
+cannot be read from a DEF, so the inventory checks master, place and status instead; the hook that cuts the capture
+branch keeps the file name `gated_clocks.tcl` although the cluster has no gated FIFO clocks; release 1.3's own checks
+were not run again with the changed timer check.
 
 ## Building
 
@@ -154,9 +183,9 @@ platform, and the sign-off command `signoff`, which judges every level and is th
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: lock, bench with coverage and mutants at both levels, lock, design and bench of ECO 1 on its patched copy, each own check on its bad case, the released levels, the low-power tile and the compact tile and cluster through placement with early sign-off, equivalence of the placed tiles with the RTL, the floorplan and scan check of every placed level |
-| `make signoff` | every layout, releases 1.2's and 1.3's DEFs compared byte for byte, then release 2.0: the compact tile and cluster with `signoff run`, the gate-enable, floorplan and own checks, IR at both bump phases on both workloads with the band drops, then the views and their checks; `SIGNOFF_FLAGS=--release` makes it the release run; `make signoff-release-1.3` and `make signoff-release-1.2` run the earlier releases' sign-offs |
-| `make views` | the hand-off views of both levels of release 2.0 in build/handoff: GDS, LEF, Liberty per corner, the sign-off netlist, SPEF per corner, stand-alone SDC per mode and corner; `make views-1.3` writes release 1.3's in build/handoff-1.3 with its checks and tables |
+| `make ci` | the test command: lock, bench with coverage and mutants at both levels, lock, design and bench of ECO 1 on its patched copy, each own check on its bad case, the released levels, the low-power tile and release 2.1's tile and cluster through placement with early sign-off, equivalence of the placed tiles with the RTL, the floorplan and scan check of every placed level, and the spare reach and inventory checks of release 2.1's placed levels |
+| `make signoff` | every layout, releases 1.2's, 1.3's and 2.0's DEFs compared byte for byte, then release 2.1: its tile and cluster with `signoff run`, the gate-enable, floorplan, reach, inventory and own checks, flat timing by class against release 2.0, IR at both bump phases on both workloads with the band drops, both trial changes, then the views and their checks; `SIGNOFF_FLAGS=--release` makes it the release run; `make signoff-release-2.0`, `make signoff-release-1.3` and `make signoff-release-1.2` run the earlier releases' sign-offs |
+| `make views` | the hand-off views of both levels of release 2.1 in build/handoff: GDS, LEF, Liberty per corner, the sign-off netlist, SPEF per corner, stand-alone SDC per mode and corner; `make views-2.0` and `make views-1.3` write release 2.0's and 1.3's in build/handoff-2.0 and build/handoff-1.3 with their checks and tables |
 | `make check-handoff-sdc` | each hand-off SDC read into a fresh timing session with only the hand-off folder, against the session that wrote it |
 | `make eco1-final` | ECO 1: the patch on a copy of the sources and the script on the released routed cluster, to GDS |
 | `make eco1-checks`, `make eco1-shift-ir` | the own checks and the shift-workload IR run on the cluster after ECO 1 |
@@ -168,6 +197,11 @@ platform, and the sign-off command `signoff`, which judges every level and is th
 | `make compact-checks`, `make check-floorplan-compact`, `make cluster-compact-bands` | release 2.0's own checks on the final netlists, the floorplan and scan check of both placed levels, and the bands' floors on the cluster's floorplan |
 | `make compact-ir-phases`, `make compact-drop-maps`, `make compact-bump-map` | IR at the second bump phase and on the shift workload at both phases, the drop maps with each band's worst drop, and the bump map |
 | `make compact-flat-boundary`, `make compact-drc-seeds`, `make compact-drc-windows` | release 2.0's flat paths across the tile boundaries by class; DRC on more windows of each die and the union of the draws |
+| `make tile-spares-final`, `make cluster-spares-final` | release 2.1's tile and cluster to GDS, each stage kept as a database and a DEF |
+| `make spares-checks`, `make check-floorplan-spares`, `make check-spare-reach`, `make check-spare-inventory` | release 2.1's own checks on the final netlists, the floorplan and scan check of both placed levels with the spares counted, and the spare checks on the placed and final DEFs |
+| `make spares-ir-phases`, `make spares-drop-maps`, `make spares-flat-boundary`, `make spare-leaves` | IR at both bump phases on both workloads, the drop maps, flat timing by class against release 2.0, and the spare groups' clock leaves for the integration notes |
+| `make tile-spares-trial-signoff`, `make cluster-spares-trial-signoff` | the trial metal-only changes on copies of the routed levels and their sign-off checks |
+| `make tile-spares-drc-seeds`, `make cluster-spares-drc-seeds`, `make tile-spares-drc-windows`, `make cluster-spares-drc-windows` | DRC on more windows of each die and the union of the draws |
 | `make prove-switch-box` | the switch box against the frozen one under every strap setting |
 | `make test-checks` | each own check on its failing case |
 
@@ -181,7 +215,7 @@ The build folder is `build/`. A stage is redone when the content of its inputs c
 | tb/ | the reference model and the cluster testbench |
 | constraints/ | SDC by level and mode |
 | flow/ | floorplan, pins, power grid, scan, clock tree, repair and route ECO scripts for the tile and the cluster |
-| eco/ | ECO 1: the patch of the RTL, model and bench, the script on the released routed cluster and its make targets |
+| eco/ | ECO 1: the patch of the RTL, model and bench, the script on the released routed cluster and its make targets; release 2.1's revision patch and the trial's revision 2 patch |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 | scripts/, tests/ | the project's own checks and their cases |
 | signoff/ | sign-off configurations, the locked limits and the pending list |
