@@ -153,10 +153,8 @@ cluster-spares-early: $(CLUSTER_S_BUILD)/3_place.def
 	signoff run signoff/cluster_spares.toml -j $(SIGNOFF_CORES) $(CLUSTER_S_SIGNOFF_VARS) \
 		--early $(CLUSTER_S_BUILD)/3_place.def --out $(SIGNOFF_RUNS)/cluster-spares-early
 
-# Only one whole run on the machine at a time, so it waits for the lock.
 cluster-spares-signoff: $(CLUSTER_S_BUILD)/6_final.def $(CLUSTER_S_BUILD)/synth.v
-	flock /var/cache/piestewa-logs/whole-signoff.lock \
-		signoff run signoff/cluster_spares.toml -j $(SIGNOFF_CORES) $(CLUSTER_S_SIGNOFF_VARS) $(SIGNOFF_FLAGS)
+	signoff run signoff/cluster_spares.toml -j $(SIGNOFF_CORES) $(CLUSTER_S_SIGNOFF_VARS) $(SIGNOFF_FLAGS)
 
 # IR at the other bump phase of a 50 um step
 cluster-spares-phase-1: $(CLUSTER_S_BUILD)/6_final.def
