@@ -19,7 +19,8 @@ Both levels give SIGNOFF PASS with every goal met, in whole sign-off runs with `
 runs/tile_07_spares.rst, layouts of commit 82c04f4) and the cluster (cluster-s-01, runs/cluster_07_spares.rst,
 layouts of commit ef6df81). The project's own checks pass on both final netlists, the IR drop is judged at both bump
 phases on both workloads, and both trial metal-only changes pass their sign-off checks. **Release 2.1 is signed off
-and is the hand-off.** The release run of 2.1 from a fresh clone is listed under Closed and open.
+and is the hand-off.** Its release run from a fresh clone at commit 102fcc3 (runs/release_2_1.rst) rebuilt every
+release's DEFs byte for byte and passed 28 of 29 steps, the views' Liberty check failing on one listed figure.
 
 Release 2.0 (the compact derivative, tile-c-01 and cluster-c-01) stays buildable: its two DEFs come out of `make`
 byte for byte (`make release-2.0-layouts`), `make signoff-release-2.0` runs its sign-offs and `make views-2.0` writes
@@ -147,9 +148,11 @@ release 2.1's tile and cluster through placement with early sign-off, the equiva
 
 Open (signoff/pending lists each with its figures):
 
-- The release run of 2.1, `make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release` from a fresh clone, has not been
-  recorded yet. Each of its steps was run on this machine's builds, as the run records give, and releases 1.2's to
-  2.0's DEFs were found byte for byte there, not yet in a fresh clone.
+- The release run of 2.1, `make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release` in a fresh clone at commit 102fcc3
+  (runs/release_2_1.rst), passed 28 of its 29 steps in 89 minutes of step time: releases 1.2's, 1.3's and 2.0's DEFs
+  came out byte for byte, 2.1's equalled tile-s-01's and cluster-s-01's, both levels gave SIGNOFF PASS with the
+  release bars (29 and 31 checks), and every own check, IR phase run and trial passed. The step `handoff-checks` failed
+  on the one view figure listed under `view_liberty` below.
 - DRC beyond one draw. Every draw passes with no marker judged. At release 2.1 the tile's sign-off draw and seeds 11
   to 13 cover all 49 of its windows. At the cluster the sign-off draw (106 of 528 windows) passes, and release 2.0's
   seeds 11 to 22 are still to be drawn on release 2.1's cluster. Release 2.0's cluster was drawn on 413 of 528
