@@ -318,5 +318,31 @@ DRC
 ---
 
 The sign-off draw covered 106 of the die's 528 windows and passed with no marker judged (96,091 markers lie in the 16
-rules that stock blocks break too). Release 2.0's seeds 11 to 22 are drawn one run each, and until they are the
-wider draw stays in signoff/pending.
+rules that stock blocks break too). Release 2.0's seeds 11 to 22 were each drawn in a run of its own
+(``make cluster-spares-drc-seeds``, ``signoff run --only drc --seed N -j 2``, build/signoff-runs/cluster-spares-drc-N),
+and every one passed with no marker judged. ``make cluster-spares-drc-windows`` places each draw on the die's grid
+of 33 x 16 windows of 10.00 x 9.86 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - New windows
+     - Union
+     - Share of the die
+   * - sign-off
+     - 106
+     - 106
+     - 20.1%
+   * - seeds 11 to 16
+     - 52, 43, 34, 35, 28, 30
+     - 328
+     - 62.1%
+   * - seeds 17 to 22
+     - 14, 19, 9, 12, 7, 15
+     - 404
+     - 76.5%
+
+Release 2.0's draws covered 413 of 528 windows (78.2%) with the same seeds. Of the 124 windows that no draw reached,
+108 lie over the tiles, whose own draws cover all 49 of the tile's windows, 14 lie in the vertical channels with no
+cell, and 2 in the east band (32.12 with 13 cells and 32.14 with none).

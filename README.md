@@ -154,9 +154,9 @@ Open (signoff/pending lists each with its figures):
   release bars (29 and 31 checks), and every own check, IR phase run and trial passed. The step `handoff-checks` failed
   on the one view figure listed under `view_liberty` below.
 - DRC beyond one draw. Every draw passes with no marker judged. At release 2.1 the tile's sign-off draw and seeds 11
-  to 13 cover all 49 of its windows. At the cluster the sign-off draw (106 of 528 windows) passes, and release 2.0's
-  seeds 11 to 22 are still to be drawn on release 2.1's cluster. Release 2.0's cluster was drawn on 413 of 528
-  windows (78.2%).
+  to 13 cover all 49 of its windows. At the cluster the sign-off draw and release 2.0's seeds 11 to 22 cover 404 of 528
+  windows (76.5%); of the 124 left, 108 lie over the tiles, 14 in the vertical channels with no cell and 2 in the
+  east band (runs/cluster_07_spares.rst). Release 2.0's draws covered 413 of 528 (78.2%).
 - The Liberty check of the views (`view_liberty`): release 2.1's cluster view asks 10.7 ps more setup at
   `s0_axis_tvalid` at SS than its layout, 0.7 ps beyond the tolerance and on the safe side (the same figure read
   10.1 ps at release 1.1), so `make check-views` fails on that one figure of 1,852. Release 1.2's tile views (tile-09)
