@@ -60,7 +60,10 @@ SoC balances its clock tree against the cluster's insertion delay, which the tim
 .. include:: integration_clock.rst.inc
 
 ``clk`` may run slower than 850 MHz, for example in bring-up. Down to 200 MHz every ring request is answered in its
-slot. Below that a reply can be late (see Ring).
+slot. Below that a reply can be late (see Ring). Below about 170 MHz (a period above 5.88 ns, specification, Ring
+latency) every tile access is late: a tile write still takes effect, but a tile read never returns its data, so no tile
+register can be read back. Node 0's own reads and writes turn late below about 40 MHz, and a run start or a flush
+below about 80 MHz.
 
 Stream and ring port timing
 ---------------------------
@@ -108,7 +111,9 @@ cluster forwards it or answers it, so the four clusters add 64 cycles (640 ns) t
 a request takes the request's own slot, so every reply reaches the master 64 cycles after its request left, plus the
 SoC's own ring stages. A cluster handles one request at a time and answers busy to
 a request that arrives while the previous one is still in progress. With one outstanding request per cluster, a request
-is never busy except during a core reset. Requests to different clusters can follow one another with no gap.
+is busy only during a core reset, or while the core side still finishes a request whose reply was late or was dropped
+by a ring reset. Requests to different clusters can follow one another
+with no gap.
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +127,9 @@ is never busy except during a core reset. Requests to different clusters can fol
    * - busy
      - nothing changed. Repeat the request
    * - late
-     - only with ``clk`` below 200 MHz. The access may have taken effect. Read the register back before repeating a write
+     - only with ``clk`` below 200 MHz. The access may have taken effect. Read a node 0 register back before repeating
+       a write to it. A tile register can be read back only with ``clk`` at 170 MHz or faster; below that a tile write
+       answered late has taken effect, since a refusal still comes back in time down to about 40 MHz
 
 A configuration takes these steps:
 

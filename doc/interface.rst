@@ -313,7 +313,7 @@ read as zero.
      - Reset
    * - 0x00 + o, for each output o below ``OUTPUTS``
      - route o
-     - 7: enable; ``SELECT_WIDTH``-1..0: source select
+     - 7: enable; 4..0: source select (``SELECT_WIDTH`` = 5)
      - 0
    * - 0x1f
      - tile status (read only)
@@ -405,7 +405,8 @@ leaves on ``ring_out`` exactly ``RING_LATENCY`` ``ring_clk`` cycles after it arr
   reply: byte 0 zero, byte 1 with the response bit and the status set and the operation kept, bytes 2 and 3 unchanged,
   and byte 4 the read data for a read that succeeded, else the request's data byte.
 
-A frame whose valid falls before its fifth byte passes unchanged and is not taken. The reply status is one of:
+A frame whose valid falls before its fifth byte passes unchanged, hop count included, and is not taken. The reply
+status is one of:
 
 .. list-table::
    :header-rows: 1
@@ -422,7 +423,8 @@ A frame whose valid falls before its fifth byte passes unchanged and is not take
        number above 8. Nothing changed
    * - 2
      - busy
-     - another request was still in progress, or the core side was in reset. Nothing changed
+     - another request was still in progress (whatever its node number), or the core side was in reset. Nothing
+       changed
    * - 3
      - late
      - the request was handed to the core side but its reply had not come back in time for the slot. The access may
@@ -585,9 +587,9 @@ its synchronised copy of ``scan_en`` falls and then passes exactly two ``clk`` p
 and passes no more until ``scan_en`` has risen and fallen again. The tester changes ``scan_en`` only while all five shift
 clocks are low, and keeps them low for at least two shift periods before and after each edge of ``scan_en``. Once
 ``scan_en`` has fallen it stays low for at least 50 ns, so that both pulses have been sent; if it rises earlier, the
-pulses not yet sent are not sent. In test
-modes the reset synchronisers are bypassed, so ``rst_n`` and ``ring_rst_n`` act directly, and the ring side runs on group
-0's clock.
+pulses not yet sent are not sent. Entering test mode with ``scan_en`` low sends no pulse until ``scan_en`` has risen
+and fallen. In test modes the reset synchronisers are bypassed, so ``rst_n`` and ``ring_rst_n`` act directly, and the
+ring side runs on group 0's clock.
 
 Scan
 ----
