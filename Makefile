@@ -483,4 +483,5 @@ include flow/tile_compact/tile_compact.mk
 include flow/cluster_compact/cluster_compact.mk
 include flow/tile_spares/tile_spares.mk
 include flow/cluster_spares/cluster_spares.mk
+include flow/cluster_repair/cluster_repair.mk
 include scripts/spare_checks.mk
