@@ -485,3 +485,4 @@ include flow/tile_spares/tile_spares.mk
 include flow/cluster_spares/cluster_spares.mk
 include flow/cluster_repair/cluster_repair.mk
 include scripts/spare_checks.mk
+include scripts/repair_checks.mk

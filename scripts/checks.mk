@@ -130,7 +130,7 @@ check-clock-figures:
 		CLOCK_SDC=constraints/tile_func.sdc CLOCK_PLATFORM=$(CHECK_PLATFORM) CLOCK_SPEF=$(CHECK_TILE_SPEF) \
 		$(CHECK_OPENROAD) scripts/clock_figures.tcl > $(CHECKS_BUILD)/clock_figures/tile.log 2>&1; \
 		status=$$?; $(call check_log,$(CHECKS_BUILD)/clock_figures/tile.log); exit $$status
-	CLOCK_LEVEL=cluster CLOCK_DEF=$(CHECK_CLUSTER_FINAL) CLOCK_SDC=constraints/cluster_func.sdc \
+	CLOCK_LEVEL=cluster CLOCK_DEF=$(CHECK_CLUSTER_FINAL) CLOCK_SDC=constraints/$(CHECK_CLUSTER_SDC_NAME)_func.sdc \
 		CLOCK_PLATFORM=$(CHECK_PLATFORM) CLOCK_SPEF=$(CHECK_CLUSTER_SPEF) CLOCK_MACRO_LEF=$(CHECK_TILE_VIEW_LEF) \
 		CLOCK_MACRO_LIBERTY=$(CHECK_TILE_VIEW_LIBERTY) \
 		$(CHECK_OPENROAD) scripts/clock_figures.tcl > $(CHECKS_BUILD)/clock_figures/cluster.log 2>&1; \
@@ -149,13 +149,15 @@ try-clock-figures:
 # timer's default stands. Release 1.3's checks take every input alone (runs/cluster_05_low_power_tile.rst, flat timing
 # traced); release 1.2's were run with the default and stand as run.
 CHECK_MODES = func shift capture
+# The cluster's mode constraints: release 2.1.1 has its own.
+CHECK_CLUSTER_SDC_NAME = cluster
 CHECK_TIMER_INPUTS =
 
 check-flat-timing:
 	mkdir -p $(CHECKS_BUILD)/flat_timing/final
 	status=0; \
 	for mode in $(CHECK_MODES); do \
-		FLAT_MODE=$$mode FLAT_SDC=constraints/cluster_$$mode.sdc FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
+		FLAT_MODE=$$mode FLAT_SDC=constraints/$(CHECK_CLUSTER_SDC_NAME)_$$mode.sdc FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
 		FLAT_CLUSTER_NETLIST=$(CHECK_CLUSTER_NETLIST) FLAT_TILE_SPEF=$(CHECK_TILE_SPEF) \
 		FLAT_CLUSTER_SPEF=$(CHECK_CLUSTER_SPEF) FLAT_PLATFORM=$(CHECK_PLATFORM) FLAT_PACKAGE=rtl/cgra_pkg.sv \
 		FLAT_TIMER_HOOK=$(CHECK_TIMER_INPUTS) \
@@ -180,7 +182,7 @@ check-hold-difference:
 		HOLD_LEVEL=cluster HOLD_CORNER=ff HOLD_PLATFORM=$(CHECK_PLATFORM) HOLD_OUTPUT=$(CHECK_HOLD)/flat_$$mode.txt \
 		HOLD_TILE_NETLIST=$(CHECK_TILE_NETLIST) HOLD_TILE_SPEF=$(CHECK_TILE_SPEF) \
 		HOLD_CLUSTER_NETLIST=$(CHECK_CLUSTER_NETLIST) HOLD_CLUSTER_SPEF=$(CHECK_CLUSTER_SPEF) \
-		HOLD_SDC=constraints/cluster_$$mode.sdc HOLD_TIMER_HOOK=$(CHECK_TIMER_INPUTS) \
+		HOLD_SDC=constraints/$(CHECK_CLUSTER_SDC_NAME)_$$mode.sdc HOLD_TIMER_HOOK=$(CHECK_TIMER_INPUTS) \
 		$(CHECK_FLAT_TIMER) scripts/hold_endpoints.tcl > $(CHECK_HOLD)/flat_$$mode.log 2>&1 || status=1; \
 		echo "$$mode:"; \
 		$(CHECK_PYTHON) scripts/hold_difference.py $(CHECK_HOLD)/tile_$$mode.txt $(CHECK_HOLD)/flat_$$mode.txt \
@@ -222,7 +224,7 @@ flat-boundary:
 	mkdir -p $(CHECKS_BUILD)/flat_timing/boundary
 	status=0; \
 	for mode in $(CHECK_MODES); do \
-		FLAT_BOUNDARY=1 FLAT_MODE=$$mode FLAT_SDC=constraints/cluster_$$mode.sdc FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
+		FLAT_BOUNDARY=1 FLAT_MODE=$$mode FLAT_SDC=constraints/$(CHECK_CLUSTER_SDC_NAME)_$$mode.sdc FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
 		FLAT_CLUSTER_NETLIST=$(CHECK_CLUSTER_NETLIST) FLAT_TILE_SPEF=$(CHECK_TILE_SPEF) \
 		FLAT_CLUSTER_SPEF=$(CHECK_CLUSTER_SPEF) FLAT_PLATFORM=$(CHECK_PLATFORM) FLAT_PACKAGE=rtl/cgra_pkg.sv \
 		FLAT_TIMER_HOOK=$(CHECK_TIMER_INPUTS) \
@@ -236,7 +238,7 @@ flat-boundary:
 try-flat-parasitics-guard:
 	mkdir -p $(CHECK_CASES)
 	$(call expect_failure,flat_timing parasitics guard,$(CHECK_CASES)/flat_parasitics_guard.log,drivers without parasitics,\
-		FLAT_MODE=func FLAT_SDC=constraints/cluster_func.sdc FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
+		FLAT_MODE=func FLAT_SDC=constraints/$(CHECK_CLUSTER_SDC_NAME)_func.sdc FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
 		FLAT_CLUSTER_NETLIST=$(CHECK_CLUSTER_NETLIST) FLAT_TILE_SPEF=tests/cases/flat_timing/tile_one_net.spef \
 		FLAT_CLUSTER_SPEF=$(CHECK_CLUSTER_SPEF) FLAT_PLATFORM=$(CHECK_PLATFORM) FLAT_PACKAGE=rtl/cgra_pkg.sv \
 		$(CHECK_FLAT_TIMER) scripts/flat_timing.tcl)
@@ -247,7 +249,7 @@ try-flat-timing:
 	mkdir -p $(CHECKS_BUILD)/flat_timing/synthesized
 	status=0; \
 	for mode in $(CHECK_MODES); do \
-		FLAT_MODE=$$mode FLAT_SDC=constraints/cluster_$$mode.sdc FLAT_TILE_NETLIST=build/tile/synth.v \
+		FLAT_MODE=$$mode FLAT_SDC=constraints/$(CHECK_CLUSTER_SDC_NAME)_$$mode.sdc FLAT_TILE_NETLIST=build/tile/synth.v \
 		FLAT_CLUSTER_NETLIST=build/cluster/synth.v FLAT_WITHOUT_PARASITICS=1 FLAT_PLATFORM=$(CHECK_PLATFORM) FLAT_PACKAGE=rtl/cgra_pkg.sv \
 		$(CHECK_FLAT_TIMER) scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing/synthesized/$$mode.log 2>&1 || status=1; \
 		grep '^flat_timing\|^FIGURE\|^  u_' $(CHECKS_BUILD)/flat_timing/synthesized/$$mode.log; \
@@ -323,7 +325,7 @@ scan-description:
 	$(CHECK_PYTHON) scripts/scan_description.py --package rtl/cgra_pkg.sv --tile-chains $(DOC_TILE_CHAINS) \
 		--cluster-chains $(DOC_CLUSTER_CHAINS) --tile-netlist $(DOC_TILE_NETLIST) \
 		--cluster-netlist $(DOC_CLUSTER_NETLIST) --tile-def $(DOC_TILE_DEF) --cluster-def $(DOC_CLUSTER_DEF) \
-		--shift-sdc constraints/cluster_shift.sdc --output $(DOC_FOLDER)/scan_chains.rst.inc
+		--shift-sdc constraints/$(CHECK_CLUSTER_SDC_NAME)_shift.sdc --output $(DOC_FOLDER)/scan_chains.rst.inc
 
 integration-description:
 	$(CHECK_PYTHON) scripts/integration_description.py --cluster-def $(DOC_CLUSTER_DEF) --tile-def $(DOC_TILE_DEF) \

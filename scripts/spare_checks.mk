@@ -2,32 +2,38 @@
 # Release 2.0's checks with the 2.1 layouts, netlists and parasitics, and the checks of the spare groups and the
 # revision cells on the placed and the final layout of each level.
 SPARE_CHECK_BUILD = build/checks/spares
+# The cluster under check: release 2.1's by default; the cluster repair names its own.
+SPARE_CHECK_CLUSTER = $(CLUSTER_S_BUILD)
+SPARE_CHECK_CLUSTER_SIGNOFF = $(CLUSTER_S_SIGNOFF)
+SPARE_CHECK_CLUSTER_NAME = cluster_spares
+SPARE_CHECK_SOURCES = cluster-spares-sources
+SPARE_CHECK_BANDS = cluster-spares-bands
 SPARE_CHECK_FLOORPLAN = $(SPARE_CHECK_BUILD)/tile_floorplan_spares.def
 SPARE_CHECK_TILE_LEF = $(CLUSTER_S_TILE)/cgra_tile.lef
-SPARE_CHECK_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/cluster_spares.json'))['files']))")
+SPARE_CHECK_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(SPARE_CHECK_CLUSTER_NAME).json'))['files']))")
 SPARE_CHECKS = check-chains check-shift check-vt-share check-hold-buffers check-clock-figures check-flat-timing \
 	check-hold-difference check-reset-x check-reset-x-netlist check-timer-inputs check-spare-reach \
 	check-spare-inventory check-spare-hold-buffers
 SPARE_CHECK_SETTINGS = CHECKS_BUILD=$(SPARE_CHECK_BUILD) \
 	CHECK_TILE_FLOORPLAN=$(SPARE_CHECK_FLOORPLAN) CHECK_TILE_PLACED=$(TILE_S_BUILD)/3_place.def \
-	CHECK_CLUSTER_PLACED=$(CLUSTER_S_BUILD)/3_place.def \
+	CHECK_CLUSTER_PLACED=$(SPARE_CHECK_CLUSTER)/3_place.def \
 	CHECK_TILE_FINAL=$(TILE_S_BUILD)/6_final.def CHECK_TILE_NETLIST=$(TILE_S_SIGNOFF)/layout/final.v \
 	CHECK_TILE_SPEF=$(TILE_S_SIGNOFF)/parasitics/SS.spef CHECK_TILE_CHAINS=$(TILE_S_BUILD)/scan_chains.tsv \
 	CLUSTER_TILE_LEF=$(SPARE_CHECK_TILE_LEF) CLUSTER_TILE_SLOW_LIB=$(CLUSTER_S_TILE)/cgra_tile_SS.lib \
-	CHECK_CLUSTER_FINAL=$(CLUSTER_S_BUILD)/6_final.def CHECK_CLUSTER_NETLIST=$(CLUSTER_S_SIGNOFF)/layout/final.v \
-	CHECK_CLUSTER_SPEF=$(CLUSTER_S_SIGNOFF)/parasitics/SS.spef CHECK_CLUSTER_CHAINS=$(CLUSTER_S_BUILD)/scan_chains.tsv \
+	CHECK_CLUSTER_FINAL=$(SPARE_CHECK_CLUSTER)/6_final.def CHECK_CLUSTER_NETLIST=$(SPARE_CHECK_CLUSTER_SIGNOFF)/layout/final.v \
+	CHECK_CLUSTER_SPEF=$(SPARE_CHECK_CLUSTER_SIGNOFF)/parasitics/SS.spef CHECK_CLUSTER_CHAINS=$(SPARE_CHECK_CLUSTER)/scan_chains.tsv \
 	CHECK_CLUSTER_RTL="$(SPARE_CHECK_RTL)" CHECK_TIMER_INPUTS=$(CHECK_INPUTS_ALONE_HOOK) CHECK_TILE_SDC_NAME=tile_low_power
 
 .PHONY: spares-checks check-floorplan-spares spares-flat-boundary tile-spares-gate-enables check-spare-reach \
 	check-spare-inventory check-spare-hold-buffers spare-leaves
 
-spares-checks: cluster-spares-sources
+spares-checks: $(SPARE_CHECK_SOURCES)
 	$(MAKE) --no-print-directory --keep-going $(SPARE_CHECKS) $(SPARE_CHECK_SETTINGS)
 
 # the floorplan and scan check and the spare checks on both placed levels, and the bands' floors on the cluster's
 # floorplan
 check-floorplan-spares: $(SPARE_CHECK_FLOORPLAN)
-	$(MAKE) --no-print-directory --keep-going check-floorplan-tile check-floorplan-cluster cluster-spares-bands \
+	$(MAKE) --no-print-directory --keep-going check-floorplan-tile check-floorplan-cluster $(SPARE_CHECK_BANDS) \
 		check-spare-reach check-spare-inventory $(SPARE_CHECK_SETTINGS) SPARE_CHECK_STAGES=3_place
 
 # The spares are created at global placement, so the floorplan's utilization is read from its DEF with the placed
@@ -53,7 +59,7 @@ check-spare-reach:
 		$(CHECK_PYTHON) scripts/spare_reach.py tile $(TILE_S_BUILD)/$$stage.def $(SPARE_CHECK_LEFS) \
 			--reach-um $(SPARE_CHECK_REACH_UM) > $(SPARE_CHECK_SPARES)/reach_tile_$$stage.log 2>&1 || status=1; \
 		cat $(SPARE_CHECK_SPARES)/reach_tile_$$stage.log; \
-		$(CHECK_PYTHON) scripts/spare_reach.py cluster $(CLUSTER_S_BUILD)/$$stage.def $(SPARE_CHECK_LEFS) \
+		$(CHECK_PYTHON) scripts/spare_reach.py cluster $(SPARE_CHECK_CLUSTER)/$$stage.def $(SPARE_CHECK_LEFS) \
 			--lef $(SPARE_CHECK_TILE_LEF) --reach-um $(SPARE_CHECK_REACH_UM) \
 			> $(SPARE_CHECK_SPARES)/reach_cluster_$$stage.log 2>&1 || status=1; \
 		cat $(SPARE_CHECK_SPARES)/reach_cluster_$$stage.log; \
@@ -67,8 +73,8 @@ check-spare-inventory:
 		$(call spare_check_compare,$(TILE_S_BUILD)) $(SPARE_CHECK_LEFS) \
 		> $(SPARE_CHECK_SPARES)/inventory_tile.log 2>&1 || status=1; \
 	cat $(SPARE_CHECK_SPARES)/inventory_tile.log; \
-	$(CHECK_PYTHON) scripts/spare_inventory.py cluster --placed $(CLUSTER_S_BUILD)/3_place.def \
-		$(call spare_check_compare,$(CLUSTER_S_BUILD)) $(SPARE_CHECK_LEFS) --revision $(SPARE_CHECK_REVISION) \
+	$(CHECK_PYTHON) scripts/spare_inventory.py cluster --placed $(SPARE_CHECK_CLUSTER)/3_place.def \
+		$(call spare_check_compare,$(SPARE_CHECK_CLUSTER)) $(SPARE_CHECK_LEFS) --revision $(SPARE_CHECK_REVISION) \
 		> $(SPARE_CHECK_SPARES)/inventory_cluster.log 2>&1 || status=1; \
 	cat $(SPARE_CHECK_SPARES)/inventory_cluster.log; \
 	exit $$status
@@ -78,7 +84,7 @@ check-spare-inventory:
 SPARE_CHECK_HOLD_LIMIT_PERCENT = 6.0
 
 check-spare-hold-buffers:
-	$(CHECK_PYTHON) scripts/hold_buffers.py cluster $(CLUSTER_S_BUILD)/6_final.def $(SPARE_CHECK_LEFS) \
+	$(CHECK_PYTHON) scripts/hold_buffers.py cluster $(SPARE_CHECK_CLUSTER)/6_final.def $(SPARE_CHECK_LEFS) \
 		--macro cgra_tile --max-percent $(SPARE_CHECK_HOLD_LIMIT_PERCENT)
 
 # clock leaves of each spare group for the integration notes, from the final layouts
@@ -91,7 +97,7 @@ spare-leaves:
 		--command "make spare-leaves" --output $(SPARE_LEAVES_FOLDER)/spare_leaves_tile.rst.inc \
 		> $(SPARE_CHECK_SPARES)/leaves_tile.log 2>&1 || status=1; \
 	grep -v ' at (\|: ring_clk leaf' $(SPARE_CHECK_SPARES)/leaves_tile.log; \
-	$(CHECK_PYTHON) scripts/spare_leaves.py cluster $(CLUSTER_S_BUILD)/6_final.def $(SPARE_CHECK_LEFS) \
+	$(CHECK_PYTHON) scripts/spare_leaves.py cluster $(SPARE_CHECK_CLUSTER)/6_final.def $(SPARE_CHECK_LEFS) \
 		--lef $(SPARE_CHECK_TILE_LEF) --command "make spare-leaves" \
 		--output $(SPARE_LEAVES_FOLDER)/spare_leaves_cluster.rst.inc > $(SPARE_CHECK_SPARES)/leaves_cluster.log 2>&1 \
 		|| status=1; \
@@ -144,13 +150,13 @@ spares-tile-shift-ir:
 spares-ir-phases: spares-tile-shift-ir
 	mkdir -p $(SPARE_CHECK_IR_RUNS)
 	status=0; \
-	signoff run signoff/cluster_spares_phase_1.toml -j $(SIGNOFF_CORES) $(CLUSTER_S_SIGNOFF_VARS) --only power,ir \
+	signoff run signoff/$(SPARE_CHECK_CLUSTER_NAME)_phase_1.toml -j $(SIGNOFF_CORES) $(CLUSTER_S_SIGNOFF_VARS) --only power,ir \
 		--out $(SPARE_CHECK_IR_RUNS)/cluster-fir-phase-1 > $(SPARE_CHECK_IR_RUNS)/cluster-fir-phase-1.log 2>&1 || status=1; \
 	tail -3 $(SPARE_CHECK_IR_RUNS)/cluster-fir-phase-1.log; \
 	for phase in 0 1; do \
-		config=signoff/cluster_spares$$(test $$phase = 0 || echo _phase_$$phase).toml; \
+		config=signoff/$(SPARE_CHECK_CLUSTER_NAME)$$(test $$phase = 0 || echo _phase_$$phase).toml; \
 		python3 -B scripts/shift_power_config.py $(SPARE_CHECK_IR_RUNS)/tile-shift --workload $(SHIFT_IR_WORKLOAD) \
-			--layout $(TILE_S_BUILD)/6_final.def --include $$config --name cluster_spares --macro cgra_tile \
+			--layout $(TILE_S_BUILD)/6_final.def --include $$config --name $(SPARE_CHECK_CLUSTER_NAME) --macro cgra_tile \
 			--output $(SPARE_CHECK_IR_RUNS)/cluster-shift-phase-$$phase.toml || { status=1; continue; }; \
 		signoff run $(SPARE_CHECK_IR_RUNS)/cluster-shift-phase-$$phase.toml -j $(SIGNOFF_CORES) $(CLUSTER_S_SIGNOFF_VARS) \
 			--only power,ir $(SHIFT_IR_SETTINGS) --out $(SPARE_CHECK_IR_RUNS)/cluster-shift-phase-$$phase \
@@ -164,16 +170,16 @@ spares-ir-phases: spares-tile-shift-ir
 spares-drop-maps:
 	$(MAKE) --no-print-directory drop-maps CHECKS_BUILD=$(SPARE_CHECK_BUILD) \
 		DROP_MAP_RUNS="tile_spares_fir:$(TILE_S_SIGNOFF):0.54 \
-		cluster_spares_fir_phase_0:$(CLUSTER_S_SIGNOFF):1.35 \
-		cluster_spares_fir_phase_1:$(SPARE_CHECK_IR_RUNS)/cluster-fir-phase-1:1.35 \
+		$(SPARE_CHECK_CLUSTER_NAME)_fir_phase_0:$(SPARE_CHECK_CLUSTER_SIGNOFF):1.35 \
+		$(SPARE_CHECK_CLUSTER_NAME)_fir_phase_1:$(SPARE_CHECK_IR_RUNS)/cluster-fir-phase-1:1.35 \
 		tile_spares_shift:$(SPARE_CHECK_IR_RUNS)/tile-shift:0.54 \
-		cluster_spares_shift_phase_0:$(SPARE_CHECK_IR_RUNS)/cluster-shift-phase-0:1.35 \
-		cluster_spares_shift_phase_1:$(SPARE_CHECK_IR_RUNS)/cluster-shift-phase-1:1.35"
+		$(SPARE_CHECK_CLUSTER_NAME)_shift_phase_0:$(SPARE_CHECK_IR_RUNS)/cluster-shift-phase-0:1.35 \
+		$(SPARE_CHECK_CLUSTER_NAME)_shift_phase_1:$(SPARE_CHECK_IR_RUNS)/cluster-shift-phase-1:1.35"
 	status=0; \
-	for run in fir_phase_0:$(CLUSTER_S_SIGNOFF) fir_phase_1:$(SPARE_CHECK_IR_RUNS)/cluster-fir-phase-1 \
+	for run in fir_phase_0:$(SPARE_CHECK_CLUSTER_SIGNOFF) fir_phase_1:$(SPARE_CHECK_IR_RUNS)/cluster-fir-phase-1 \
 			shift_phase_0:$(SPARE_CHECK_IR_RUNS)/cluster-shift-phase-0 \
 			shift_phase_1:$(SPARE_CHECK_IR_RUNS)/cluster-shift-phase-1; do \
-		$(CHECK_PYTHON) scripts/band_drop.py $${run#*:} --def $(CLUSTER_S_BUILD)/6_final.def --tile-size 68.58 68.58 \
-			--limit-percent $(CLUSTER_IR_LIMIT_PERCENT) --name cluster_spares_$${run%%:*} || status=1; \
+		$(CHECK_PYTHON) scripts/band_drop.py $${run#*:} --def $(SPARE_CHECK_CLUSTER)/6_final.def --tile-size 68.58 68.58 \
+			--limit-percent $(CLUSTER_IR_LIMIT_PERCENT) --name $(SPARE_CHECK_CLUSTER_NAME)_$${run%%:*} || status=1; \
 	done; \
 	exit $$status
