@@ -33,13 +33,40 @@ include eco/eco1.mk
 
 # hand-off release
 # The hand-off documents, the view checks and the stand-alone constraints describe one release: by default release
-# 2.1, the tile and cluster with spare groups, from their sign-off runs. HANDOFF_RELEASE=2.0 gives release 2.0's,
-# the compact tile and cluster, and HANDOFF_RELEASE=1.3 release 1.3's, the low-power tile and the cluster after ECO 1
-# with it, each written to a folder and document sections of their own.
-HANDOFF_RELEASE = 2.1
-ifeq ($(HANDOFF_RELEASE),2.1)
+# 2.1.1, release 2.1's tile with the repaired cluster, from their sign-off runs. HANDOFF_RELEASE=2.1 gives release
+# 2.1's, the tile and cluster with spare groups, HANDOFF_RELEASE=2.0 release 2.0's, the compact tile and cluster, and
+# HANDOFF_RELEASE=1.3 release 1.3's, the low-power tile and the cluster after ECO 1 with it, each written to a folder
+# and document sections of their own.
+HANDOFF_RELEASE = 2.1.1
+HANDOFF_CLUSTER_SDC = constraints/cluster_func.sdc
+ifeq ($(HANDOFF_RELEASE),2.1.1)
 HANDOFF = build/handoff
 DOC_FOLDER = doc
+DOC_TILE_DEF = build/tile_spares/6_final.def
+DOC_TILE_NETLIST = build/tile_spares/6_final.v
+DOC_TILE_CHAINS = build/tile_spares/scan_chains.tsv
+DOC_TILE_VIEWS = build/tile_spares
+DOC_TILE_PARASITICS = build/signoff/tile_spares/parasitics
+DOC_CLUSTER_DEF = build/cluster_repair/6_final.def
+DOC_CLUSTER_NETLIST = build/signoff/cluster_repair/layout/final.v
+DOC_CLUSTER_CHAINS = build/cluster_repair/scan_chains.tsv
+DOC_CLUSTER_VIEWS = build/cluster_repair
+DOC_CLUSTER_PARASITICS = build/signoff/cluster_repair/parasitics
+DOC_CLUSTER_CONFIG = signoff/cluster_repair.toml
+HANDOFF_TILE_NETLIST = build/signoff/tile_spares/layout/final.v
+HANDOFF_TILE_PARASITICS = build/signoff/tile_spares/parasitics
+HANDOFF_TILE_VIEWS = build/tile_spares
+HANDOFF_CLUSTER_NETLIST = build/signoff/cluster_repair/layout/final.v
+HANDOFF_CLUSTER_PARASITICS = build/signoff/cluster_repair/parasitics
+HANDOFF_TILE_TARGETS = tile-spares-final tile-spares-views
+HANDOFF_CLUSTER_TARGET = cluster-repair-final
+HANDOFF_CLUSTER_LAYOUT = build/cluster_repair/6_final.def
+HANDOFF_CLUSTER_RESULTS = build/cluster_repair/orfs/results/asap7/cluster/base
+HANDOFF_CLUSTER_SDC = constraints/cluster_repair_func.sdc
+HANDOFF_SDC_NAME_cluster = cluster_repair
+else ifeq ($(HANDOFF_RELEASE),2.1)
+HANDOFF = build/handoff-2.1
+DOC_FOLDER = doc/release_2_1
 DOC_TILE_DEF = build/tile_spares/6_final.def
 DOC_TILE_NETLIST = build/tile_spares/6_final.v
 DOC_TILE_CHAINS = build/tile_spares/scan_chains.tsv
@@ -306,16 +333,19 @@ CI_BUILD = build/ci
 CI_MINUTES = 170
 CI_TILE_STEPS = ci-lock ci-tile-low-power ci-tile-bench ci-tile-mutants test-checks ci-cluster-mutants
 CI_FLOW_STEPS = tile-synth tile-place ci-tile-early tile-equivalence check-floorplan-tile cluster-place \
-	ci-cluster-early check-floorplan-cluster
-# Release 2.1's tile is routed for its views, which its cluster's placement reads. Release 2.0's steps left CI
-# with release 2.1, since 2.1 runs the same flow with the spares added; make signoff still rebuilds 2.0's layouts
-# byte for byte.
+	ci-cluster-early check-floorplan-cluster ci-repair-bench
+# Release 2.1's tile is routed for its views, which the repaired cluster's placement reads. Release 2.0's and 2.1's
+# cluster steps left CI with their successors, which run the same flow; make signoff still rebuilds their layouts
+# byte for byte. The repair's bench runs with coverage and mutants on its patched copy, and its two own checks with
+# their bad cases (the reset bounds' needs release 2.1's synthesized cluster).
 CI_SPARES_STEPS = tile-spares-place tile-spares-early tile-spares-equivalence tile-spares-final tile-spares-views \
-	cluster-spares-place cluster-spares-early check-floorplan-spares
+	cluster-repair-place cluster-repair-early check-floorplan-repair check-reset-bounds cluster-spares-synth \
+	try-reset-bounds-bad check-ring-view try-ring-view-bad
 CI_CLUSTER_STEPS = ci-cluster-bench tile-low-power-place tile-low-power-early ci-eco1-bench $(CI_SPARES_STEPS)
 CI_STEPS = $(CI_TILE_STEPS) $(CI_CLUSTER_STEPS) $(CI_FLOW_STEPS)
 
-.PHONY: ci ci-lock ci-tile-low-power ci-tile-bench ci-cluster-bench ci-tile-mutants ci-cluster-mutants ci-tile-early ci-cluster-early
+.PHONY: ci ci-lock ci-tile-low-power ci-tile-bench ci-cluster-bench ci-tile-mutants ci-cluster-mutants ci-repair-bench ci-tile-early \
+	ci-cluster-early
 
 ci:
 	rm -rf $(CI_BUILD)
@@ -347,6 +377,11 @@ ci-tile-mutants:
 ci-cluster-mutants:
 	signoff run signoff/cluster.toml -j $(SIGNOFF_CORES) --only mutants --out $(SIGNOFF_RUNS)/cluster-mutants
 
+# the repaired cluster's bench on its patched copy, with the tile's views that its design check names
+ci-repair-bench: cluster-repair-sources
+	signoff run signoff/cluster_repair.toml -j $(SIGNOFF_CORES) $(CLUSTER_R_SIGNOFF_VARS) \
+		--only lock,design,bench,coverage,mutants --out $(SIGNOFF_RUNS)/repair-bench
+
 ci-tile-early: $(TILE_BUILD)/3_place.def
 	signoff run signoff/tile.toml -j $(SIGNOFF_CORES) --early $(TILE_BUILD)/3_place.def --out $(SIGNOFF_RUNS)/tile-early
 
@@ -362,8 +397,9 @@ ci-cluster-early: $(CLUSTER_BUILD)/3_place.def $(CI_CLUSTER_VIEWS)
 # signed off. SIGNOFF_RELEASE picks the release whose sign-offs and own checks then run, one sign-off at a time.
 # Release 1.3 is the low-power tile and the cluster after ECO 1 with it; release 2.0 is the compact derivative, with
 # its IR runs at both bump phases, its views and their checks; release 2.1 is the derivative with spare groups and
-# revision cells, with its trial changes as well. A level is built after the views that it reads.
-SIGNOFF_RELEASE = 2.1
+# revision cells, with its trial changes as well; release 2.1.1 is release 2.1's tile with the repaired cluster. A
+# level is built after the views that it reads.
+SIGNOFF_RELEASE = 2.1.1
 SIGNOFF_LAYOUT_STEPS = tile-final tile-views cluster-final eco1-sources eco1-synth eco1-final release-1.2-layouts \
 	tile-low-power-final tile-low-power-views cluster-low-power-final
 SIGNOFF_STEPS_1.3 = $(SIGNOFF_LAYOUT_STEPS) tile-low-power-insertion tile-low-power-signoff \
@@ -376,12 +412,17 @@ SIGNOFF_STEPS_2.1 = $(SIGNOFF_LAYOUT_STEPS) release-1.3-layouts tile-compact-fin
 	cluster-compact-final release-2.0-layouts tile-spares-final tile-spares-views cluster-spares-final \
 	tile-spares-signoff cluster-spares-signoff tile-spares-gate-enables check-floorplan-spares spares-checks \
 	spares-flat-boundary spares-ir-phases spares-drop-maps tile-spares-trial-signoff cluster-spares-trial-signoff \
+	views-2.1
+SIGNOFF_STEPS_2.1.1 = $(SIGNOFF_LAYOUT_STEPS) release-1.3-layouts tile-compact-final tile-compact-views \
+	cluster-compact-final release-2.0-layouts tile-spares-final tile-spares-views cluster-spares-final \
+	release-2.1-layouts cluster-repair-final tile-spares-signoff cluster-repair-signoff tile-spares-gate-enables \
+	check-floorplan-repair repair-checks check-reset-bounds repair-flat-boundary repair-ir-phases repair-drop-maps \
 	handoff-checks
 SIGNOFF_STEPS = $(SIGNOFF_STEPS_$(SIGNOFF_RELEASE))
 SIGNOFF_BUILD = build/signoff-steps-$(SIGNOFF_RELEASE)
 
-.PHONY: signoff signoff-release-1.2 signoff-release-1.3 signoff-release-2.0 release-1.2-layouts release-1.3-layouts \
-	release-2.0-layouts \
+.PHONY: signoff signoff-release-1.2 signoff-release-1.3 signoff-release-2.0 signoff-release-2.1 release-1.2-layouts \
+	release-1.3-layouts release-2.0-layouts release-2.1-layouts \
 	handoff-checks
 
 signoff:
@@ -390,7 +431,7 @@ signoff:
 	@$(MAKE) --no-print-directory step-lane STEP_BUILD=$(SIGNOFF_BUILD) STEPS="$(SIGNOFF_STEPS)"
 	$(call count_steps,$(SIGNOFF_BUILD),$(SIGNOFF_STEPS))
 
-signoff-release-1.3 signoff-release-2.0: signoff-release-%:
+signoff-release-1.3 signoff-release-2.0 signoff-release-2.1: signoff-release-%:
 	$(MAKE) --no-print-directory signoff SIGNOFF_RELEASE=$*
 
 # release 1.2's layouts, byte for byte
@@ -409,6 +450,10 @@ release-1.3-layouts:
 release-2.0-layouts:
 	sha256sum -c runs/release_2_0_layouts.sha256
 
+# release 2.1's layouts, byte for byte, once make signoff has built them
+release-2.1-layouts:
+	sha256sum -c runs/release_2_1_layouts.sha256
+
 # the default release's views, stand-alone constraints and view checks, as make signoff runs them
 handoff-checks:
 	$(MAKE) --no-print-directory views check-handoff-sdc check-views
@@ -425,7 +470,7 @@ signoff-release-1.2:
 	$(call count_steps,$(SIGNOFF_RELEASE_1_2_BUILD),$(SIGNOFF_RELEASE_1_2_STEPS))
 
 # hand-off views of both levels
-.PHONY: views views-1.3 views-2.0 tile-handoff cluster-handoff
+.PHONY: views views-1.3 views-2.0 views-2.1 tile-handoff cluster-handoff
 
 # The stand-alone constraints, the sign-off netlists and each corner's parasitics are written into the folders
 # after the views.
@@ -436,6 +481,11 @@ views: tile-handoff cluster-handoff
 views-1.3:
 	$(MAKE) --no-print-directory views check-handoff-sdc check-views scan-description integration-description \
 		HANDOFF_RELEASE=1.3 CHECKS_BUILD=build/checks/release_1_3
+
+# release 2.1's views, constraints and view checks in a folder of their own, and its scan and integration tables
+views-2.1:
+	$(MAKE) --no-print-directory views check-handoff-sdc check-views scan-description integration-description \
+		spare-leaves HANDOFF_RELEASE=2.1 CHECKS_BUILD=build/checks/release_2_1
 
 # release 2.0's views, constraints and view checks in a folder of their own, and its scan and integration tables
 views-2.0:
@@ -459,11 +509,11 @@ tile-handoff: $(HANDOFF_TILE_TARGETS)
 HANDOFF_CLUSTER_BUILD = $(DOC_CLUSTER_VIEWS)
 CLUSTER_VIEWS = $(HANDOFF_CLUSTER_BUILD)/cgra_cluster.lef \
 	$(foreach corner,SS TT FF,$(HANDOFF_CLUSTER_BUILD)/cgra_cluster_$(corner).lib)
-CLUSTER_VIEW_INPUTS = $(HANDOFF_CLUSTER_LAYOUT) flow/cluster/views.tcl constraints/cluster_func.sdc \
+CLUSTER_VIEW_INPUTS = $(HANDOFF_CLUSTER_LAYOUT) flow/cluster/views.tcl $(HANDOFF_CLUSTER_SDC) \
 	$(HANDOFF_TILE_FILES)
 
 $(CLUSTER_VIEWS) &: $(call content_stamp,$(HANDOFF_CLUSTER_BUILD)/views,$(CLUSTER_VIEW_INPUTS),$(LAYOUT_STAMP))
-	sed '/set_driving_cell/d' constraints/cluster_func.sdc > $(HANDOFF_CLUSTER_BUILD)/views.sdc
+	sed '/set_driving_cell/d' $(HANDOFF_CLUSTER_SDC) > $(HANDOFF_CLUSTER_BUILD)/views.sdc
 	for corner in SS TT FF; do \
 		VIEW_CORNER=$$corner STAGE_DB=$(HANDOFF_CLUSTER_RESULTS)/6_final.odb \
 		STAGE_SPEF=$(HANDOFF_CLUSTER_RESULTS)/6_final.spef \

@@ -336,3 +336,57 @@ changed to the fixes below.
        live and compared the capture gate's late branch with ``clk``'s early one. The 2.1 flow times only the
        functional branch during repair.
      - ``scripts/hold_buffers.py`` on cluster-s-01's final DEF: 590 buffers, 2.72% of the cell area with the spares counted (release 2.0: 1,766, 7.45%), by band in runs/cluster_07_spares.rst, and sign-off's hold in every mode
+
+Cluster repair
+--------------
+
+Four faults of release 2.1's cluster were shown after its release, each with a case worked through the RTL and the
+constraints. They are mended in release 2.1.1, whose cluster is laid out again once from the repaired sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 30 18
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - A chain from ingress 0 to egress 0 with ``m0_axis_tready`` low and four words on the unrouted ``s1_axis``: about
+       200 cycles later ``m0_axis_tvalid`` and ``s1_axis_tready`` are high, and when ``rst_n`` falls 532 ps before a
+       ``clk`` edge all four stream flags fall at once, with no edge of ``clk``. A master or sink of the SoC that is
+       not in reset samples a signal of no fixed phase and can take a word twice or lose one. The flags took the
+       core reset synchroniser's output, which ``rst_n`` clears asynchronously.
+     - serious
+     - The flags take the registered core reset that also resets the FIFOs, so they fall after the first ``clk``
+       edge after ``rst_n`` falls. A transfer on that edge still takes place and the interface says so.
+     - ``+test=core_reset`` (the case at four offsets of the fall, the transfers at edge A) and a monitor in every
+       functional run that fails when a flag moves between ``clk`` edges
+   * - A node 0 read whose reply slot resolves at a ``ring_clk`` edge while ``rst_n`` falls within that edge's setup
+       window: the ring side's copy of the core reset, cleared asynchronously, turns the slot's status from ok to busy
+       and its data select off, and each flop of the slot settles on its own, so the reply can leave ok with mixed
+       data, or a refusal as ok or late. A register stage alone is not enough: a run start taken in the ring cycle
+       after a core reset shorter than that cycle reaches the core side after it has left reset and sets run, while
+       the ring side answers busy.
+     - serious
+     - The ring side's view of the core reset passes two more flops on ``ring_clk``. The core side comes out of reset
+       busy and takes no request until its own copy of that view has fallen and risen with no request pending, so a
+       request taken before the view fell is never carried out, for any ratio of the clocks.
+     - an assertion bound into the ring side that its view changes only at ``ring_clk`` edges (fails on release 2.1);
+       ``+test=ring_reset``: run starts taken one and two edges after a short core reset, busy with run still clear,
+       and the busy window after the reset edge by edge
+   * - A chain of 12 pass PEs from ingress 0 to egress 0, 30 words in, egress ready one cycle in 30, then a stop: the
+       status reads 0x5c, busy with bit 2 set, and 20 more words then leave with no flush. A host that follows the
+       configuration procedure flushes them away, because a packer holds a low half between the two tokens of every
+       word while the array drains.
+     - serious
+     - Bit 2 is qualified by every tile's idle flag over the array idle's two-cycle history. The interface's bit 2
+       sentence and its timing, and the integration notes' procedure, state the bit as built.
+     - ``+test=flush``: the case above with every word checked and no flush, and bit 2 set for a splitter that keeps
+       a whole word, one that keeps its high half alone and a packer that keeps a low half
+   * - The functional constraints bound every path from ``rst_n`` to one period and cut its hold, while the written
+       reason names only the paths to the synchronisers and to the core reset's copy in the ring domain. The bound
+       also covered the combinational paths to the four stream flags, timed with no hold check.
+     - minor
+     - The bound and the hold cut end at the flops that the reason names. Every other path from the pins is timed
+       normally.
+     - ``make check-reset-bounds``, which fails on release 2.1's netlist and constraints and passes on the repair's

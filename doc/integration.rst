@@ -111,8 +111,8 @@ cluster forwards it or answers it, so the four clusters add 64 cycles (640 ns) t
 a request takes the request's own slot, so every reply reaches the master 64 cycles after its request left, plus the
 SoC's own ring stages. A cluster handles one request at a time and answers busy to
 a request that arrives while the previous one is still in progress. With one outstanding request per cluster, a request
-is busy only during a core reset, or while the core side still finishes a request whose reply was late or was dropped
-by a ring reset. Requests to different clusters can follow one another
+is busy only during a core reset, until the core side has resumed after it, or while the core side still finishes a
+request whose reply was late or was dropped by a ring reset. Requests to different clusters can follow one another
 with no gap.
 
 .. list-table::
@@ -135,7 +135,8 @@ A configuration takes these steps:
 
 #. Read the identity register (node 0, address 0x03) for ``PE_COUNT``.
 #. Write the control register with run 0 to stop, and read the status register until the array is idle.
-#. If the array stays busy because a half word is left in a splitter or packer, write flush and read the status again.
+#. If the array stays busy with status bit 2 set, a splitter or packer keeps a word or half word: write flush and read
+   the status again. Busy with bit 2 clear means that tokens are still draining, which needs only time.
 #. Write the route and PE registers of each tile, then the stream register.
 #. Write the control register with run 1. Its ok reply means that the array has been cleared and run is set.
 
@@ -158,11 +159,12 @@ effect at the first clock edges.
      - After release
    * - core alone
      - the array, the stream FIFOs, ``run`` and all configuration are cleared. ``s0_axis_tready``, ``s1_axis_tready``,
-       ``m0_axis_tvalid`` and ``m1_axis_tvalid`` are low. The ring keeps forwarding frames and answers requests for this
-       cluster busy
+       ``m0_axis_tvalid`` and ``m1_axis_tvalid`` fall at the first ``clk`` edge after ``rst_n`` falls, and a transfer
+       on that edge still takes place. The ring keeps forwarding frames and answers requests for this cluster busy from
+       the third ``ring_clk`` edge after ``rst_n`` falls
      - the core reset ends at the second or third ``clk`` edge after ``rst_n`` rises. ``tready`` rises at the next edge,
-       and a word offered then is accepted. Requests are served once the ring side's copy of the reset has released, a
-       few ``ring_clk`` cycles later
+       and a word offered then is accepted. Requests are served from the eighth ``ring_clk`` edge after ``rst_n`` rises
+       (``clk`` at 850 MHz), once the ring side has seen the reset and the core side has resumed
    * - ring alone
      - the ring side is held. Frames in the cluster's delay line, and frames arriving while the reset is asserted, are
        lost, and ``ring_out_valid`` is low
@@ -171,7 +173,7 @@ effect at the first clock edges.
        and until it has, requests are answered busy
 
 At power-up, assert both resets with both clocks running and hold them for at least four cycles of each clock. They may
-be released in either order. The ring side answers busy until the core side is out of reset, so the SoC can release
+be released in either order. The ring side answers busy until the core side has resumed after its reset, so the SoC can release
 the ring first and poll the cluster's status register (node 0, address 0x01) until the reply is ok. A ring reset of one
 cluster loses every frame passing through it at the time, so the SoC sends no frame on the ring while any cluster's
 ring reset is asserted. The four clusters' resets may be shared or separate.
@@ -225,9 +227,9 @@ new revision can be made in the metal layers alone. A group holds two ``INVx1``,
 ``NOR2xp33``, an ``AOI22xp5``, an ``OAI22xp5``, an ``XOR2xp5``, an ``SDFHx1`` and one ``TIEHIx1`` and one
 ``TIELOx1``, all RVT, named ``spare_<group>_<cell>`` (the specification's section Spare groups and revision cells).
 Every logic cell of either level lies within 10 um of a whole group. The tile holds 36 groups, ``t00`` to ``t35``,
-and the cluster 51: ``r00`` beside node 0's read multiplexer, ``s00`` to ``s18`` along the south band, ``w00`` to
-``w09`` and ``e00`` to ``e09`` along the west and east bands, and ``h00`` to ``h10`` in the horizontal channel's slots
-that hold logic cells. Every input is on its group's ``spare_<group>_high`` or ``spare_<group>_low`` net and every output
+and the cluster 50: ``r00`` beside node 0's read multiplexer, ``s00`` to ``s18`` along the south band, ``w00`` to
+``w09`` and ``e00`` to ``e09`` along the west and east bands, and ``h00`` to ``h09`` in the horizontal channel's slots
+that hold logic cells (release 2.1's placement filled one slot more and had 51). Every input is on its group's ``spare_<group>_high`` or ``spare_<group>_low`` net and every output
 is open. The gates, the ties and the two tie nets are dont_touch in the databases, so an ECO script lifts that on the
 cells and nets that it changes.
 
@@ -251,9 +253,11 @@ Views handed over
 -----------------
 
 ``make views`` writes the hand-off views of both levels from their final layouts into ``build/handoff/cluster`` and
-``build/handoff/tile``. They are those of release 2.1: the tile with its spare groups, and the cluster with its spare
-groups and revision cells and that tile in its eight places. ``make views-2.0`` writes release 2.0's (the compact tile
-and cluster) into ``build/handoff-2.0`` with its view checks, and its tables into the section Release 2.0 below, and
+``build/handoff/tile``. They are those of release 2.1.1: release 2.1's tile with its spare groups, and the repaired
+cluster with its spare groups and revision cells and that tile in its eight places. ``make views-2.1`` writes release
+2.1's into ``build/handoff-2.1`` with its view checks, and its tables into the section Release 2.1 below,
+``make views-2.0`` writes release 2.0's (the compact tile and cluster) into ``build/handoff-2.0`` and the section
+Release 2.0, and
 ``make views-1.3`` writes release 1.3's (the low-power tile, and the cluster after ECO 1 with it) into
 ``build/handoff-1.3`` and the section Release 1.3. ``make tile-handoff`` and ``make cluster-handoff`` write the layouts, abstracts
 and timing views of one level each, and ``make handoff-sdc`` the netlists, parasitics and constraints of both. The
@@ -345,13 +349,46 @@ figure is beyond the tolerance, on the safe side: the view asks 10.7 ps more set
 (108.0 ps against 97.3 ps in the layout), the figure that read 10.1 ps at release 1.1, and signoff/pending lists it.
 The LEF check passed at both levels, and ``make check-handoff-sdc`` found all twelve sets within 0.1 ps.
 
+Release 2.1.1 against release 2.1
+---------------------------------
+
+Release 2.1.1 is release 2.1 with its cluster repaired and laid out again; the tile, outline, pins, layers, bump map
+and signed-off placements are release 2.1's, so an SoC takes it in the same slot. What the SoC sees differs in four
+points, each given in the interface specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1
+     - Release 2.1.1
+   * - stream flags when ``rst_n`` falls
+     - fall at once, with no ``clk`` edge
+     - fall after the first ``clk`` edge; a transfer on that edge takes place
+   * - ring requests around a core reset
+     - busy from the fall of ``rst_n``; served a few ``ring_clk`` cycles after the core side leaves reset
+     - busy from the third ``ring_clk`` edge after the fall (earlier ones taken are never carried out); served from
+       the eighth edge after ``rst_n`` rises
+   * - status bit 2 after a stop
+     - also set while tokens drain
+     - set only once the tiles are idle and a word or half word is kept
+   * - revision
+     - 1
+     - 1
+   * - power on the FIR workload
+     - 52.709 mW
+     - 52.749 mW
+   * - clock insertion delay at SS, TT and FF
+     - the table under Release 2.1
+     - the table under Clocks
+
 Release 2.1 against release 2.0
 -------------------------------
 
 Release 2.1 is release 2.0 with spare groups at both levels and the identity register's revision in tie cells. The
 outline, pins, layers, bump map and signed-off placements are release 2.0's, so an SoC that placed release 2.0 takes
-release 2.1 in the same slot. It became the hand-off with the commit that recorded its sign-off at both levels; the
-tables of these notes are release 2.1's, and release 2.0's stand under Release 2.0.
+release 2.1 in the same slot. It was the hand-off from the commit that recorded its sign-off at both levels until
+release 2.1.1; its tables stand under Release 2.1, and release 2.0's under Release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -422,6 +459,20 @@ VDD and VSS over every bump, and the IR drop of both phases is judged: phase 0 w
 with VSS on it. The specification's section Power grid gives the drop at each phase. Release 1.3 was signed off for one
 phase only, so its instances had to stand 100 um apart across, and its 346.36 um width took a slot of 400 x 200 um.
 Release 2.0 fits a slot of 350 x 200 um on any 50 um step, 12.5% less area a cluster.
+
+Release 2.1
+-----------
+
+Release 2.1's outline, pins, bumps, clock insertion and spare leaves, written by ``make views`` from its layouts while
+it was the hand-off (``make views-2.1`` writes them again).
+
+.. include:: release_2_1/integration_outline.rst.inc
+
+.. include:: release_2_1/integration_power.rst.inc
+
+.. include:: release_2_1/integration_clock.rst.inc
+
+.. include:: release_2_1/spare_leaves_cluster.rst.inc
 
 Release 2.0
 -----------

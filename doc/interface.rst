@@ -423,8 +423,8 @@ status is one of:
        number above 8. Nothing changed
    * - 2
      - busy
-     - another request was still in progress (whatever its node number), or the core side was in reset. Nothing
-       changed
+     - another request was still in progress (whatever its node number), or the core side was in reset or had not
+       yet resumed after one. Nothing changed
    * - 3
      - late
      - the request was handed to the core side but its reply had not come back in time for the slot. The access may
@@ -506,16 +506,22 @@ register is applied only while run is clear and the array is idle, and is refuse
 every packer has been idle for the last two cycles and no clear is in progress. Each of these idle signals is
 registered once, so a token in flight from one unit to another is always counted in one of them.
 
-Status bit 2 (half word held) is set while either splitter holds the high half of a word or either packer holds a low
-half. It tells the two cases apart in which the array reads busy after a stop: a unit that keeps a half word needs a
-flush before the next run start, while tokens still draining need only time. The bit is read from the same
-registered idle signals as the array idle, without its two-cycle history. The core side takes a read's data at the
-end of its decide cycle, from the idle signals as they stand in that cycle, and each idle signal follows its unit one
-edge late. So if a splitter takes a word (or a packer takes a low half) at edge e, a read whose data is taken at edge
-e or e + 1 returns the bit as it was before, and one taken at edge e + 2 or later returns it set. If the high half
-leaves the splitter (or the packer writes its word out) at edge f, reads taken up to edge f + 1 still return the bit
-set, and from edge f + 2 it is clear unless another unit holds a half word. Bit 2 is clear after a core reset. After a
-flush it is clear once every packer has written its low half out, which waits for space in a full egress FIFO.
+Status bit 2 (half word held) is set while every tile has been idle for the last two cycles and either splitter holds
+a word or its high half, or either packer holds a low half. It tells the two cases apart in which the array reads busy
+after a stop: a unit that keeps a word or half word needs a flush before the next run start, while tokens still
+draining through the tiles need only time and read with bit 2 clear. While run is set, the bit can read set for a few
+cycles while a splitter hands a word to idle tiles, so it means something only with run clear.
+
+The bit is read from the same registered idle signals as the array idle: the splitters' and packers' as they stand,
+the tiles' over their two-cycle history. The core side takes a read's data at the end of its decide cycle, and each
+idle signal follows its unit one edge late. So with the tiles idle, if a splitter takes a word (or a packer takes a
+low half) at edge e, a read whose data is taken at edge e or e + 1 returns the bit as it was before, and one taken at
+edge e + 2 or later returns it set. If the high half leaves the splitter (or the packer writes its word out) at edge
+f, reads taken up to edge f + 1 still return the bit set, and from edge f + 2 it is clear unless another unit holds a
+word or half word. If the last tile's ``idle`` rises at edge t while a unit holds one, reads taken up to edge t + 2
+return the bit clear and from edge t + 3 set. If a tile's ``idle`` falls at edge u, reads taken up to edge u + 1
+return the bit as before and from edge u + 2 clear. Bit 2 is clear after a core reset. After a flush it is clear once
+every packer has written its low half out, which waits for space in a full egress FIFO.
 
 Clear, run start and flush
 --------------------------
@@ -562,12 +568,25 @@ Resets
 ``rst_n`` and ``ring_rst_n`` assert asynchronously and are synchronised to their domains. Flops use synchronous reset
 from those synchronised copies.
 
-A core reset alone clears the array, the stream FIFOs, the splitters and packers, run and every configuration register,
-and holds ``s0_axis_tready``, ``s1_axis_tready``, ``m0_axis_tvalid`` and ``m1_axis_tvalid`` low until it has ended. The
-ring side keeps forwarding frames with the same latency and answers every request for this cluster busy from the moment
-the core reset asserts until its synchronised copy in the ring domain releases, which is never before the core side
-itself is out of reset. A request already handed to the core side when the core reset asserts is abandoned; its slot is
+A core reset alone clears the array, the stream FIFOs, the splitters and packers, run and every configuration register.
+``s0_axis_tready``, ``s1_axis_tready``, ``m0_axis_tvalid`` and ``m1_axis_tvalid`` come from flops and change only
+after rising edges of ``clk``, never when ``rst_n`` falls. They are low from the first rising edge of ``clk`` after
+``rst_n`` falls (edge A) until the reset has ended. A transfer on edge A itself still takes place, since the flags were
+high before it: an ingress word is written into its FIFO, which the reset clears on edge A + 1, and an egress word
+leaves. No transfer takes place from edge A + 1 until the reset ends.
+
+The ring side keeps forwarding frames with the same latency. Its view of the core reset changes only at rising edges
+of ``ring_clk`` and falls at the second edge after ``rst_n`` falls. A request for this cluster whose last byte arrives
+at the third rising edge of ``ring_clk`` after ``rst_n`` falls, or later, is answered busy. A request taken at the first
+or second edge is never carried out, however short the core reset, and is answered busy in its slot, or late if the
+slot has already left. A request already handed to the core side when the core reset asserts is abandoned; its slot is
 answered busy if the reset was seen before the slot, else late.
+
+After a core reset the core side resumes only once the ring side's view has shown the reset and released it, and
+requests are answered busy until then. With ``clk`` at 850 MHz and ``ring_clk`` at 100 MHz, a request whose last byte
+arrives at the eighth rising edge of ``ring_clk`` after ``rst_n`` rises, or later, is served normally. One whose last
+byte arrives at the sixth edge or earlier is answered busy, and one at the seventh edge is served or answered busy,
+depending on the phase of the two clocks. In silicon each of the four synchronisers on the way can add one edge.
 
 A ring reset alone clears the ring side: the delay line (frames in it are lost and ``ring_out_valid`` is low until new
 frames arrive), the byte counter and the request state. A request already handed to the core side completes there and its
@@ -575,8 +594,8 @@ reply is dropped, and the core side returns to idle. Until then, requests are an
 otherwise affected.
 
 Each reset synchroniser has two stages, so a reset ends on the second rising edge of its domain's clock after the
-reset input rises. After either reset ends, the first access is served normally: a stream word in the first cycle after the core reset ends,
-and a ring request whose first byte arrives in the first ``ring_clk`` cycle after the ring reset ends.
+reset input rises. After the core reset ends, a stream word is accepted in the first cycle. After the ring reset ends, a ring request
+whose first byte arrives in the first ``ring_clk`` cycle is served normally.
 
 Test modes
 ----------

@@ -43,8 +43,11 @@ is rebuilt.
 
 .. include:: scan_chains.rst.inc
 
-These tables are release 2.1's. Release 2.1's spare flops sit in no chain, and its chains have release 2.0's groups. Releases 2.0 and 1.3 have their pin positions and figures in their own tables
-(``make views-2.0``, ``make views-1.3``):
+These tables are release 2.1.1's. Its spare flops sit in no chain, and its chains have release 2.0's groups. Releases
+2.1, 2.0 and 1.3 have their pin positions and figures in their own tables (``make views-2.1``, ``make views-2.0``,
+``make views-1.3``):
+
+.. include:: release_2_1/scan_chains.rst.inc
 
 .. include:: release_2_0/scan_chains.rst.inc
 

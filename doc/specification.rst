@@ -121,7 +121,7 @@ order or the spacing of frames on the external ring.
 A request crosses into ``clk`` as a request level with its node, address, operation and data held steady beside it, and
 the reply returns as an acknowledge level with its status and data held beside it, in a four-phase handshake that rests
 low on both sides. The core side also returns a busy level that is high from the cycle it sees the request until it has
-dropped its acknowledge. The ring side takes a new request only while its synchronised copy of that busy level is low.
+dropped its acknowledge, and after a core reset until it has resumed. The ring side takes a new request only while its synchronised copy of that busy level is low.
 This level is needed because after a ring reset alone the ring side cannot tell a core side that is still working on an
 abandoned request from an idle one by the acknowledge alone.
 
@@ -296,9 +296,18 @@ asynchronous reset. The core reset reaches each tile through one register stage 
 it is a one-cycle path like any other. The configuration clock gates open while the core reset is asserted. In test
 modes the synchronisers are bypassed by ``test_mode``, so the reset ports act directly.
 
-The ring side holds its own synchronised copy of the core reset, and answers every request for this cluster busy while
-that copy is asserted. The copy is taken from the core side's synchronised reset and therefore never releases before the
-core side. What a reset of one domain alone does to the other, to requests in progress and to the stream ports is given
+The stream ports' ``tready`` and ``tvalid`` take the core reset from the register stage that also resets the stream
+FIFOs, so they change only after ``clk`` edges and fall on the edge before the FIFOs clear.
+
+The ring side sees the core reset through two stages. A synchroniser in the ring domain, cleared asynchronously by the
+core side's synchronised reset, catches a core reset of any length and never releases before the core side. Two more
+flops on ``ring_clk`` give the ring side's view, which changes only at ``ring_clk`` edges, so every flop of the reply
+slot sees one value. The ring side answers every request for this cluster busy while that view is asserted and drops a
+request that it has taken. A request taken before the view falls could still reach a core side that has already left a
+short reset, so the core side comes out of reset with its busy level high and ignores requests until its own
+synchronised copy of the view has fallen and risen again with no request pending. This holds for any ratio of the two
+clocks at which ``clk`` has an edge while the view is asserted, which lasts at least two ``ring_clk`` cycles. What a
+reset of one domain alone does to the other, to requests in progress and to the stream ports is given
 in the interface specification, section Resets.
 
 Scan and shift groups
@@ -1154,11 +1163,13 @@ These are the only exceptions planned. Each constraint file gives the reason bes
      - cluster, func
      - the request and reply fields are held steady by the four-phase handshake, and must settle before the
        synchronised request or acknowledge that qualifies them, which comes at least one period of the receiving
-       clock after capture
+       clock after capture. The only other crossings, the core reset's view into the ring domain and back into
+       ``clk``, end at two-stage synchronisers
    * - maximum delay on the paths from ``rst_n`` and ``ring_rst_n`` to their synchronisers, and on the core reset's
-       copy into the ring domain
+       copy into the ring domain, no hold check, ending at those flops alone
      - cluster, func
-     - assertion is asynchronous and release is synchronised, so only the bound on the delay matters
+     - assertion is asynchronous and release is synchronised, so only the bound on the delay matters. Every other
+       path from the pins is timed normally
    * - multicycle path on ``scan_en``, two cycles for setup and one for hold, against the shift clocks
      - cluster and tile, shift
      - the tester changes ``scan_en`` only while every shift clock is held low for two shift periods before and after
@@ -1318,6 +1329,18 @@ the reset is served within one ring frame of the earliest slot, not in the first
 RTL the patched bench fails ``flush`` at each of the four held states, and the mutant draw of the ECO's run holds no
 mutant of the new bit 2 logic, so that check says nothing of it.
 
+The bench of release 2.1.1 (``eco/repair.patch``, after ECO 1's) adds to three runs and to every functional run. A
+monitor fails whenever a stream flag moves other than at a rising edge of ``clk``, and a checker bound into the ring
+side fails whenever the ring side's view of the core reset moves other than at a rising edge of its clock (a bound
+checker is the bench's one look inside the cluster, because zero-delay simulation shows no split of the reply slot's
+flops). ``core_reset`` also lets ``rst_n`` fall 532, 100, 300 and 1,000 ps before a ``clk`` edge with an egress word
+waiting and an ingress word offered, and checks both transfers at that edge and the flags low after it.
+``ring_reset`` also sends core resets shorter than a ring cycle with a run start or reads at each of the first five
+``ring_clk`` edges after the fall, and longer ones rising early and late in the ring cycle with reads around the end of
+the busy window, each reply checked edge by edge. ``flush`` also stops a 12-PE chain while it drains against a slow
+egress (bit 2 clear, every word out with no flush) and keeps a whole word and a high half alone at a splitter (bit 2
+set). Every new check was seen to fail on release 2.1's RTL, apart from those that release 2.1 already meets.
+
 Changes after release
 ---------------------
 
@@ -1403,5 +1426,16 @@ and cluster-c-01), and release 2.0 was the hand-off from the commit that recorde
 Release 2.1 adds spare groups to both levels of release 2.0 and takes the cluster's revision from tie cells, in
 release 2.0's outlines, pins and bump map (Floorplan, Spare groups and revision cells). Its revision patch is applied
 after ECO 1's to a copy of the sources, and its build folders, hooks and configurations are its own, so releases
-1.2 to 2.0 rebuild as before. Both levels passed sign-off (tile-s-01 and cluster-s-01), and release 2.1 has been the
-hand-off since the commit that recorded those runs.
+1.2 to 2.0 rebuild as before. Both levels passed sign-off (tile-s-01 and cluster-s-01), and release 2.1 was the
+hand-off from the commit that recorded those runs until release 2.1.1.
+
+Release 2.1.1 repairs four faults of release 2.1's cluster (Design review, Cluster repair): the stream flags take the
+registered core reset, the ring side sees the core reset only at ``ring_clk`` edges and the core side resumes after a
+core reset only once the ring side has seen it (Resets), status bit 2 waits for the tiles to be idle, and the bound on
+the reset pins ends at the flops that its reason names (Timing exceptions). The RTL, model and bench changes are
+``eco/repair.patch``, applied after ECO 1's and the revision patch to a copy of the sources. Since the change adds
+flops and a state, the cluster is laid out again once from the repaired sources around release 2.1's unchanged tile,
+with release 2.1's hooks, outline, bands, spares and bump map (``flow/cluster_repair``, ``signoff/cluster_repair.toml``,
+constraints ``cluster_repair_*.sdc``). Release 2.1's RTL, bench, constraints and scripts stay as they are, so releases
+1.2 to 2.1 rebuild byte for byte. The identity register still reads revision 1, so a host cannot tell release 2.1.1 from
+release 2.1 by it; release 2.1.1 replaces release 2.1 in the hand-off.

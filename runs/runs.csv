@@ -25,3 +25,4 @@ tile-c-01,tile,8b2dc6c,signoff,1.4,0.0,7.3,41,0,0,2628.3,18266,tile_06_compact.r
 cluster-c-01,cluster,8b2dc6c,signoff,133.1,0.0,9.2,0,0,0,2019.5,14628,cluster_06_compact.rst
 tile-s-01,tile,82c04f4,signoff,5.6,0.0,7.6,20,0,0,2663.9,18674,tile_07_spares.rst
 cluster-s-01,cluster,ef6df81,signoff,88.9,0.0,10.9,2,0,0,1962.3,14066,cluster_07_spares.rst
+cluster-r-01,cluster,d99412f,signoff,126.5,0.0,9.5,2,0,0,1980.6,14040,cluster_08_repair.rst

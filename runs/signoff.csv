@@ -87,6 +87,28 @@ cluster_low_power,setup_slack_ns,0.132049
 cluster_low_power,synth_cells,9273
 cluster_low_power,timed_endpoints,20325
 cluster_low_power,wire_length_um,90221.8
+cluster_repair,bench_fir_cycles_per_thousand_outputs,1000
+cluster_repair,bench_fir_steady_end_ns,34716
+cluster_repair,bench_fir_steady_start_ns,28412
+cluster_repair,bench_ingress_to_egress_cycles,14
+cluster_repair,bench_ring_busy_replies_of_eight,4
+cluster_repair,bench_ring_requests_checked,328
+cluster_repair,bench_shift_end_ns,20127
+cluster_repair,bench_shift_start_ns,117
+cluster_repair,cell_area_um2,1980.61
+cluster_repair,core_area_um2,52024.9
+cluster_repair,die_area_um2,52024.9
+cluster_repair,excepted_endpoints,6086
+cluster_repair,exceptions,28
+cluster_repair,hold_slack_ns,0.009451
+cluster_repair,max_delays_ns,11.176
+cluster_repair,multicycles,3
+cluster_repair,period_ns,1.176
+cluster_repair,power_mw,52.7486
+cluster_repair,setup_slack_ns,0.1265
+cluster_repair,synth_cells,9279
+cluster_repair,timed_endpoints,20370
+cluster_repair,wire_length_um,97231.7
 cluster_spares,bench_fir_cycles_per_thousand_outputs,1000
 cluster_spares,bench_fir_steady_end_ns,34686
 cluster_spares,bench_fir_steady_start_ns,28383

@@ -3,7 +3,8 @@
 REPAIR_CHECK_SETTINGS = SPARE_CHECK_BUILD=build/checks/repair SPARE_CHECK_CLUSTER=$(CLUSTER_R_BUILD) \
 	SPARE_CHECK_CLUSTER_SIGNOFF=$(CLUSTER_R_SIGNOFF) SPARE_CHECK_CLUSTER_NAME=cluster_repair \
 	SPARE_CHECK_SOURCES=cluster-repair-sources SPARE_CHECK_BANDS=cluster-repair-bands \
-	SPARE_CHECK_IR_RUNS=$(SIGNOFF_RUNS)/repair-ir CHECK_CLUSTER_SDC_NAME=cluster_repair
+	SPARE_CHECK_IR_RUNS=$(SIGNOFF_RUNS)/repair-ir CHECK_CLUSTER_SDC_NAME=cluster_repair \
+	SPARE_CHECK_RELEASE=2.1.1
 
 .PHONY: repair-checks check-floorplan-repair repair-flat-boundary check-repair-reach check-repair-inventory \
 	check-repair-hold-buffers repair-ir-phases repair-drop-maps repair-leaves

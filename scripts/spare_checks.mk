@@ -8,6 +8,7 @@ SPARE_CHECK_CLUSTER_SIGNOFF = $(CLUSTER_S_SIGNOFF)
 SPARE_CHECK_CLUSTER_NAME = cluster_spares
 SPARE_CHECK_SOURCES = cluster-spares-sources
 SPARE_CHECK_BANDS = cluster-spares-bands
+SPARE_CHECK_RELEASE = 2.1
 SPARE_CHECK_FLOORPLAN = $(SPARE_CHECK_BUILD)/tile_floorplan_spares.def
 SPARE_CHECK_TILE_LEF = $(CLUSTER_S_TILE)/cgra_tile.lef
 SPARE_CHECK_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(SPARE_CHECK_CLUSTER_NAME).json'))['files']))")
@@ -124,7 +125,7 @@ spares-flat-boundary:
 	for mode in $(CHECK_MODES); do \
 		grep -q "^$$mode FIGURE" $(SPARE_CHECK_BOUNDARY_BEFORE) && test -f $(SPARE_CHECK_BOUNDARY)/$$mode.log || \
 			{ echo "spares-flat-boundary: FAIL no figures of $$mode from both releases"; status=1; continue; }; \
-		echo "$$mode: figure, release 2.0, release 2.1 (ps)"; \
+		echo "$$mode: figure, release 2.0, release $(SPARE_CHECK_RELEASE) (ps)"; \
 		awk -v mode=$$mode 'FNR == NR { if ($$1 == mode) before[$$3] = $$4; next } \
 			$$1 == "FIGURE" && $$2 ~ /_(setup|hold)_/ { print "  " $$2, ($$2 in before ? before[$$2] : "none"), $$3 }' \
 			$(SPARE_CHECK_BOUNDARY_BEFORE) $(SPARE_CHECK_BOUNDARY)/$$mode.log; \

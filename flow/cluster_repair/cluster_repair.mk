@@ -198,3 +198,20 @@ try-reset-bounds-bad: build/cluster_spares/synth.v
 
 clean-cluster-repair:
 	rm -rf $(CLUSTER_R_BUILD)
+
+# DRC on more of the die than the sign-off run's draw, one seed at a time, each into its own folder
+CLUSTER_R_DRC_SEEDS = 11 12 13 14 15 16
+CLUSTER_R_DRC_PARALLEL = 3
+
+.PHONY: cluster-repair-drc-seeds cluster-repair-drc-windows
+
+cluster-repair-drc-seeds:
+	printf '%s\n' $(CLUSTER_R_DRC_SEEDS) | xargs -P $(CLUSTER_R_DRC_PARALLEL) -I {} sh -c \
+		'signoff run signoff/cluster_repair.toml -j 2 $(CLUSTER_R_SIGNOFF_VARS) --only drc --seed {} \
+			--out $(SIGNOFF_RUNS)/cluster-repair-drc-{} > $(CLUSTER_R_BUILD)/drc_seed_{}.log 2>&1; \
+		status=$$?; tail -1 $(CLUSTER_R_BUILD)/drc_seed_{}.log; exit $$status'
+
+cluster-repair-drc-windows:
+	$(CHECK_PYTHON) scripts/drc_windows.py --die 329.94 157.68 --windows 528 --def $(CLUSTER_R_BUILD)/6_final.def \
+		--gds $(CLUSTER_R_BUILD)/6_final.gds --block cgra_tile 68.58 68.58 sign-off=$(CLUSTER_R_SIGNOFF)/drc \
+		$(foreach seed,$(CLUSTER_R_DRC_SEEDS),seed-$(seed)=$(SIGNOFF_RUNS)/cluster-repair-drc-$(seed)/drc)
