@@ -370,8 +370,8 @@ constraints. They are mended in release 2.1.1, whose cluster is laid out again o
      - serious
      - The ring side's view of the core reset passes two more flops on ``ring_clk``. The core side comes out of reset
        busy and takes no request until its own copy of that view has fallen and risen with no request pending, so a
-       request taken before the view fell is never carried out, for any ratio of the clocks.
-     - an assertion bound into the ring side that its view changes only at ``ring_clk`` edges (fails on release 2.1);
+       request taken before the view fell is never carried out, for any clock ratio at which ``clk`` has an edge while the view is low.
+     - ``make check-ring-view``, a checker bound into the ring side that its view changes only at ``ring_clk`` edges (fails on release 2.1);
        ``+test=ring_reset``: run starts taken one and two edges after a short core reset, busy with run still clear,
        and the busy window after the reset edge by edge
    * - A chain of 12 pass PEs from ingress 0 to egress 0, 30 words in, egress ready one cycle in 30, then a stop: the

@@ -347,7 +347,10 @@ gates' enable pins; release 1.3's set at commit d828fb1 was written from the rel
 cluster-s-01, ``make check-views`` compared 614 tile figures and 312 cluster figures at each of SS and FF. One cluster
 figure is beyond the tolerance, on the safe side: the view asks 10.7 ps more setup at ``s0_axis_tvalid`` at SS
 (108.0 ps against 97.3 ps in the layout), the figure that read 10.1 ps at release 1.1, and signoff/pending lists it.
-The LEF check passed at both levels, and ``make check-handoff-sdc`` found all twelve sets within 0.1 ps.
+The LEF check passed at both levels, and ``make check-handoff-sdc`` found all twelve sets within 0.1 ps. On the views of
+release 2.1.1, written from release 2.1's tile and the repaired cluster's layout ``ae469ad69184``, ``make check-views``
+found none of the 614 tile and 312 cluster figures beyond the tolerance at SS or FF, the LEF check passed at both
+levels, and ``make check-handoff-sdc`` found all twelve sets within 0.1 ps.
 
 Release 2.1.1 against release 2.1
 ---------------------------------

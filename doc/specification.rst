@@ -1330,10 +1330,11 @@ RTL the patched bench fails ``flush`` at each of the four held states, and the m
 mutant of the new bit 2 logic, so that check says nothing of it.
 
 The bench of release 2.1.1 (``eco/repair.patch``, after ECO 1's) adds to three runs and to every functional run. A
-monitor fails whenever a stream flag moves other than at a rising edge of ``clk``, and a checker bound into the ring
-side fails whenever the ring side's view of the core reset moves other than at a rising edge of its clock (a bound
-checker is the bench's one look inside the cluster, because zero-delay simulation shows no split of the reply slot's
-flops). ``core_reset`` also lets ``rst_n`` fall 532, 100, 300 and 1,000 ps before a ``clk`` edge with an egress word
+monitor fails whenever a stream flag moves other than at a rising edge of ``clk``. A checker bound into the ring side
+(``tb/ring_view_checker.sv`` in the patch) fails whenever the ring side's view of the core reset moves other than at a
+rising edge of its clock, because zero-delay simulation shows no split of the reply slot's flops. The sign-off bench
+may not look inside the cluster, so the checker runs in the project's own check ``make check-ring-view``, with the
+core and ring reset runs. ``core_reset`` also lets ``rst_n`` fall 532, 100, 300 and 1,000 ps before a ``clk`` edge with an egress word
 waiting and an ingress word offered, and checks both transfers at that edge and the flags low after it.
 ``ring_reset`` also sends core resets shorter than a ring cycle with a run start or reads at each of the first five
 ``ring_clk`` edges after the fall, and longer ones rising early and late in the ring cycle with reads around the end of

@@ -8,7 +8,8 @@ record. ``signoff.csv`` is written by the sign-off command's ``--record`` and ho
 compared with. ``reports/`` holds the lines of the sign-off reports of the release runs and of the compact tile's and
 cluster's runs. The pictures show the routed tile and cluster of each release (``tile_layout.png`` and
 ``cluster_layout.png`` for releases 1.0 to 1.2, ``tile_low_power_layout.png`` for release 1.3, and
-``tile_compact_layout.png`` and ``cluster_compact_layout.png`` for release 2.0), and ``cluster_compact_bumps.svg`` the
+``tile_compact_layout.png`` and ``cluster_compact_layout.png`` for release 2.0, ``tile_spares_layout.png`` and
+``cluster_spares_layout.png`` for release 2.1, and ``cluster_repair_layout.png`` for release 2.1.1's cluster), and ``cluster_compact_bumps.svg`` the
 bumps of release 2.0 over its die as placed (``make compact-bump-map``).
 
 ``drop_maps/`` holds the static drop of each rail, level and workload, the cluster after ECO 1 as well, as ``make drop-maps`` draws it from the sign-off

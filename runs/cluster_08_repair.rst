@@ -128,8 +128,44 @@ The mutant draw of the whole run caught every mutant but the three known survivo
 plan gives each reason); it holds no mutant of the new resume state, the view synchronisers or the tile idle history,
 so it says nothing of them.
 
+Own checks, IR and views
+------------------------
+
+Release 2.1's own checks ran on the repaired cluster with the repair's constraints (``make repair-checks``,
+``check-floorplan-repair``, ``repair-flat-boundary``, ``check-reset-bounds``, ``check-ring-view``), all passing: flat
+timing +29.0 ps setup and +7.8 ps hold in every mode, the tile alone and flat within 0.0 ps, the timer within 0.5 ps
+of sign-off, flat by class at least 166.4 ps of setup at SS and 69.1 ps of hold at FF (release 2.0: 148.8 ps and
+63.7 ps), the shift simulation through 18 chains with no unknown bit after capture, and the four-state simulation of
+the RTL and netlists. IR at both bump phases (``make repair-ir-phases``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - VDD
+     - VSS
+   * - FIR, phase 0 (sign-off run)
+     - 1.089%
+     - 1.279%
+   * - FIR, phase 1
+     - 1.381%
+     - 1.276%
+   * - shift, phase 0 (13.26 mW)
+     - 0.267%
+     - 0.349%
+   * - shift, phase 1
+     - 0.342%
+     - 0.328%
+
+With the tile's 0.126% the worst FIR drop makes 1.25 x (1.381 + 0.126) = 1.88% of the 3% limit. The views of release
+2.1.1 (``make views``, ``make check-handoff-sdc``, ``make check-views``) had no figure beyond tolerance: 614 tile and
+312 cluster figures at SS and FF, including ``s0_axis_tvalid``, which read 10.7 ps at release 2.1.
+
 Not checked
 -----------
 
-DRC ran on the sign-off draw, 106 of the 528 windows; the seeds run afterwards are under DRC below. Power leaves
-0.06 mW to the goal. No metal-only ECO was tried on this layout.
+DRC ran on the sign-off draw (106 of the 528 windows) and on seeds 11 to 13 (``make cluster-repair-drc-seeds``),
+each passing with no marker judged: together 241 windows, 45.6% of the die (``make cluster-repair-drc-windows``). Of
+the 287 windows left, 246 lie over the tiles, whose own draws cover every window of release 2.1's tile, and 41 over
+the cluster's own logic, channels and bands, which no draw has reached. Power leaves 0.06 mW to the goal. No
+metal-only ECO was tried on this layout.

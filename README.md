@@ -6,60 +6,64 @@ under a top level with two AXI4-Stream ingress and two egress ports, a configura
 controller with five staggered shift groups. It is built in ASAP7 for 850 MHz at the slow corner (SS, 0.63 V, 100 C).
 The tile is hardened once and placed eight times, all R0.
 
-![Routed cluster of release 2.1: eight tiles, stream bands west and east, ring and test band south, spare groups framed](runs/cluster_spares_layout.png)
+![Routed cluster of release 2.1.1: eight tiles, stream bands west and east, ring and test band south, spare groups framed](runs/cluster_repair_layout.png)
 
 ## Release
 
-Release 2.1 is release 2.0 with the base that a metal-only ECO needs: 36 spare groups in each tile and 51 at the
-cluster, each within 10 um of every logic cell, and the identity register's revision taken from four pairs of tie
-cells that a metal change can move. It also cuts the cluster's hold buffers from 7.45% to 2.72% of its cell area, at
-their cause: the flow's hold repair compared the test controller's capture branch with the functional one, which no
-sign-off mode does. Function, ports, pin order, outlines, bands, bump map and the locked limits are release 2.0's.
-Both levels give SIGNOFF PASS with every goal met, in whole sign-off runs with `--record`: the tile (tile-s-01,
-runs/tile_07_spares.rst, layouts of commit 82c04f4) and the cluster (cluster-s-01, runs/cluster_07_spares.rst,
-layouts of commit ef6df81). The project's own checks pass on both final netlists, the IR drop is judged at both bump
-phases on both workloads, and both trial metal-only changes pass their sign-off checks. **Release 2.1 is signed off
-and is the hand-off.** Its release run from a fresh clone at commit 102fcc3 (runs/release_2_1.rst) rebuilt every
-release's DEFs byte for byte and passed 28 of 29 steps, the views' Liberty check failing on one listed figure.
+Release 2.1.1 is release 2.1 with four faults of its cluster repaired: the stream ports' ready and valid no longer
+fall without a clock edge when `rst_n` falls, the ring side sees the core reset only at `ring_clk` edges and the core
+side resumes after a core reset only once the ring side has seen it, status bit 2 no longer reads set while tokens
+drain after a stop, and the timing bound on the reset pins ends at the flops that its reason names (doc/design_review.rst,
+Cluster repair). The RTL, model and bench changes are `eco/repair.patch`, applied after ECO 1's and the revision
+patch; the cluster is laid out again once from those sources around release 2.1's unchanged tile, in release 2.1's
+outline, bands, spares and bump map. Both levels give SIGNOFF PASS with every goal met, in whole sign-off runs with
+`--record` on this machine: the tile (release 2.1's layout, byte for byte tile-s-01's, the same figures) and the
+repaired cluster (cluster-r-01, runs/cluster_08_repair.rst, at commit d99412f). The project's own checks pass on both
+final netlists. **Release 2.1.1 is signed off and is the hand-off.** Its full release run from a fresh clone
+(`make signoff SIGNOFF_FLAGS=--release`) has not been made; the figures below come from the runs named.
 
-Release 2.0 (the compact derivative, tile-c-01 and cluster-c-01) stays buildable: its two DEFs come out of `make`
-byte for byte (`make release-2.0-layouts`), `make signoff-release-2.0` runs its sign-offs and `make views-2.0` writes
-its views to build/handoff-2.0. Release 1.3 (the low-power tile under the cluster after ECO 1, with its one listed
-exception, runs/release_1_3.rst), release 1.2 at commit e0b7a94 (runs/release_1_2.rst) and release 1.1 at commit
-4c86f44 (runs/release_1_1.rst) stay as before, with `make signoff-release-1.3`, `make views-1.3` and
-`make signoff-release-1.2`.
+Release 2.1 (runs/release_2_1.rst) stays buildable: its DEFs come out of `make` byte for byte (`make
+release-2.1-layouts`), `make signoff-release-2.1` runs its sign-offs, own checks and trial metal-only changes, and
+`make views-2.1` writes its views to build/handoff-2.1; its trial scripts (`eco/revision_2.patch`,
+`flow/tile_spares/trial_eco.tcl`, `flow/cluster_spares/trial_revision.tcl`) are not part of release 2.1.1's
+`make signoff` or of CI, and ran in release 2.1's release run at commit 102fcc3. Release 2.0 (the compact derivative,
+`make release-2.0-layouts`, `make signoff-release-2.0`, `make views-2.0`), release 1.3 (runs/release_1_3.rst, with its
+one listed exception), release 1.2 at commit e0b7a94 (runs/release_1_2.rst) and release 1.1 at commit 4c86f44
+(runs/release_1_1.rst) stay as before.
 
 ## Targets and results
 
-| Target | Release 2.1 | Release 2.0 | From | State |
+| Target | Release 2.1.1 | Release 2.1 | From | State |
 |---|---|---|---|---|
-| Die area: tile at most 4,710 um2, cluster at most 52,500 um2 | tile 4,703.2 um2, cluster 52,024.9 um2 (release 2.0's outlines, set as figures) | the same | sign-off, tile-s-01 and cluster-s-01 | met |
-| Power on the FIR workload: tile at most 6.07 mW, cluster at most 52.81 mW | tile 6.047 mW, cluster 52.709 mW | 6.024 mW, 52.591 mW | sign-off power at TT | met |
-| Setup and hold in func, shift and capture at SS and FF, 5% OCV: tile | setup +5.6 ps, hold +7.6 ps | +1.4 ps, +7.3 ps | tile sign-off | met |
-| The same at the cluster, with the tile's views | setup +88.9 ps, hold +10.9 ps | +133.1 ps, +9.2 ps | cluster sign-off | met |
-| Flat timing of both netlists, every mode, SS and FF, the binding check | setup +29.0 ps, hold +7.8 ps, no loop; hold difference 0.0 ps against 10 ps; the timer within 0.50 ps of sign-off | +13.5 ps, +7.3 ps; 0.1 ps | `make spares-checks` | met |
-| Flat timing by boundary class against release 2.0 | at least 99.3 ps of setup at SS (the ready return into ingress 1's splitter, 148.8 ps in release 2.0) and 76.2 ps of hold at FF in every class | at least 148.8 ps of setup | `make spares-flat-boundary` | met |
-| Tile utilization 56% within 2 points (the floorplan check, spares counted) | 57.1% at the floorplan, 59.6% placed, 60.9% routed | 56.2%, 58.7%, 60.1% | own floorplan check | met |
-| Spare reach: every logic cell within 10 um of a whole group, placed and final DEF | tile worst 7.50 um (17,118 cells), cluster worst 8.81 um (9,305 cells) | no spares | `make check-spare-reach` | met |
-| Spare inventory: groups whole, outputs open, nothing resized or moved after placement, revision cells once each | 36 and 51 groups, 468 and 671 cells unchanged, revision 1 | no spares | `make check-spare-inventory` | met |
-| Cluster hold buffers at most 6.0% of cell area, spares counted (this release's goal) | 2.72% (590 buffers) | 7.45% (1,766) | own script, final layout | met |
+| Die area: tile at most 4,710 um2, cluster at most 52,500 um2 | tile 4,703.2 um2, cluster 52,024.9 um2 (release 2.0's outlines, set as figures) | the same | sign-off | met |
+| Power on the FIR workload: tile at most 6.07 mW, cluster at most 52.81 mW | tile 6.047 mW, cluster 52.749 mW | 6.047 mW, 52.709 mW | sign-off power at TT | met |
+| Setup and hold in func, shift and capture at SS and FF, 5% OCV: tile | setup +5.6 ps, hold +7.6 ps | the same | tile sign-off | met |
+| The same at the cluster, with the tile's views | setup +126.5 ps, hold +9.5 ps | +88.9 ps, +10.9 ps | cluster sign-off | met |
+| Flat timing of both netlists, every mode, SS and FF, the binding check | setup +29.0 ps, hold +7.8 ps, no loop; hold difference 0.0 ps against 10 ps; the timer within 0.50 ps of sign-off | the same | `make repair-checks` | met |
+| Flat timing by boundary class against release 2.0 | at least 166.4 ps of setup at SS and 69.1 ps of hold at FF in every class (release 2.0: 148.8 ps setup) | at least 99.3 ps, 76.2 ps | `make repair-flat-boundary` | met |
+| Tile utilization 56% within 2 points (the floorplan check, spares counted) | 57.1% at the floorplan, 59.6% placed, 60.9% routed | the same | own floorplan check | met |
+| Spare reach: every logic cell within 10 um of a whole group, placed and final DEF | tile worst 7.50 um (17,118 cells), cluster worst 8.84 um (9,267 cells) | 7.50 um, 8.81 um | `make check-repair-reach` | met |
+| Spare inventory: groups whole, outputs open, nothing resized or moved after placement, revision cells once each | 36 and 50 groups, 468 and 658 cells unchanged, revision 1 | 36 and 51 groups | `make check-repair-inventory` | met |
+| Cluster hold buffers at most 6.0% of cell area, spares counted (release 2.1's goal) | 2.92% (652 buffers) | 2.72% (590) | own script, final layout | met |
 | One FIR output per cycle (40 taps) | 1,000 cycles per 1,000 outputs | the same | bench, `+test=workload` | met |
-| IR drop on the FIR workload: tile 0.6%, cluster 1.8%, so 3% at 1.25 times the power | tile 0.126%; cluster phase 0 1.086% VDD, 1.264% VSS; phase 1 1.388% VDD, 1.295% VSS; 1.25 times the sum at most 1.89% | tile 0.140%; cluster worst 1.316% | tile-s-01, cluster-s-01, `make spares-ir-phases` | met |
-| IR drop with every chain shifting at 100 MHz, 3% | tile 0.016%; cluster worst 0.355% VDD (phase 1) at 13.26 mW | 0.021%; 0.405% | `make spares-ir-phases` | met |
-| SLVT at most 28% of cells | tile 9.9%, cluster 2.8% | 8.7%, 2.5% | own script, final netlists | met |
-| Hold buffers under 8% of cell area | tile 0.71%, cluster 2.72% | 0.78%, 7.45% | own script, final layouts | met |
-| Chains within 10% of each other | 1,242 to 1,308 flops, spread 5.0% | the same | own chain check | met |
-| Shift simulation with all five groups staggered, final netlists | 18 chains, 1,326 bits, capture step with no unknown bit | the same | own shift check | met |
-| Floorplan and scan check, both placed levels; the cluster's band floors | pass | pass | `make check-floorplan-spares` | met |
-| Clock gates take scan_en, side-input bound at every enable | 10 of 77 enables reached from a side input, all bounded, worst 11.3 ps | 7.6 ps | `make tile-spares-gate-enables` | met |
-| Trial metal-only changes, frozen base layers, routing, drc, lvs, slack, rtl | tile: two spare inverters in series into a net 2.29 um from the core centre, 4 nets rerouted, no cell moved; cluster: revision 2, 4 nets rerouted, no cell moved; both pass | none | `make tile-spares-trial-signoff`, `make cluster-spares-trial-signoff` | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS at the tile (28 checks) and the cluster (30) | SIGNOFF PASS (28 and 30) | whole runs with `--record` | met |
+| IR drop on the FIR workload: tile 0.6%, cluster 1.8%, so 3% at 1.25 times the power | tile 0.126%; cluster phase 0 1.089% VDD, 1.279% VSS; phase 1 1.381% VDD, 1.276% VSS; 1.25 times the sum at most 1.88% | tile 0.126%; cluster worst 1.388% VDD (phase 1) | sign-off, `make repair-ir-phases` | met |
+| IR drop with every chain shifting at 100 MHz, 3% | tile 0.016%; cluster worst 0.349% VSS (phase 0) at 13.26 mW | 0.016%; 0.355% | `make repair-ir-phases` | met |
+| SLVT at most 28% of cells | tile 9.9%, cluster 3.0% | 9.9%, 2.8% | own script, final netlists | met |
+| Hold buffers under 8% of cell area | tile 0.71%, cluster 2.92% | 0.71%, 2.72% | own script, final layouts | met |
+| Chains within 10% of each other | 1,245 to 1,308 flops, spread 4.8% | 1,242 to 1,308 | own chain check | met |
+| Shift simulation with all five groups staggered, final netlists | 18 chains, 1,319 bits, capture step with no unknown bit | 18 chains, 1,326 bits | own shift check | met |
+| Four-state simulation: no control output unknown after reset, RTL and netlists | pass | pass | own check | met |
+| Floorplan and scan check, both placed levels; the cluster's band floors | pass | pass | `make check-floorplan-repair` | met |
+| Clock gates take scan_en, side-input bound at every enable (the tile) | 10 of 77 enables reached from a side input, all bounded, worst 11.3 ps | the same | `make tile-spares-gate-enables` | met |
+| Reset bounds end at the flops that their reason names, every other path from the reset pins timed | 0 ends outside in func, shift and capture | 373 ends outside (func) | `make check-reset-bounds` | met |
+| The ring side's view of the core reset moves only at `ring_clk` edges (checker bound into the ring side) | no report in the core and ring reset runs | two reports a run | `make check-ring-view` | met |
+| Trial metal-only changes, frozen base layers, routing, drc, lvs, slack, rtl | not made again: the tile is release 2.1's, whose trial stands; none on the repaired cluster | both pass | release 2.1's records | not repeated |
+| Sign-off (`signoff run`) | SIGNOFF PASS at the tile (28 checks) and the cluster (30) | the same | whole runs with `--record` | met |
 
-The figures of release 2.1 come from the sign-off runs tile-s-01 and cluster-s-01 and from the own checks, IR phase
-runs and trials on the same layouts (runs/tile_07_spares.rst and runs/cluster_07_spares.rst). Those of release 2.0
-come from tile-c-01 and cluster-c-01 and its release run at commit 98ec022 (runs/release_2_0.rst). The cluster's
-setup fell from +133.1 to +88.9 ps; its worst path now runs from tile r0c0's `n_in_ready[1]` into ingress 1's
-splitter. Power leaves 0.023 mW at the tile and 0.10 mW at the cluster.
+The figures of release 2.1.1 come from the whole sign-off runs of the tile (release 2.1's layout, again) and of the
+repaired cluster (cluster-r-01, commit d99412f), and from the own checks and IR phase runs on the same layouts
+(runs/cluster_08_repair.rst). Those of release 2.1 come from tile-s-01 and cluster-s-01 and its release run at commit
+102fcc3 (runs/release_2_1.rst). Power leaves 0.023 mW at the tile and 0.06 mW at the cluster.
 
 Sign-off's `rtl` check of the tile notes that it is not a full proof: 140 of the tile's 7,993 compare points, the
 multipliers' partial products (`stage_1_product`), rest on 20,000 random cycles. The project's own equivalence run
@@ -86,6 +90,7 @@ settings. `PE_COUNT` is 5, the largest accepted, because four PEs would have pla
 | Whole compact cluster (release 2.0) | about 195,000 | 140,753 | 160,756 | | |
 | Tile with spares (release 2.1) | | 16,429 (the low-power netlist) | 18,674, of them 468 spare cells | 68.58 um square, core 66.42 um | 57.1% at the floorplan with the spares, 60.9% routed |
 | Cluster's own logic with spares (release 2.1) | | 9,317 | 14,066, of them 663 spare and 8 revision cells | 329.94 x 157.68 um | bands 29.0%, 30.7%, 28.5% (west, east, south) |
+| Cluster's own logic, repaired (release 2.1.1) | | 9,279 | 14,040, of them 650 spare and 8 revision cells | 329.94 x 157.68 um | |
 
 The tile's routed utilization counts every placed cell but fill and decap cells, its 764 tap cells (22.3 um2)
 included, over the core: 2,802.4 of 4,703.2 um2 in tile-09. Sign-off reports it as its utilisation and the
@@ -146,18 +151,39 @@ the hand-off views and tables of release 2.1 in build/handoff and doc/ (`make vi
 `make check-views`: the LEF checks pass, all twelve constraint sets agree within 0.1 ps, and 614 tile and 311 of 312 cluster figures per corner are within tolerance, the last one listed under Open), with release 2.0's moved to build/handoff-2.0 and doc/release_2_0; CI with
 release 2.1's tile and cluster through placement with early sign-off, the equivalence proof of the placed tile and the floorplan, scan, reach and inventory checks of both placed levels, 26 of 26 steps in 14 minutes 47 seconds in a fresh clone with an empty HOME at commit 23a4cd1 (release 2.0's steps left CI; `make signoff` still rebuilds its DEFs byte for byte).
 
+Release 2.1.1: the cluster repair, with SIGNOFF PASS and every goal met at both levels (the tile's whole run again on
+release 2.1's layout, cluster-r-01); the RTL, model and bench changes as one patch after ECO 1's and the revision
+patch, each new bench check seen to fail on release 2.1's RTL where release 2.1 broke its rule (runs/cluster_08_repair.rst);
+the repair's constraints with the reset bounds ending at the flops their reason names, held by `make
+check-reset-bounds` (fails on a bad case and on release 2.1); the ring side's view checked by a checker bound into the
+ring side in `make check-ring-view` (fails on release 2.1); the cluster laid out again with release 2.1's hooks, and
+release 2.1's DEFs rebuilt byte for byte; every own check of release 2.1 on the repaired netlist, IR at both bump
+phases on both workloads, flat timing by class against release 2.0; the interface specification (stream flags and
+ring busy window at a core reset, status bit 2), the specification's Resets, ring controller and exception table,
+the integration notes' resets, configuration procedure and release comparison, and review rows for the four faults;
+the hand-off views and tables of release 2.1.1 in build/handoff and doc/ (`make views`, `make check-handoff-sdc`,
+`make check-views`, every figure within tolerance), with release 2.1's tables moved to doc/release_2_1; CI (`make ci`) with the repaired cluster through placement with early sign-off, its bench with
+coverage and mutants and both new checks with their bad cases, 32 of 32 steps in 26 minutes in a fresh clone with an
+empty HOME at commit 3650866, with IR and DRC runs beside it on the machine.
+
 Open (signoff/pending lists each with its figures):
 
+- The release run of 2.1.1 (`make signoff SIGNOFF_FLAGS=--release` from a fresh clone) has not been made; its steps
+  (`SIGNOFF_STEPS_2.1.1` in the Makefile) were each run on this machine as listed in runs/cluster_08_repair.rst, but
+  not as one run from a clean checkout.
 - The release run of 2.1, `make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release` in a fresh clone at commit 102fcc3
   (runs/release_2_1.rst), passed 28 of its 29 steps in 89 minutes of step time: releases 1.2's, 1.3's and 2.0's DEFs
   came out byte for byte, 2.1's equalled tile-s-01's and cluster-s-01's, both levels gave SIGNOFF PASS with the
   release bars (29 and 31 checks), and every own check, IR phase run and trial passed. The step `handoff-checks` failed
   on the one view figure listed under `view_liberty` below.
-- DRC beyond one draw. Every draw passes with no marker judged. At release 2.1 the tile's sign-off draw and seeds 11
+- DRC beyond one draw. Every draw passes with no marker judged. At release 2.1.1 the repaired cluster's sign-off draw
+  and seeds 11 to 13 cover 241 of 528 windows (45.6%); of the 287 left, 246 lie over the tiles, whose own draws cover
+  every tile window, and 41 over the cluster's own logic (runs/cluster_08_repair.rst). At release 2.1 the tile's sign-off draw and seeds 11
   to 13 cover all 49 of its windows. At the cluster the sign-off draw and release 2.0's seeds 11 to 22 cover 404 of 528
   windows (76.5%); of the 124 left, 108 lie over the tiles, 14 in the vertical channels with no cell and 2 in the
   east band (runs/cluster_07_spares.rst). Release 2.0's draws covered 413 of 528 (78.2%).
-- The Liberty check of the views (`view_liberty`): release 2.1's cluster view asks 10.7 ps more setup at
+- The Liberty check of the views (`view_liberty`): release 2.1.1's views pass (0 of 614 tile and 312 cluster figures
+  beyond tolerance at SS and FF), but release 2.1's cluster view asks 10.7 ps more setup at
   `s0_axis_tvalid` at SS than its layout, 0.7 ps beyond the tolerance and on the safe side (the same figure read
   10.1 ps at release 1.1), so `make check-views` fails on that one figure of 1,852. Release 1.2's tile views (tile-09)
   keep the early feed-through arcs (10.6 to 11.5 ps at SS); they are not rewritten, since release 1.2 stands as
@@ -169,7 +195,14 @@ Open (signoff/pending lists each with its figures):
   row lists; releases 2.0 and 2.1 meet the band.
 - Five mutants cannot be seen at the cluster's ports; the specification's verification plan gives each reason.
 
-Weaknesses found and not fixed: the tile's power leaves 0.023 mW to its goal and the cluster's 0.10 mW; the timing
+Weaknesses found and not fixed: the tile's power leaves 0.023 mW to its goal and release 2.1.1's cluster 0.06 mW
+(release 2.1's 0.10 mW); release 2.1.1's mutant draw holds no mutant of the new resume state, the view synchronisers
+or the tiles' idle history; the identity register reads revision 1 in both release 2.1 and 2.1.1, so a host cannot
+tell them apart; no metal-only trial was made on the repaired cluster, whose 50 groups (one channel slot held no logic
+in its placement) are a new base; the sign-off command's bench refuses a checker bound inside the cluster, so the ring
+side's view is checked by the project's own run, not by sign-off's bench, gate simulation or mutants; the ring side's
+busy window after a core reset is given for 850 MHz and 100 MHz only, edge by edge in zero-delay simulation, and each
+of its four synchronisers may add an edge in silicon; the timing
 views' writer counts some register paths up to 16.6 ps worse than the timer once cell derates apply, and the tile's
 threshold step now keeps 20 ps on register paths to cover it, which is a margin, not a proof of the writer's
 arithmetic; the cluster's hold repair no longer sees the capture branch of the mode multiplexer, so the stream inputs'
@@ -186,9 +219,9 @@ platform, and the sign-off command `signoff`, which judges every level and is th
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: lock, bench with coverage and mutants at both levels, lock, design and bench of ECO 1 on its patched copy, each own check on its bad case, the released levels, the low-power tile and release 2.1's tile and cluster through placement with early sign-off, equivalence of the placed tiles with the RTL, the floorplan and scan check of every placed level, and the spare reach and inventory checks of release 2.1's placed levels |
-| `make signoff` | every layout, releases 1.2's, 1.3's and 2.0's DEFs compared byte for byte, then release 2.1: its tile and cluster with `signoff run`, the gate-enable, floorplan, reach, inventory and own checks, flat timing by class against release 2.0, IR at both bump phases on both workloads with the band drops, both trial changes, then the views and their checks; `SIGNOFF_FLAGS=--release` makes it the release run; `make signoff-release-2.0`, `make signoff-release-1.3` and `make signoff-release-1.2` run the earlier releases' sign-offs |
-| `make views` | the hand-off views of both levels of release 2.1 in build/handoff: GDS, LEF, Liberty per corner, the sign-off netlist, SPEF per corner, stand-alone SDC per mode and corner; `make views-2.0` and `make views-1.3` write release 2.0's and 1.3's in build/handoff-2.0 and build/handoff-1.3 with their checks and tables |
+| `make ci` | the test command: lock, bench with coverage and mutants at both levels, lock, design and bench of ECO 1 on its patched copy, lock, design, bench, coverage and mutants of release 2.1.1's patched copy, each own check on its bad case, the released levels, the low-power tile, release 2.1's tile and the repaired cluster through placement with early sign-off, equivalence of the placed tiles with the RTL, the floorplan and scan check of every placed level, the spare reach and inventory checks of the placed levels, the reset-bound and ring view checks with their bad cases |
+| `make signoff` | every layout, releases 1.2's, 1.3's, 2.0's and 2.1's DEFs compared byte for byte, then release 2.1.1: the tile and the repaired cluster with `signoff run`, the gate-enable, floorplan, reach, inventory, reset-bound and own checks, flat timing by class against release 2.0, IR at both bump phases on both workloads with the band drops, then the views and their checks; `SIGNOFF_FLAGS=--release` makes it the release run; `make signoff-release-2.1`, `make signoff-release-2.0`, `make signoff-release-1.3` and `make signoff-release-1.2` run the earlier releases' sign-offs |
+| `make views` | the hand-off views of both levels of release 2.1.1 in build/handoff: GDS, LEF, Liberty per corner, the sign-off netlist, SPEF per corner, stand-alone SDC per mode and corner; `make views-2.1`, `make views-2.0` and `make views-1.3` write release 2.1's, 2.0's and 1.3's in build/handoff-2.1, build/handoff-2.0 and build/handoff-1.3 with their checks and tables |
 | `make check-handoff-sdc` | each hand-off SDC read into a fresh timing session with only the hand-off folder, against the session that wrote it |
 | `make eco1-final` | ECO 1: the patch on a copy of the sources and the script on the released routed cluster, to GDS |
 | `make eco1-checks`, `make eco1-shift-ir` | the own checks and the shift-workload IR run on the cluster after ECO 1 |
@@ -205,6 +238,10 @@ platform, and the sign-off command `signoff`, which judges every level and is th
 | `make spares-ir-phases`, `make spares-drop-maps`, `make spares-flat-boundary`, `make spare-leaves` | IR at both bump phases on both workloads, the drop maps, flat timing by class against release 2.0, and the spare groups' clock leaves for the integration notes |
 | `make tile-spares-trial-signoff`, `make cluster-spares-trial-signoff` | the trial metal-only changes on copies of the routed levels and their sign-off checks |
 | `make tile-spares-drc-seeds`, `make cluster-spares-drc-seeds`, `make tile-spares-drc-windows`, `make cluster-spares-drc-windows` | DRC on more windows of each die and the union of the draws |
+| `make cluster-repair-final`, `make cluster-repair-signoff` | release 2.1.1's repaired cluster to GDS, each stage kept as a database and a DEF, and its whole sign-off run |
+| `make repair-checks`, `make check-floorplan-repair`, `make check-repair-reach`, `make check-repair-inventory`, `make repair-flat-boundary`, `make repair-ir-phases`, `make repair-drop-maps`, `make repair-leaves` | release 2.1's own checks, IR phase runs, drop maps and spare leaves on the repaired cluster |
+| `make check-reset-bounds`, `make try-reset-bounds-bad`, `make check-ring-view`, `make try-ring-view-bad` | every path from the reset pins against the ends that the bounds' reason names; the ring side's view of the core reset checked in the core and ring reset runs; each on its bad case |
+| `make cluster-repair-drc-seeds`, `make cluster-repair-drc-windows` | DRC on more windows of the repaired cluster and the union of the draws |
 | `make prove-switch-box` | the switch box against the frozen one under every strap setting |
 | `make test-checks` | each own check on its failing case |
 
@@ -218,7 +255,7 @@ The build folder is `build/`. A stage is redone when the content of its inputs c
 | tb/ | the reference model and the cluster testbench |
 | constraints/ | SDC by level and mode |
 | flow/ | floorplan, pins, power grid, scan, clock tree, repair and route ECO scripts for the tile and the cluster |
-| eco/ | ECO 1: the patch of the RTL, model and bench, the script on the released routed cluster and its make targets; release 2.1's revision patch and the trial's revision 2 patch |
+| eco/ | ECO 1: the patch of the RTL, model and bench, the script on the released routed cluster and its make targets; release 2.1's revision patch and the trial's revision 2 patch; release 2.1.1's repair patch of the RTL, model and bench |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 | scripts/, tests/ | the project's own checks and their cases |
 | signoff/ | sign-off configurations, the locked limits and the pending list |
