@@ -13,7 +13,7 @@ The tile is hardened once and placed eight times, all R0.
 Release 2.1.1 is release 2.1 with four faults of its cluster repaired: the stream ports' ready and valid no longer
 fall without a clock edge when `rst_n` falls, the ring side sees the core reset only at `ring_clk` edges and the core
 side resumes after a core reset only once the ring side has seen it, status bit 2 no longer reads set while tokens
-drain after a stop, and the timing bound on the reset pins ends at the flops that its reason names (doc/design_review.rst,
+drain after a stop, and the timing bound on the reset pins ends at the flops that its reason names (design review, section
 Cluster repair). The RTL, model and bench changes are `eco/repair.patch`, applied after ECO 1's and the revision
 patch; the cluster is laid out again once from those sources around release 2.1's unchanged tile, in release 2.1's
 outline, bands, spares and bump map. Both levels give SIGNOFF PASS with every goal met, in whole sign-off runs with
