@@ -164,8 +164,8 @@ With the tile's 0.126% the worst FIR drop makes 1.25 x (1.381 + 0.126) = 1.88% o
 Not checked
 -----------
 
-DRC ran on the sign-off draw (106 of the 528 windows) and on seeds 11 to 13 (``make cluster-repair-drc-seeds``),
-each passing with no marker judged: together 241 windows, 45.6% of the die (``make cluster-repair-drc-windows``). Of
-the 287 windows left, 246 lie over the tiles, whose own draws cover every window of release 2.1's tile, and 41 over
+DRC ran on the sign-off draw (106 of the 528 windows) and on seeds 11 to 16 (``make cluster-repair-drc-seeds``),
+each passing with no marker judged: together 332 windows, 62.9% of the die (``make cluster-repair-drc-windows``). Of
+the 196 windows left, 174 lie over the tiles, whose own draws cover every window of release 2.1's tile, and 22 over
 the cluster's own logic, channels and bands, which no draw has reached. Power leaves 0.06 mW to the goal. No
 metal-only ECO was tried on this layout.

@@ -177,8 +177,8 @@ Open (signoff/pending lists each with its figures):
   release bars (29 and 31 checks), and every own check, IR phase run and trial passed. The step `handoff-checks` failed
   on the one view figure listed under `view_liberty` below.
 - DRC beyond one draw. Every draw passes with no marker judged. At release 2.1.1 the repaired cluster's sign-off draw
-  and seeds 11 to 13 cover 241 of 528 windows (45.6%); of the 287 left, 246 lie over the tiles, whose own draws cover
-  every tile window, and 41 over the cluster's own logic (runs/cluster_08_repair.rst). At release 2.1 the tile's sign-off draw and seeds 11
+  and seeds 11 to 16 cover 332 of 528 windows (62.9%); of the 196 left, 174 lie over the tiles, whose own draws cover
+  every tile window, and 22 over the cluster's own logic (runs/cluster_08_repair.rst). At release 2.1 the tile's sign-off draw and seeds 11
   to 13 cover all 49 of its windows. At the cluster the sign-off draw and release 2.0's seeds 11 to 22 cover 404 of 528
   windows (76.5%); of the 124 left, 108 lie over the tiles, 14 in the vertical channels with no cell and 2 in the
   east band (runs/cluster_07_spares.rst). Release 2.0's draws covered 413 of 528 (78.2%).
