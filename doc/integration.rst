@@ -136,7 +136,9 @@ A configuration takes these steps:
 #. Read the identity register (node 0, address 0x03) for ``PE_COUNT``.
 #. Write the control register with run 0 to stop, and read the status register until the array is idle.
 #. If the array stays busy with status bit 2 set, a splitter or packer keeps a word or half word: write flush and read
-   the status again. Busy with bit 2 clear means that tokens are still draining, which needs only time.
+   the status again. Busy with bit 2 clear means that tokens are still in the tiles. They drain with time while the
+   egress ports take words, unless a disabled egress port or a route that cannot carry them holds them, which needs a
+   flush.
 #. Write the route and PE registers of each tile, then the stream register.
 #. Write the control register with run 1. Its ok reply means that the array has been cleared and run is set.
 
@@ -214,10 +216,12 @@ Test pins
    * - ``scan_in[17:0]``, ``scan_out[17:0]``
      - one input and one output for each chain
 
-In test modes the reset synchronisers are bypassed and ``rst_n`` and ``ring_rst_n`` act directly, so the tester holds
-them high unless a pattern drives them. The shift and capture protocol, the chains with their groups, lengths, pin
-positions and inversion parity, and what the SoC must provide to share the tester's pins and shift clocks between
-four clusters are in the scan chain description (Scan chains and shift groups).
+In test modes the reset synchronisers are bypassed and ``rst_n`` and ``ring_rst_n`` act directly. ``rst_n`` low holds
+the capture controller, so the tester holds ``rst_n`` high through capture, from at least three ``clk`` cycles before
+the fall of ``scan_en`` until both pulses have been sent (interface, Test modes), and holds ``ring_rst_n`` high unless a
+pattern drives it. The shift and capture protocol, the chains with their groups, lengths, pin positions and inversion
+parity, and what the SoC must provide to share the tester's pins and shift clocks between four clusters are in the scan
+chain description (Scan chains and shift groups).
 
 Spares for metal-only ECOs
 --------------------------

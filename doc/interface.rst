@@ -506,11 +506,12 @@ register is applied only while run is clear and the array is idle, and is refuse
 every packer has been idle for the last two cycles and no clear is in progress. Each of these idle signals is
 registered once, so a token in flight from one unit to another is always counted in one of them.
 
-Status bit 2 (half word held) is set while every tile has been idle for the last two cycles and either splitter holds
-a word or its high half, or either packer holds a low half. It tells the two cases apart in which the array reads busy
-after a stop: a unit that keeps a word or half word needs a flush before the next run start, while tokens still
-draining through the tiles need only time and read with bit 2 clear. While run is set, the bit can read set for a few
-cycles while a splitter hands a word to idle tiles, so it means something only with run clear.
+Status bit 2 (half word held) is set while every tile has been idle for the last two cycles and either splitter holds a
+word or its high half, or either packer holds a low half. After a stop it tells a unit that keeps a word or half word,
+which needs a flush before the next run start, from tokens still in the tiles, which read with bit 2 clear. Those drain
+with time while the egress ports take words, unless a disabled egress port or a route that cannot carry them holds them,
+which needs a flush too. While run is set, the bit can read set for a few cycles while a splitter hands a word to idle
+tiles, so it means something only with run clear.
 
 The bit is read from the same registered idle signals as the array idle: the splitters' and packers' as they stand,
 the tiles' over their two-cycle history. The core side takes a read's data at the end of its decide cycle, and each
@@ -600,15 +601,17 @@ whose first byte arrives in the first ``ring_clk`` cycle is served normally.
 Test modes
 ----------
 
-``test_mode`` high selects the test clocks. With ``scan_en`` high each shift group g runs on ``scan_clk_g`` and every flop
-of the group shifts. With ``scan_en`` low the capture controller, on ``clk``, waits ``CAPTURE_WAIT_CYCLES`` cycles after
-its synchronised copy of ``scan_en`` falls and then passes exactly two ``clk`` pulses to every group (launch and capture),
-and passes no more until ``scan_en`` has risen and fallen again. The tester changes ``scan_en`` only while all five shift
-clocks are low, and keeps them low for at least two shift periods before and after each edge of ``scan_en``. Once
-``scan_en`` has fallen it stays low for at least 50 ns, so that both pulses have been sent; if it rises earlier, the
-pulses not yet sent are not sent. Entering test mode with ``scan_en`` low sends no pulse until ``scan_en`` has risen
+``test_mode`` high selects the test clocks. With ``scan_en`` high each shift group g runs on ``scan_clk_g`` and every
+flop of the group shifts. With ``scan_en`` low the capture controller, on ``clk``, waits ``CAPTURE_WAIT_CYCLES`` cycles
+after its synchronised copy of ``scan_en`` falls and then passes exactly two ``clk`` pulses to every group (launch and
+capture), and passes no more until ``scan_en`` has risen and fallen again. The tester changes ``scan_en`` only while all
+five shift clocks are low, and keeps them low for at least two shift periods before and after each edge of ``scan_en``.
+Once ``scan_en`` has fallen it stays low for at least 50 ns, so that both pulses have been sent; if it rises earlier,
+the pulses not yet sent are not sent. Entering test mode with ``scan_en`` low sends no pulse until ``scan_en`` has risen
 and fallen. In test modes the reset synchronisers are bypassed, so ``rst_n`` and ``ring_rst_n`` act directly, and the
-ring side runs on group 0's clock.
+ring side runs on group 0's clock. ``rst_n`` low holds the capture controller, which is armed only at ``clk`` edges with
+``rst_n`` high while its synchronised copy of ``scan_en`` is high. So ``clk`` must run and ``rst_n`` must stay high from
+at least three ``clk`` cycles before the fall of ``scan_en`` until both pulses have been sent.
 
 Scan
 ----

@@ -90,10 +90,11 @@ testbench assertion checks the quiet time in the shift and capture runs.
 Capture
 -------
 
-Capture is launch-off-capture at 850 MHz, and ``clk`` must run throughout. After ``scan_en`` falls, the capture
-controller synchronizes the fall into ``clk`` in two or three cycles, then waits ``CAPTURE_WAIT_CYCLES`` = 24 cycles
-(28.2 ns), so that the fall has reached every flop, which the shift timing guarantees within 16 ns. It then passes
-exactly two ``clk`` pulses to every group, launch and capture, and no more until ``scan_en`` has risen and fallen again.
+Capture is launch-off-capture at 850 MHz, and ``clk`` must run throughout, with ``rst_n`` high as the interface requires
+(Test modes). After ``scan_en`` falls, the capture controller synchronizes the fall into ``clk`` in two or three cycles,
+then waits ``CAPTURE_WAIT_CYCLES`` = 24 cycles (28.2 ns), so that the fall has reached every flop, which the shift
+timing guarantees within 16 ns. It then passes exactly two ``clk`` pulses to every group, launch and capture, and no
+more until ``scan_en`` has risen and fallen again.
 
 .. list-table::
    :header-rows: 1

@@ -164,7 +164,12 @@ the integration notes' resets, configuration procedure and release comparison, a
 the hand-off views and tables of release 2.1.1 in build/handoff and doc/ (`make views`, `make check-handoff-sdc`,
 `make check-views`, every figure within tolerance), with release 2.1's tables moved to doc/release_2_1; CI (`make ci`) with the repaired cluster through placement with early sign-off, its bench with
 coverage and mutants and both new checks with their bad cases, 32 of 32 steps in 26 minutes in a fresh clone with an
-empty HOME at commit 3650866, with IR and DRC runs beside it on the machine.
+empty HOME at commit 3650866, with IR and DRC runs beside it on the machine. The documents also name the stops that
+time alone does not end after a run stop (a disabled egress port or a route that cannot carry the tokens, which need a flush: interface,
+Node 0 registers; integration notes, configuration step 3), and state that `rst_n` must stay high in test mode from
+three `clk` cycles before the fall of `scan_en` until both capture pulses have been sent, since `rst_n` low holds the
+capture controller (interface, Test modes; integration notes, Test pins; scan description, Capture). The design is
+unchanged by these.
 
 Open (signoff/pending lists each with its figures):
 
@@ -202,7 +207,8 @@ tell them apart; no metal-only trial was made on the repaired cluster, whose 50 
 in its placement) are a new base; the sign-off command's bench refuses a checker bound inside the cluster, so the ring
 side's view is checked by the project's own run, not by sign-off's bench, gate simulation or mutants; the ring side's
 busy window after a core reset is given for 850 MHz and 100 MHz only, edge by edge in zero-delay simulation, and each
-of its four synchronisers may add an edge in silicon; the timing
+of its four synchronisers may add an edge in silicon; the capture controller's condition on `rst_n` in test mode is
+stated from its RTL, and no bench run holds `rst_n` low around a capture; the timing
 views' writer counts some register paths up to 16.6 ps worse than the timer once cell derates apply, and the tile's
 threshold step now keeps 20 ps on register paths to cover it, which is a margin, not a proof of the writer's
 arithmetic; the cluster's hold repair no longer sees the capture branch of the mode multiplexer, so the stream inputs'
