@@ -337,10 +337,11 @@ CI_FLOW_STEPS = tile-synth tile-place ci-tile-early tile-equivalence check-floor
 # Release 2.1's tile is routed for its views, which the repaired cluster's placement reads. Release 2.0's and 2.1's
 # cluster steps left CI with their successors, which run the same flow; make signoff still rebuilds their layouts
 # byte for byte. The repair's bench runs with coverage and mutants on its patched copy, and its two own checks with
-# their bad cases (the reset bounds' needs release 2.1's synthesized cluster).
+# their bad cases (the reset bounds' needs release 2.1's synthesized cluster). The capture bench runs on both
+# clusters' RTL after them, since it reads the patched copy too; its bad case is among test-checks.
 CI_SPARES_STEPS = tile-spares-place tile-spares-early tile-spares-equivalence tile-spares-final tile-spares-views \
 	cluster-repair-place cluster-repair-early check-floorplan-repair check-reset-bounds cluster-spares-synth \
-	try-reset-bounds-bad check-ring-view try-ring-view-bad
+	try-reset-bounds-bad check-ring-view try-ring-view-bad check-capture
 CI_CLUSTER_STEPS = ci-cluster-bench tile-low-power-place tile-low-power-early ci-eco1-bench $(CI_SPARES_STEPS)
 CI_STEPS = $(CI_TILE_STEPS) $(CI_CLUSTER_STEPS) $(CI_FLOW_STEPS)
 
@@ -416,8 +417,8 @@ SIGNOFF_STEPS_2.1 = $(SIGNOFF_LAYOUT_STEPS) release-1.3-layouts tile-compact-fin
 SIGNOFF_STEPS_2.1.1 = $(SIGNOFF_LAYOUT_STEPS) release-1.3-layouts tile-compact-final tile-compact-views \
 	cluster-compact-final release-2.0-layouts tile-spares-final tile-spares-views cluster-spares-final \
 	release-2.1-layouts cluster-repair-final tile-spares-signoff cluster-repair-signoff tile-spares-gate-enables \
-	check-floorplan-repair repair-checks check-reset-bounds repair-flat-boundary repair-ir-phases repair-drop-maps \
-	handoff-checks
+	check-floorplan-repair repair-checks check-reset-bounds check-capture repair-flat-boundary repair-ir-phases \
+	repair-drop-maps handoff-checks
 SIGNOFF_STEPS = $(SIGNOFF_STEPS_$(SIGNOFF_RELEASE))
 SIGNOFF_BUILD = build/signoff-steps-$(SIGNOFF_RELEASE)
 

@@ -1342,6 +1342,21 @@ the busy window, each reply checked edge by edge. ``flush`` also stops a 12-PE c
 egress (bit 2 clear, every word out with no flush) and keeps a whole word and a high half alone at a splitter (bit 2
 set). Every new check was seen to fail on release 2.1's RTL, apart from those that release 2.1 already meets.
 
+A second bench, ``tests/capture_tb.sv`` (``cgra_capture_tb``), checks the capture pulses at the cluster's ports, which
+none of the runs above judges: ``scan_protocol`` and ``shift_power`` capture only after shifting and then return to
+functional operation through a reset. In test modes the ring side runs on group 0's clock, and with ``ring_in_valid``
+low its delay line only passes bytes on, so while it holds distinct neighbours each pulse moves ``ring_out`` to the next
+byte. The bench fills the line with counting bytes in functional operation, enters test mode with ``ring_clk`` low, and
+checks that ``ring_out`` does not move in 72 ``clk`` cycles with ``scan_en`` low nor while ``scan_en`` is high with no
+shift clock running, and that after each of two falls of ``scan_en`` it moves exactly twice, one byte at a time, on
+consecutive ``clk`` edges more than 26 and at most 29 cycles after the fall (Scan chains and shift groups, Capture). No
+shift clock runs, so the flops keep their functional values with or without chains. It sees group 0's pulses only; the
+tiles' groups share the same gated clock but are not observed. Sign-off counts this bench for coverage and mutants in
+both cluster configurations, though not at a release, where a mutant that changes only scan mode is set aside by rule
+and redrawn, and runs it in neither its bench nor its gate-level check, so ``make check-capture`` runs it in the
+simulator on the cluster's RTL and on release 2.1.1's patched copy, in CI and in ``make signoff``. ``make test-checks``
+sees it fail on a copy of the RTL whose capture controller counts while it is not armed (``tests/cases/capture``).
+
 Changes after release
 ---------------------
 

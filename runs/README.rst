@@ -12,6 +12,8 @@ cluster's runs. The pictures show the routed tile and cluster of each release (`
 ``cluster_spares_layout.png`` for release 2.1, and ``cluster_repair_layout.png`` for release 2.1.1's cluster), and ``cluster_compact_bumps.svg`` the
 bumps of release 2.0 over its die as placed (``make compact-bump-map``).
 
+``bench_01_capture.rst`` records the capture bench beside the cluster's locked bench, with its runs.
+
 ``drop_maps/`` holds the static drop of each rail, level and workload, the cluster after ECO 1 as well, as ``make drop-maps`` draws it from the sign-off
 IR runs of the release (``scripts/drop_map.py``), each with its side file giving the colour scale and the worst point.
 Release 2.0's maps (``make compact-drop-maps``) cover both bump phases of the cluster.

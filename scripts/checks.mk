@@ -276,6 +276,33 @@ check-reset-x-netlist: $(CHECKS_BUILD)/cells/cells.f
 		> $(CHECK_RESET)/netlist.log 2>&1; \
 		status=$$?; grep '^reset_x\|ERROR' $(CHECK_RESET)/netlist.log; exit $$status
 
+# The capture pulses at the cluster's ports: tests/capture_tb.sv on the cluster's RTL and on the repaired cluster's
+# patched copy. The cluster's bench, which is locked, judges no output of a capture; sign-off runs this bench for
+# coverage and mutants, though not at a release, so this check runs it on both clusters in CI and in make signoff.
+CHECK_CAPTURE = $(CHECKS_BUILD)/capture
+
+# $(1) RTL files, $(2) folder
+define capture_files
+	mkdir -p $(2)
+	cat $(CHECKS_BUILD)/cells/cells.f > $(2)/files.f
+	echo $(1) tests/capture_tb.sv | tr ' ' '\n' >> $(2)/files.f
+endef
+
+# $(1) folder
+define capture_run
+	$(call check_simulate_rtl,$(1)/files.f,cgra_capture_tb,$(1)) +period_ns=1.176 > $(1)/run.log 2>&1; \
+		status=$$?; grep '^round\|^ERROR\|^BENCH' $(1)/run.log; \
+		grep -q '^BENCH PASS' $(1)/run.log || status=1; exit $$status
+endef
+
+.PHONY: check-capture
+
+check-capture: cluster-repair-sources $(CHECKS_BUILD)/cells/cells.f
+	$(call capture_files,$(CHECK_CLUSTER_RTL),$(CHECK_CAPTURE)/cluster)
+	$(call capture_run,$(CHECK_CAPTURE)/cluster)
+	$(call capture_files,$(CLUSTER_R_RTL),$(CHECK_CAPTURE)/cluster_repair)
+	$(call capture_run,$(CHECK_CAPTURE)/cluster_repair)
+
 # static drop maps of both levels, on the workload and on the shift run
 # Bins are one rail pitch in the tile and 1.35 um in the cluster, whose filler cells stand 1.19 um apart. Each map
 # is made even after another has failed.
@@ -447,6 +474,13 @@ test-checks: $(CHECKS_BUILD)/cells/cells.f
 		FLAT_MODE=func FLAT_SDC=tests/cases/flat_timing/loop.sdc FLAT_TILE_NETLIST=tests/cases/flat_timing/tile.v \
 		FLAT_CLUSTER_NETLIST=tests/cases/flat_timing/cluster.v FLAT_WITHOUT_PARASITICS=1 \
 		FLAT_PLATFORM=$(CHECK_PLATFORM) $(CHECK_FLAT_TIMER) scripts/flat_timing.tcl)
+	mkdir -p $(CHECK_CASES)/capture/rtl
+	cp rtl/capture_controller.sv $(CHECK_CASES)/capture/rtl/
+	patch -p1 -s --no-backup-if-mismatch -d $(CHECK_CASES)/capture < tests/cases/capture/armed_inverted.patch
+	$(call capture_files,$(patsubst rtl/capture_controller.sv,$(CHECK_CASES)/capture/rtl/capture_controller.sv,\
+		$(CHECK_CLUSTER_RTL)),$(CHECK_CASES)/capture)
+	$(call expect_failure,capture,$(CHECK_CASES)/capture.log,where no capture pulse may come,\
+		$(call check_simulate_rtl,$(CHECK_CASES)/capture/files.f,cgra_capture_tb,$(CHECK_CASES)/capture) +period_ns=1.176)
 	cat $(CHECKS_BUILD)/cells/cells.f > $(CHECK_CASES)/reset_x.f
 	echo rtl/cgra_pkg.sv tests/cases/reset_x_unknown.sv tests/cluster_reset_tb.sv | tr ' ' '\n' >> $(CHECK_CASES)/reset_x.f
 	$(call expect_failure,reset_x,$(CHECK_CASES)/reset_x.log,m1_axis_tvalid x,\

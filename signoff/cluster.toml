@@ -99,3 +99,11 @@ reason = "request and reply words are held while the handshake's synchronized re
 what = "loop"
 names = ["u_tile_r0c0", "u_tile_r0c1", "u_tile_r0c2", "u_tile_r0c3", "u_tile_r1c0", "u_tile_r1c1", "u_tile_r1c2", "u_tile_r1c3"]
 reason = "the crossbars close loops through neighbouring tiles over side-to-side arcs; the tied straps cut each of them inside a switch box, and the constraints disable those arcs"
+
+# The cluster's bench, which is locked, captures only after shifting and judges no output of a capture; this bench
+# checks the capture pulses at ring_out. Sign-off counts it for coverage and mutants, though not at a release.
+[[extra_bench]]
+top = "cgra_capture_tb"
+files = ["tests/capture_tb.sv"]
+plusargs = ["+test=capture"]
+timescale = "1ns/1ps"

@@ -28,3 +28,11 @@ sources.VSS = [["M9", 67.500, 3.840], ["M9", 164.700, 3.840], ["M9", 272.700, 3.
                ["M9", 207.900, 53.840], ["M9", 315.900, 53.840], ["M9", 67.500, 103.840], ["M9", 164.700, 103.840],
                ["M9", 272.700, 103.840], ["M9", 261.900, 103.840], ["M9", 13.500, 153.840], ["M9", 121.500, 153.840],
                ["M9", 110.700, 153.840], ["M9", 218.700, 153.840], ["M9", 207.900, 153.840], ["M9", 315.900, 153.840]]
+
+# The cluster's bench, which is locked, captures only after shifting and judges no output of a capture; this bench
+# checks the capture pulses at ring_out. Sign-off counts it for coverage and mutants, though not at a release.
+[[extra_bench]]
+top = "cgra_capture_tb"
+files = ["tests/capture_tb.sv"]
+plusargs = ["+test=capture"]
+timescale = "1ns/1ps"

@@ -171,6 +171,16 @@ three `clk` cycles before the fall of `scan_en` until both capture pulses have b
 capture controller (interface, Test modes; integration notes, Test pins; scan description, Capture). The design is
 unchanged by these.
 
+Capture pulses at the cluster's ports: the cluster's bench, which is locked, captures only after shifting and judges
+no output of a capture, so a capture controller that counts while it is not armed passed every CI test. A second
+bench, `tests/capture_tb.sv`, checks the pulses at `ring_out` (specification, Verification plan): none in 72 `clk`
+cycles after test mode is entered with `scan_en` low or while `scan_en` is high, and after each fall of `scan_en`
+exactly two, each moving `ring_out` on by one byte, on consecutive `clk` edges (26.43 and 27.43 cycles after the fall
+in the simulation). `make check-capture` runs it on the cluster's RTL and on release 2.1.1's patched copy, both
+passing; `make test-checks` sees it fail on that fault; sign-off counts it for coverage and mutants of both cluster
+configurations outside a release, where it catches two capture mutants (12 and 98) that sign-off, with the locked
+bench alone, sets aside by rule as showing only in scan mode (runs/bench_01_capture.rst). No RTL changed.
+
 Open (signoff/pending lists each with its figures):
 
 - The release run of 2.1.1 (`make signoff SIGNOFF_FLAGS=--release` from a fresh clone) has not been made; its steps
@@ -208,7 +218,10 @@ in its placement) are a new base; the sign-off command's bench refuses a checker
 side's view is checked by the project's own run, not by sign-off's bench, gate simulation or mutants; the ring side's
 busy window after a core reset is given for 850 MHz and 100 MHz only, edge by edge in zero-delay simulation, and each
 of its four synchronisers may add an edge in silicon; the capture controller's condition on `rst_n` in test mode is
-stated from its RTL, and no bench run holds `rst_n` low around a capture; the timing
+stated from its RTL, and no bench run holds `rst_n` low around a capture; the capture bench sees group 0's pulses
+alone (the tiles' groups share the gated clock but are not observed) and runs on the RTL alone, and at a release run
+sign-off counts only the locked bench for coverage and mutants and runs the capture bench in neither its bench nor its
+gate-level check, so there it rests on the project's own `make check-capture`; the timing
 views' writer counts some register paths up to 16.6 ps worse than the timer once cell derates apply, and the tile's
 threshold step now keeps 20 ps on register paths to cover it, which is a margin, not a proof of the writer's
 arithmetic; the cluster's hold repair no longer sees the capture branch of the mode multiplexer, so the stream inputs'
@@ -225,8 +238,8 @@ platform, and the sign-off command `signoff`, which judges every level and is th
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: lock, bench with coverage and mutants at both levels, lock, design and bench of ECO 1 on its patched copy, lock, design, bench, coverage and mutants of release 2.1.1's patched copy, each own check on its bad case, the released levels, the low-power tile, release 2.1's tile and the repaired cluster through placement with early sign-off, equivalence of the placed tiles with the RTL, the floorplan and scan check of every placed level, the spare reach and inventory checks of the placed levels, the reset-bound and ring view checks with their bad cases |
-| `make signoff` | every layout, releases 1.2's, 1.3's, 2.0's and 2.1's DEFs compared byte for byte, then release 2.1.1: the tile and the repaired cluster with `signoff run`, the gate-enable, floorplan, reach, inventory, reset-bound and own checks, flat timing by class against release 2.0, IR at both bump phases on both workloads with the band drops, then the views and their checks; `SIGNOFF_FLAGS=--release` makes it the release run; `make signoff-release-2.1`, `make signoff-release-2.0`, `make signoff-release-1.3` and `make signoff-release-1.2` run the earlier releases' sign-offs |
+| `make ci` | the test command: lock, bench with coverage and mutants at both levels, lock, design and bench of ECO 1 on its patched copy, lock, design, bench, coverage and mutants of release 2.1.1's patched copy, each own check on its bad case, the released levels, the low-power tile, release 2.1's tile and the repaired cluster through placement with early sign-off, equivalence of the placed tiles with the RTL, the floorplan and scan check of every placed level, the spare reach and inventory checks of the placed levels, the reset-bound and ring view checks with their bad cases, the capture bench on both clusters' RTL |
+| `make signoff` | every layout, releases 1.2's, 1.3's, 2.0's and 2.1's DEFs compared byte for byte, then release 2.1.1: the tile and the repaired cluster with `signoff run`, the gate-enable, floorplan, reach, inventory, reset-bound, capture and own checks, flat timing by class against release 2.0, IR at both bump phases on both workloads with the band drops, then the views and their checks; `SIGNOFF_FLAGS=--release` makes it the release run; `make signoff-release-2.1`, `make signoff-release-2.0`, `make signoff-release-1.3` and `make signoff-release-1.2` run the earlier releases' sign-offs |
 | `make views` | the hand-off views of both levels of release 2.1.1 in build/handoff: GDS, LEF, Liberty per corner, the sign-off netlist, SPEF per corner, stand-alone SDC per mode and corner; `make views-2.1`, `make views-2.0` and `make views-1.3` write release 2.1's, 2.0's and 1.3's in build/handoff-2.1, build/handoff-2.0 and build/handoff-1.3 with their checks and tables |
 | `make check-handoff-sdc` | each hand-off SDC read into a fresh timing session with only the hand-off folder, against the session that wrote it |
 | `make eco1-final` | ECO 1: the patch on a copy of the sources and the script on the released routed cluster, to GDS |
@@ -248,6 +261,7 @@ platform, and the sign-off command `signoff`, which judges every level and is th
 | `make repair-checks`, `make check-floorplan-repair`, `make check-repair-reach`, `make check-repair-inventory`, `make repair-flat-boundary`, `make repair-ir-phases`, `make repair-drop-maps`, `make repair-leaves` | release 2.1's own checks, IR phase runs, drop maps and spare leaves on the repaired cluster |
 | `make check-reset-bounds`, `make try-reset-bounds-bad`, `make check-ring-view`, `make try-ring-view-bad` | every path from the reset pins against the ends that the bounds' reason names; the ring side's view of the core reset checked in the core and ring reset runs; each on its bad case |
 | `make cluster-repair-drc-seeds`, `make cluster-repair-drc-windows` | DRC on more windows of the repaired cluster and the union of the draws |
+| `make check-capture` | the capture bench (`tests/capture_tb.sv`) in the simulator on the cluster's RTL and on release 2.1.1's patched copy |
 | `make prove-switch-box` | the switch box against the frozen one under every strap setting |
 | `make test-checks` | each own check on its failing case |
 
@@ -263,7 +277,7 @@ The build folder is `build/`. A stage is redone when the content of its inputs c
 | flow/ | floorplan, pins, power grid, scan, clock tree, repair and route ECO scripts for the tile and the cluster |
 | eco/ | ECO 1: the patch of the RTL, model and bench, the script on the released routed cluster and its make targets; release 2.1's revision patch and the trial's revision 2 patch; release 2.1.1's repair patch of the RTL, model and bench |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
-| scripts/, tests/ | the project's own checks and their cases |
+| scripts/, tests/ | the project's own checks and their cases, and the capture bench beside the locked one |
 | signoff/ | sign-off configurations, the locked limits and the pending list |
 | doc/ | specification, interface, integration notes, scan chains, review table |
 | runs/ | the table of runs, run records, layout pictures, drop maps and report excerpts |
