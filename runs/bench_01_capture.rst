@@ -75,3 +75,7 @@ passing, with the same figures and notes (28 of 30 and 19 of 20, 90.0% and 90.0%
 
 ``signoff run signoff/cluster.toml --only gatesim``: 24 of 24 items, all of them runs of the locked bench on the
 synthesized and final netlists; sign-off does not run the extra bench at gate level.
+
+``make ci`` in a fresh clone of commit 00158a7 with an empty HOME: 33 of 33 steps passed in 20 minutes 13 seconds,
+among them ``ci-cluster-bench`` (lock, design, bench and coverage with the capture bench), ``ci-cluster-mutants``,
+``ci-repair-bench``, ``check-capture`` and ``test-checks``.

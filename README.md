@@ -179,7 +179,8 @@ exactly two, each moving `ring_out` on by one byte, on consecutive `clk` edges (
 in the simulation). `make check-capture` runs it on the cluster's RTL and on release 2.1.1's patched copy, both
 passing; `make test-checks` sees it fail on that fault; sign-off counts it for coverage and mutants of both cluster
 configurations outside a release, where it catches two capture mutants (12 and 98) that sign-off, with the locked
-bench alone, sets aside by rule as showing only in scan mode (runs/bench_01_capture.rst). No RTL changed.
+bench alone, sets aside by rule as showing only in scan mode (runs/bench_01_capture.rst). No RTL changed. CI (`make
+ci`) passed 33 of 33 steps in 20 minutes 13 seconds in a fresh clone with an empty HOME at commit 00158a7.
 
 Open (signoff/pending lists each with its figures):
 
